@@ -1,0 +1,166 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering runs
+.. ---------------------------------------------------------------------------
+
+===================================
+rx_steer design review
+===================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reading concrete cases through
+it. Each row below gives the failing case, its severity, the fix taken or the
+reason for none, and the test or run that covers it. Testbench runs are named
+by their plusargs (rx_steer testbench, section 2). Rows R1 to R6 come from a
+second review of the plan, and rows P1 onwards from the project's own work.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR1
+     - Credits returned only when the least bank free count rose, so four
+       headers to four banks cost four credits and returned one, and the link
+       ran out of credits with every bank empty.
+     - serious
+     - One credit per freed entry of any bank. The initial grant of a class
+       is one bank's capacity, so the credits outstanding never exceed one
+       bank.
+     - Message model (credit leak). Every testbench run ends with the credits
+       back at their initial values. ``test=workload`` rate figure. Credit
+       return latency on the routed netlist (open).
+   * - DR2
+     - Counts compared at finite width: a read held through a long refresh
+       while marked io flits flow past half the window is held forever, and
+       an unsigned compare releases early at a wrap.
+     - serious
+     - Window compare, hold evaluated and latched at the head only, and the
+       lead stop (256 for a bank count, 64 for the io count).
+     - Message model with 2-bit counts. ``test=order_chan`` (one channel not
+       ready for over 400 core cycles under marked io traffic) and
+       ``test=order_io`` (the reverse).
+   * - DR3
+     - Stored words had no room for the token and snapshots.
+     - serious
+     - Chunk as four (137,128) codes and a (28,22) code over token and io
+       snapshot. io sideband with parity per 64 bits, snapshots in the first
+       word, token and last in the second, and parity over the sideband.
+     - Word layouts in the interface specification, section 6. Every run
+       checks tokens and snapshots at the ports against the reference model.
+   * - DR4
+     - A link reset alone withdrew an io flit after its first beat, and a
+       write header could leave without its chunk.
+     - serious
+     - The core side finishes the beat it presents and discards whole
+       messages. A write header is delivered only in the same beat as its
+       chunk, and an io flit is presented only when both beats are in the
+       output stage.
+     - ``test=link_reset``: link reset in traffic with ``io_ready``
+       toggling and a write whose chunk is in the next flit, then a transfer
+       in the first cycle after the reset.
+   * - DR5
+     - A core reset alone zeroed the core side while the link held credits
+       and steering's counts stood high, so credits were lost and the next io
+       flit waited for deliveries that never came.
+     - serious
+     - Read pointers are kept and advanced to the write pointers, the
+       delivered counts are loaded from the dispatched counts after a quiet
+       handshake with the link side.
+     - Pipeline model (core reset event). ``test=core_reset``: core reset in
+       traffic with a channel not ready and credits partly spent.
+   * - DR6
+     - A double-bit error in a marked header made its mark untrusted, and the
+       io sideband had no protection.
+     - serious
+     - Marks in a flop FIFO beside each header lane, the uncorrectable rule,
+       sideband parity and error counters.
+     - ``test=errors``: single and double errors injected through the
+       INJECT register in chunk data, the chunk's token field and the
+       header word, and a sideband parity error.
+   * - DR7
+     - A 30 um column cannot carry the upper row's broadcast across the notch
+       corner.
+     - serious
+     - Column of at least 45 um, outline sized from it.
+     - Top global route with its congestion picture of the notch corner
+       (runs/).
+   * - DR8
+     - The outline figures did not close, and the top had no rows for the
+       channel-port buffers or the upper row's turns up to M7.
+     - minor
+     - Edge strips of 5 to 8 um and a recomputed outline.
+     - Floorplan check script in CI, first placed top.
+   * - DR9
+     - A half flit of reads could carry seven headers against the unpacker's
+       two a cycle, so the rate target had no defined traffic.
+     - minor
+     - At most two headers and two chunk starts in a half flit, stated in the
+       flit format, with the malformed cases handled as the interface
+       specification says (section 4.6).
+     - ``test=workload`` prints its rate. ``test=malformed`` checks the
+       error counter and the credits.
+   * - R1
+     - An io flit between a write's header and its chunk: the chunk's own io
+       snapshot includes the io flit while the io flit waits for the write,
+       so both paths hang, or the io flit overtakes the data.
+     - serious
+     - A chunk carries its header's token and io snapshot, and a marked write
+       is delivered only when its header and chunk leave in one beat.
+     - ``test=split_write`` (an io flit between a marked write header and
+       its chunk). Message model.
+   * - R2
+     - An uncorrectable snapshot at the io head waits for the banks' full
+       dispatched counts, which include a younger marked bank message that
+       itself waits for the io head.
+     - serious
+     - The dispatched count is captured once when the error is found, and the
+       wait also ends when the other path's head waits for this path.
+     - ``test=errors`` (double-bit error in a marked header with a marked io
+       flit waiting). Message model (error event).
+   * - R3
+     - A core-only reset moved a read pointer in one step, so its Gray code
+       changed in several bits and the link side could see a false value and
+       return far too many credits.
+     - serious
+     - Read pointers are kept through a core-only reset and advance one
+       entry a cycle during the discard.
+     - ``test=core_reset`` (credits back to the grant). Pipeline model.
+   * - R4
+     - A reset of one domain cut a message in two: a half io flit after a
+       core reset, or a beat lost in the link pipeline after a link reset.
+     - serious
+     - ``flit_ready`` falls only before a first half. After a core reset the
+       link side drops the chunk of a discarded write and returns its credit.
+       An io flit starts at the port only when both beats are buffered.
+     - ``test=core_reset`` (reset while a first half is accepted),
+       ``test=link_reset``.
+   * - R5
+     - A short core reset let steering dispatch a marked message that
+       survived, so the delivered count was one too high for good.
+     - serious
+     - The core side waits for the link side's quiet signal, sent once its
+       pipeline is empty, before it loads the delivered counts.
+     - ``test=core_reset`` (a short reset of about 3 ns). Pipeline model.
+   * - R6
+     - The token and io snapshot in the chunk word had no protection, so one
+       flipped bit could hang both paths with no error flagged.
+     - serious
+     - A (28,22) SEC-DED code over the token and snapshot. The hold uses the
+       header's snapshot, and the chunk's token is checked against it.
+     - ``test=errors`` (single and double errors in the chunk's token
+       field).
+
+2 Status
+========
+
+A row is closed when its covering test or run has passed on the design as it
+stands. The README of the repository gives the status of each row with the
+run that settled it.
