@@ -1,0 +1,466 @@
+// ----------------------------------------------------------------------------
+// rx_bank_read.sv : bank read side, ordering and channel port
+// ----------------------------------------------------------------------------
+
+module rx_bank_read #(
+  parameter int DATA_LANES = 2
+) (
+  input  logic                      clk,
+  input  logic                      rst_core_n,
+  input  logic                      rst_link_n,
+  input  logic                      scan_en,
+  input  logic [1:0]                bank_id,
+
+  // lanes
+  input  logic [1:0]                hdr_empty,
+  output logic [1:0]                hdr_read,
+  input  logic [255:0]              hdr_data,
+  input  logic [3:0]                hdr_side,
+  input  logic [1:0]                hdr_parity,
+  input  logic [DATA_LANES-1:0]     chunk_empty,
+  output logic [DATA_LANES-1:0]     chunk_read,
+  input  logic [576*DATA_LANES-1:0] chunk_data,
+  input  logic [DATA_LANES-1:0]     chunk_parity,
+
+  // from the link side, not yet synchronized
+  input  logic                      link_quiet,
+  input  logic [19:0]               link_mark_count_gray,
+
+  // io path
+  input  logic [7:0]                io_delivered,
+  input  logic [7:0]                io_dispatched,
+  input  logic                      io_head_valid,
+  input  logic [39:0]               io_head_snap,
+  input  logic                      io_head_untrusted,
+
+  // channel port
+  output logic [1:0]                ch_hdr_valid,
+  output logic [191:0]              ch_hdr,
+  output logic [27:0]               ch_hdr_token,
+  output logic [1:0]                ch_hdr_err,
+  output logic [1:0]                ch_chunk_valid,
+  output logic [1023:0]             ch_chunk,
+  output logic [27:0]               ch_chunk_token,
+  output logic [1:0]                ch_chunk_err,
+  input  logic                      ch_ready,
+
+  // own returns
+  output logic [9:0]                delivered,
+  output logic [9:0]                dispatched,
+  output logic                      head_valid,
+  output logic [7:0]                head_snap,
+  output logic                      head_wait,
+  output logic                      ready,
+  output logic [2:0]                corr,
+  output logic [2:0]                uncorr
+);
+
+  import rx_pkg::*;
+
+  localparam int BEAT_WIDTH = 2 * (HDR_WIDTH + TOKEN_WIDTH + 2 + CHUNK_WIDTH + TOKEN_WIDTH + 1);
+
+  logic rst_n;
+
+  // Core logic restarts on either reset; read pointers, the output register
+  // and the dispatched count each have their own.
+  assign rst_n = rst_core_n && rst_link_n;
+
+  // ==========================================================================
+  // Reset handling
+  // ==========================================================================
+
+  logic quiet;
+  logic link_reset_seen;
+  logic lanes_empty;
+  logic out_busy;
+  logic done;
+  logic discard;
+
+  rx_sync #(
+    .WIDTH (1)
+  ) u_quiet_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_quiet),
+    .q     (quiet)
+  );
+
+  // After a link reset the lanes are already empty and no quiet comes. After
+  // a core reset alone the link side's quiet marks the last write.
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      link_reset_seen <= 1'b1;
+    end else if (ready) begin
+      link_reset_seen <= 1'b0;
+    end
+  end
+
+  assign lanes_empty = (&hdr_empty) && (&chunk_empty);
+  assign done        = lanes_empty && !out_busy && (link_reset_seen || quiet);
+  assign discard     = !ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (done) begin
+      ready <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Dispatched count
+  // ==========================================================================
+
+  logic [19:0] mark_count_gray;
+  logic [9:0]  mark_count [2];
+
+  rx_sync #(
+    .WIDTH (20)
+  ) u_mark_sync (
+    .clk   (clk),
+    .rst_n (rst_link_n),
+    .d     (link_mark_count_gray),
+    .q     (mark_count_gray)
+  );
+
+  assign mark_count[0] = 10'(gray_to_bin(16'(mark_count_gray[9:0])));
+  assign mark_count[1] = 10'(gray_to_bin(16'(mark_count_gray[19:10])));
+
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      dispatched <= '0;
+    end else begin
+      dispatched <= mark_count[0] + mark_count[1];
+    end
+  end
+
+  // ==========================================================================
+  // Lane pipes
+  // ==========================================================================
+
+  logic [1:0]   hdr_take;
+  logic [1:0]   hdr_valid;
+  logic [95:0]  hdr_header [2];
+  logic [13:0]  hdr_token [2];
+  logic [7:0]   hdr_snap [2];
+  logic [1:0]   hdr_mark;
+  logic [1:0]   hdr_write;
+  logic [1:0]   hdr_corrected;
+  logic [1:0]   hdr_uncorrectable;
+  logic [1:0]   hdr_released;
+  logic         io_waits;
+
+  for (genvar l = 0; l < 2; l++) begin : g_hdr
+    rx_bank_hdr_pipe u_pipe (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .lane_empty         (hdr_empty[l]),
+      .lane_read          (hdr_read[l]),
+      .lane_data          (hdr_data[128*l +: 128]),
+      .lane_side          (hdr_side[2*l +: 2]),
+      .run                (ready),
+      .discard            (discard),
+      .take               (hdr_take[l]),
+      .io_delivered       (io_delivered),
+      .io_dispatched      (io_dispatched),
+      .io_waits           (io_waits),
+      .head_valid         (hdr_valid[l]),
+      .head_header        (hdr_header[l]),
+      .head_token         (hdr_token[l]),
+      .head_snap          (hdr_snap[l]),
+      .head_mark          (hdr_mark[l]),
+      .head_write         (hdr_write[l]),
+      .head_corrected     (hdr_corrected[l]),
+      .head_uncorrectable (hdr_uncorrectable[l]),
+      .head_released      (hdr_released[l])
+    );
+  end
+
+  logic [1:0]   chunk_take;
+  logic [1:0]   chunk_valid;
+  logic [511:0] chunk_payload [2];
+  logic [13:0]  chunk_token [2];
+  logic [1:0]   chunk_corrected;
+  logic [1:0]   chunk_uncorrectable;
+
+  for (genvar l = 0; l < DATA_LANES; l++) begin : g_chunk
+    rx_bank_chunk_pipe u_pipe (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .lane_empty         (chunk_empty[l]),
+      .lane_read          (chunk_read[l]),
+      .lane_data          (chunk_data[576*l +: 576]),
+      .run                (ready),
+      .discard            (discard),
+      .take               (chunk_take[l]),
+      .head_valid         (chunk_valid[l]),
+      .head_data          (chunk_payload[l]),
+      .head_token         (chunk_token[l]),
+      .head_corrected     (chunk_corrected[l]),
+      .head_uncorrectable (chunk_uncorrectable[l])
+    );
+  end
+
+  if (DATA_LANES == 1) begin : g_no_second_chunk
+    assign chunk_valid[1]         = 1'b0;
+    assign chunk_payload[1]       = '0;
+    assign chunk_token[1]         = '0;
+    assign chunk_corrected[1]     = 1'b0;
+    assign chunk_uncorrectable[1] = 1'b0;
+
+    logic unused_take;
+    assign unused_take = chunk_take[1];
+  end
+
+  // ==========================================================================
+  // Ordering against the io path
+  // ==========================================================================
+
+  logic [BANK_COUNT_WIDTH-1:0] io_snap_of_bank;
+  logic       lead_stop;
+
+  assign io_snap_of_bank = io_head_snap[BANK_COUNT_WIDTH*bank_id +: BANK_COUNT_WIDTH];
+
+  // Both are judged on the registered delivered count. The lead may pass 256
+  // by the few marked headers in flight to the port, well inside the window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      io_waits  <= 1'b0;
+      lead_stop <= 1'b0;
+    end else begin
+      io_waits  <= io_head_valid
+                   && (io_head_untrusted
+                       || !count_reached(16'(delivered), 16'(io_snap_of_bank),
+                                             BANK_COUNT_WIDTH));
+      lead_stop <= io_head_valid && !io_head_untrusted
+                   && count_reached(16'(delivered), 16'(io_snap_of_bank) + 16'd256,
+                                   BANK_COUNT_WIDTH);
+    end
+  end
+
+  // ==========================================================================
+  // Beat building
+  // ==========================================================================
+
+  logic         hdr_turn;
+  logic         chunk_turn;
+  logic         space;
+  logic         take0;
+  logic         take1;
+  logic         chunk_take0;
+  logic         chunk_take1;
+
+  // Slot 0 is the next header in link order, in the lane whose turn it is.
+  logic         h0_valid;
+  logic         h1_valid;
+  logic         h0_ok;
+  logic         h1_ok;
+  logic         h0_write;
+  logic         h1_write;
+  logic [13:0]  h0_token;
+  logic [13:0]  h1_token;
+  logic         c0_valid;
+  logic         c1_valid;
+
+  assign h0_valid = hdr_valid[hdr_turn];
+  assign h1_valid = hdr_valid[!hdr_turn];
+  assign h0_write = hdr_write[hdr_turn];
+  assign h1_write = hdr_write[!hdr_turn];
+  assign h0_token = hdr_token[hdr_turn];
+  assign h1_token = hdr_token[!hdr_turn];
+  assign c0_valid = chunk_valid[chunk_turn];
+  assign c1_valid = chunk_valid[!chunk_turn];
+
+  assign h0_ok = hdr_released[hdr_turn] && !(hdr_mark[hdr_turn] && lead_stop);
+  assign h1_ok = hdr_released[!hdr_turn] && !(hdr_mark[!hdr_turn] && lead_stop);
+
+  // A write header goes only with its chunk: the next chunk in the stream
+  // belongs to the first write header of the beat.
+  assign take0 = ready && space && h0_valid && h0_ok && (!h0_write || c0_valid);
+  assign take1 = take0 && h1_valid && h1_ok
+                 && (!h1_write || (h0_write ? c1_valid : c0_valid));
+
+  assign chunk_take0 = (take0 && h0_write) || (take1 && h1_write);
+  assign chunk_take1 = take1 && h0_write && h1_write;
+
+  assign hdr_take[0]   = hdr_turn ? take1 : take0;
+  assign hdr_take[1]   = hdr_turn ? take0 : take1;
+  assign chunk_take[0] = chunk_turn ? chunk_take1 : chunk_take0;
+  assign chunk_take[1] = chunk_turn ? chunk_take0 : chunk_take1;
+
+  // The link side keeps alternating through a core reset. When the discard
+  // ends every lane is empty, so lane 0 is next exactly when both lanes have
+  // been read equally often.
+  logic chunk_parity_differs;
+
+  if (DATA_LANES == 2) begin : g_two_parity
+    assign chunk_parity_differs = chunk_parity[0] ^ chunk_parity[1];
+  end else begin : g_one_parity
+    assign chunk_parity_differs = 1'b0;
+
+    logic unused_parity;
+    assign unused_parity = chunk_parity[0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_turn   <= 1'b0;
+      chunk_turn <= 1'b0;
+    end else if (!ready) begin
+      hdr_turn   <= hdr_parity[0] ^ hdr_parity[1];
+      chunk_turn <= chunk_parity_differs;
+    end else begin
+      hdr_turn <= hdr_turn ^ (take0 && !take1);
+      if (DATA_LANES == 2) begin
+        chunk_turn <= chunk_turn ^ (chunk_take0 && !chunk_take1);
+      end
+    end
+  end
+
+  // beat fields
+  logic [3:0]            beat_valid;
+  logic [BEAT_WIDTH-1:0] beat_data;
+  logic [1:0]            beat_chunk_err;
+
+  assign beat_chunk_err[0] = chunk_uncorrectable[chunk_turn]
+                             || chunk_token[chunk_turn] != (h0_write ? h0_token : h1_token);
+  assign beat_chunk_err[1] = chunk_uncorrectable[!chunk_turn]
+                             || chunk_token[!chunk_turn] != h1_token;
+
+  assign beat_valid = {chunk_take1, chunk_take0, take1, take0};
+  assign beat_data  = {
+    beat_chunk_err,
+    chunk_token[!chunk_turn], chunk_token[chunk_turn],
+    chunk_payload[!chunk_turn], chunk_payload[chunk_turn],
+    hdr_mark[!hdr_turn], hdr_mark[hdr_turn],
+    hdr_uncorrectable[!hdr_turn], hdr_uncorrectable[hdr_turn],
+    h1_token, h0_token,
+    hdr_header[!hdr_turn], hdr_header[hdr_turn]
+  };
+
+  // ==========================================================================
+  // Output stage
+  // ==========================================================================
+
+  logic [3:0]            out_valid;
+  logic [BEAT_WIDTH-1:0] out_data;
+  logic                  transfer;
+  logic [1:0]            out_mark;
+
+  rx_bank_out #(
+    .WIDTH (BEAT_WIDTH)
+  ) u_out (
+    .clk        (clk),
+    .rst_out_n  (rst_core_n),
+    .rst_skid_n (rst_n),
+    .scan_en    (scan_en),
+    .push       (take0),
+    .beat_valid (beat_valid),
+    .beat_data  (beat_data),
+    .space      (space),
+    .ready      (ch_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .busy       (out_busy),
+    .transfer   (transfer)
+  );
+
+  assign ch_hdr_valid   = out_valid[1:0];
+  assign ch_chunk_valid = out_valid[3:2];
+  assign ch_hdr         = out_data[191:0];
+  assign ch_hdr_token   = out_data[219:192];
+  assign ch_hdr_err     = out_data[221:220];
+  assign out_mark       = out_data[223:222];
+  assign ch_chunk       = out_data[1247:224];
+  assign ch_chunk_token = out_data[1275:1248];
+  assign ch_chunk_err   = out_data[1277:1276];
+
+  // ==========================================================================
+  // Delivered count
+  // ==========================================================================
+
+  // Loaded from the dispatched count when the discard ends; a beat finished
+  // during a link reset is not counted.
+  logic [1:0] delivered_marks;
+
+  assign delivered_marks = out_mark & out_valid[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delivered <= '0;
+    end else if (!ready) begin
+      if (done) begin
+        delivered <= dispatched;
+      end
+    end else if (transfer) begin
+      delivered <= delivered + 10'(delivered_marks[0]) + 10'(delivered_marks[1]);
+    end
+  end
+
+  // ==========================================================================
+  // Error counts
+  // ==========================================================================
+
+  logic [3:0] word_corrected;
+  logic [3:0] word_uncorrectable;
+
+  assign word_corrected = {
+    chunk_take1 && chunk_corrected[!chunk_turn],
+    chunk_take0 && chunk_corrected[chunk_turn],
+    take1 && hdr_corrected[!hdr_turn],
+    take0 && hdr_corrected[hdr_turn]
+  };
+  assign word_uncorrectable = {
+    chunk_take1 && chunk_uncorrectable[!chunk_turn],
+    chunk_take0 && chunk_uncorrectable[chunk_turn],
+    take1 && hdr_uncorrectable[!hdr_turn],
+    take0 && hdr_uncorrectable[hdr_turn]
+  };
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr   <= '0;
+      uncorr <= '0;
+    end else begin
+      corr   <= 3'(word_corrected[0]) + 3'(word_corrected[1])
+                + 3'(word_corrected[2]) + 3'(word_corrected[3]);
+      uncorr <= 3'(word_uncorrectable[0]) + 3'(word_uncorrectable[1])
+                + 3'(word_uncorrectable[2]) + 3'(word_uncorrectable[3]);
+    end
+  end
+
+  // ==========================================================================
+  // Head report
+  // ==========================================================================
+
+  // The oldest header not yet released. When both heads are released the
+  // newer one is reported, which bounds the io path's lead for the headers
+  // still in the pipe behind it.
+  logic       report_second;
+  logic [7:0] report_snap;
+  logic       report_released;
+  logic       report_uncorrectable;
+
+  assign report_second        = hdr_released[hdr_turn] && h1_valid;
+  assign report_snap          = report_second ? hdr_snap[!hdr_turn] : hdr_snap[hdr_turn];
+  assign report_released      = report_second ? hdr_released[!hdr_turn] : hdr_released[hdr_turn];
+  assign report_uncorrectable = report_second ? hdr_uncorrectable[!hdr_turn]
+                                              : hdr_uncorrectable[hdr_turn];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_snap  <= '0;
+      head_wait  <= 1'b0;
+    end else begin
+      head_valid <= ready && h0_valid;
+      head_snap  <= report_snap;
+      head_wait  <= ready && h0_valid && !report_released
+                    && (report_uncorrectable
+                        || !count_reached(16'(io_delivered), 16'(report_snap), IO_COUNT_WIDTH));
+    end
+  end
+
+endmodule
