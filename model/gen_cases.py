@@ -1,0 +1,790 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# gen_cases.py : stimulus and expected results for rx_steer_tb
+# ------------------------------------------------------------------------------
+"""Writes tests/cases/<run>.stim.hex, .bank.hex, .chunk.hex and .io.hex.
+
+The output is deterministic: every run has its own fixed seed.
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rx_steer_model as rm  # noqa: E402
+
+# ------------------------------------------------------------------------------
+# Stimulus encoding
+# ------------------------------------------------------------------------------
+OP_HALF = 1
+OP_IDLE = 2
+OP_AXI_WRITE = 3
+OP_AXI_READ = 4
+OP_READY = 5
+OP_DRAIN = 6
+OP_LINK_RESET = 7
+OP_CORE_RESET = 8
+OP_AXI_RESET = 9
+OP_WAIT_CORE = 10
+OP_FIGURE_START = 11
+OP_FIGURE_END = 12
+OP_END = 13
+OP_WAIT_IO_MID = 14
+
+READY_LOW = 0
+READY_HIGH = 1
+READY_RANDOM = 2
+READY_ONE_BEAT = 3
+
+PORT_IO = 4
+ALL_PORTS = 0x1F
+
+STIM_BITS = 1088
+BANK_RECORD_BITS = 192
+CHUNK_RECORD_BITS = 528
+IO_RECORD_BITS = 2112
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        "tests", "cases")
+
+INJECT_SETTLE_CYCLES = 16
+
+
+def half_command(half, start, eager, spend, need, flit):
+    return (OP_HALF | half << 8 | start << 9 | eager << 10
+            | spend.header << 16 | spend.chunk << 24 | spend.io << 28
+            | need.header << 32 | need.chunk << 40 | need.io << 44
+            | flit << 48)
+
+
+# ------------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------------
+class Case:
+    """One run: a command list for the bench, checked against the model."""
+
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.model = rm.RxSteerModel()
+        self.entries = []
+        self.flits = 0
+        self.eager = True
+        self.stats = {"cm": 0, "io": 0, "headers": 0, "writes": 0, "marked": 0}
+        self._reset_stream()
+
+    def _reset_stream(self):
+        self.data_fifo = []
+        self.chunk_position = 0
+        self.waiting_writes = 0
+
+    def _emit(self, command, data=0):
+        self.entries.append((command, data))
+
+    def _next_flit(self):
+        self.flits += 1
+        return self.flits
+
+    # ----------------------------------------------------------------------
+    # Messages
+    # ----------------------------------------------------------------------
+    def make_header(self, bank, write=False, mark=0, interleave=None):
+        if interleave is None:
+            interleave = self.model.interleave
+        opcode = self.rng.randrange(8, 16) if write else self.rng.randrange(0, 8)
+        low = rm.INTERLEAVE_LOW_BIT[interleave] - 6
+        address = self.rng.getrandbits(46) & ~(3 << low) | bank << low
+        tag = self.rng.getrandbits(42)
+        return opcode | mark << 4 | address << 8 | tag << 54
+
+    def header_slot(self, bank, write=False, mark=0):
+        """A header slot; a write queues its four data slots."""
+        header = self.make_header(bank, write, mark)
+        if write:
+            chunk = self.rng.getrandbits(512)
+            self.data_fifo.extend((chunk >> (128 * i)) & rm.MASK128 for i in range(4))
+            self.waiting_writes += 1
+            self.stats["writes"] += 1
+        self.stats["headers"] += 1
+        self.stats["marked"] += mark
+        return ("H", header)
+
+    def data_slot(self):
+        if self.chunk_position == 0:
+            self.waiting_writes -= 1
+        self.chunk_position = (self.chunk_position + 1) % 4
+        return ("D", self.data_fifo.pop(0))
+
+    def encode_half(self, slots, flit_type=rm.TYPE_CACHE_MEM, noise=True):
+        control = flit_type
+        data = 0
+        for index, slot in enumerate(slots):
+            position = index + 1
+            if slot is None:
+                kind, content = rm.KIND_EMPTY, self.rng.getrandbits(128) if noise else 0
+            elif slot[0] == "H":
+                kind, content = rm.KIND_HEADER, slot[1]
+            elif slot[0] == "D":
+                kind, content = rm.KIND_DATA, slot[1]
+            else:
+                kind, content = rm.KIND_RESERVED, self.rng.getrandbits(128)
+            control |= kind << (2 * position + 2)
+            data |= content << (128 * position)
+        return data | control
+
+    # ----------------------------------------------------------------------
+    # Flits
+    # ----------------------------------------------------------------------
+    def send_flit(self, first, second):
+        flit = self._next_flit()
+        spend0 = self.model.half_flit(first, 0, flit)
+        spend1 = self.model.half_flit(second, 1, flit)
+        need = spend0 + spend1
+        self._emit(half_command(0, 1, int(self.eager), spend0, need, flit), first)
+        self._emit(half_command(1, 0, 0, spend1, rm.Spend(), flit), second)
+        self.eager = False
+        return flit
+
+    def send_first_half_only(self, first):
+        flit = self._next_flit()
+        spend = self.model.half_flit(first, 0, flit)
+        self._emit(half_command(0, 1, int(self.eager), spend, spend, flit), first)
+        self.eager = False
+
+    def send_second_half_only(self, second):
+        flit = self.flits
+        spend = self.model.half_flit(second, 1, flit)
+        self._emit(half_command(1, 0, 0, spend, rm.Spend(), flit), second)
+
+    def stray_half(self, data, half):
+        flit = self._next_flit()
+        spend = self.model.half_flit(data, half, flit)
+        self._emit(half_command(half, 1, int(self.eager), spend, spend, flit), data)
+        self.eager = False
+
+    def cm_flit(self, first_slots, second_slots, first_type=rm.TYPE_CACHE_MEM,
+                second_type=rm.TYPE_CACHE_MEM):
+        first = self.encode_half(self._pad(first_slots), first_type)
+        second = self.encode_half(self._pad(second_slots), second_type)
+        self.stats["cm"] += 1
+        return self.send_flit(first, second)
+
+    def io_halves(self, mark):
+        first = self.rng.getrandbits(1024) & ~0x7 | rm.TYPE_IO | mark << 2
+        second = self.rng.getrandbits(1024)
+        return first, second
+
+    def io_flit(self, mark=0):
+        first, second = self.io_halves(mark)
+        self.stats["io"] += 1
+        self.stats["marked"] += mark
+        return self.send_flit(first, second)
+
+    @staticmethod
+    def _pad(slots):
+        return list(slots) + [None] * (7 - len(slots))
+
+    # ----------------------------------------------------------------------
+    # Random traffic
+    # ----------------------------------------------------------------------
+    def _random_half(self, banks, write_share, mark_share, header_share):
+        # Writes owed a chunk at the start of the half, the one in progress
+        # included, bound the writes placed; the edge case has its own test
+        owed = self.waiting_writes + (1 if self.chunk_position else 0)
+        slots = []
+        headers = 0
+        starts = 0
+        for _ in range(7):
+            can_data = bool(self.data_fifo) and (self.chunk_position != 0 or starts < 2)
+            can_header = headers < 2
+            draw = self.rng.random()
+            if can_data and (not can_header or draw < 0.55):
+                if self.chunk_position == 0:
+                    starts += 1
+                slots.append(self.data_slot())
+            elif can_header and draw < 0.55 + header_share:
+                write = (self.rng.random() < write_share
+                         and owed < rm.MAX_WAITING_WRITES)
+                owed += write
+                mark = int(self.rng.random() < mark_share)
+                slots.append(self.header_slot(self.rng.choice(banks), write, mark))
+                headers += 1
+            else:
+                slots.append(None)
+        return slots
+
+    def traffic(self, flits, banks=(0, 1, 2, 3), io_share=0.3, write_share=0.5,
+                mark_share=0.25, io_mark_share=None, header_share=0.4):
+        if io_mark_share is None:
+            io_mark_share = mark_share
+        for _ in range(flits):
+            if self.rng.random() < io_share:
+                self.io_flit(int(self.rng.random() < io_mark_share))
+            else:
+                first = self._random_half(banks, write_share, mark_share, header_share)
+                second = self._random_half(banks, write_share, mark_share, header_share)
+                self.cm_flit(first, second)
+
+    def flush_data(self):
+        """Cache/mem flits carrying only the data still owed."""
+        while self.data_fifo:
+            halves = []
+            for _ in range(2):
+                slots = []
+                starts = 0
+                for _ in range(7):
+                    if self.data_fifo and (self.chunk_position != 0 or starts < 2):
+                        if self.chunk_position == 0:
+                            starts += 1
+                        slots.append(self.data_slot())
+                    else:
+                        slots.append(None)
+                halves.append(slots)
+            self.cm_flit(*halves)
+
+    # ----------------------------------------------------------------------
+    # Commands
+    # ----------------------------------------------------------------------
+    def idle(self, cycles):
+        self._emit(OP_IDLE, cycles)
+
+    def wait_core(self, cycles):
+        self._emit(OP_WAIT_CORE, cycles)
+
+    def ready(self, ports, mode, probability=255, duration=0):
+        self._emit(OP_READY, ports | mode << 8 | probability << 16 | duration << 32)
+
+    def axi_write(self, addr, value, strb=0xF, aw_lead=0):
+        resp = self.model.axi_write(addr, value, strb)
+        self._emit(OP_AXI_WRITE, addr | value << 32 | strb << 64 | resp << 72
+                   | aw_lead << 80)
+
+    def axi_read(self, addr, mask=0xFFFFFFFF):
+        value, resp = self.model.axi_read(addr)
+        self._emit(OP_AXI_READ, addr | (value & mask) << 32 | mask << 64 | resp << 104)
+
+    def check_registers(self):
+        for bank in range(rm.BANKS):
+            self.axi_read(rm.REG_ERR_CORR + 4 * bank)
+            self.axi_read(rm.REG_ERR_UNCORR + 4 * bank)
+        for addr in (rm.REG_ERR_IO_PARITY, rm.REG_ERR_MALFORMED, rm.REG_STATUS):
+            self.axi_read(addr)
+
+    def drain(self):
+        assert not self.data_fifo, f"{self.name}: drain with data owed"
+        self._emit(OP_DRAIN)
+
+    def inject(self, bank, target, double=0):
+        assert not self.data_fifo and self.chunk_position == 0
+        self.idle(INJECT_SETTLE_CYCLES)
+        self.axi_write(rm.REG_INJECT, bank | target << 2 | double << 4 | 1 << 31)
+        self.idle(INJECT_SETTLE_CYCLES)
+
+    def link_reset(self, cycles=8):
+        self._emit(OP_LINK_RESET, cycles)
+        self.model.link_reset()
+        self._reset_stream()
+        self.eager = True
+
+    def core_reset(self, picoseconds):
+        self._emit(OP_CORE_RESET, picoseconds)
+        self.model.core_reset()
+
+    def axi_reset(self, cycles=6):
+        self._emit(OP_AXI_RESET, cycles)
+        self.model.axi_reset()
+
+    def wait_io_mid(self):
+        self._emit(OP_WAIT_IO_MID)
+
+    def figure_start(self):
+        self._emit(OP_FIGURE_START)
+
+    def figure_end(self):
+        self._emit(OP_FIGURE_END)
+
+    def end(self):
+        self.flush_data()
+        self.ready(ALL_PORTS, READY_HIGH)
+        self.drain()
+        self.check_registers()
+        self._emit(OP_END)
+
+    # ----------------------------------------------------------------------
+    # Output
+    # ----------------------------------------------------------------------
+    def write(self, directory):
+        header = [f"// {self.name}: {self.summary}",
+                  "// Generated by model/gen_cases.py from the reference model; do not edit."]
+        stim = [len(self.entries)] + [command << 1024 | data for command, data in self.entries]
+        self._write_file(directory, "stim", header, stim, STIM_BITS)
+
+        bank_records = []
+        chunk_records = []
+        for message in self.model.bank_messages():
+            index = 0
+            if message.chunk is not None:
+                chunk_records.append(message.chunk | message.chunk_token << 512
+                                     | int(message.chunk_err) << 526)
+                index = len(chunk_records)
+            bank_records.append(self._bank_record(message, index))
+        self._write_file(directory, "bank", header, [len(bank_records)] + bank_records,
+                         BANK_RECORD_BITS)
+        self._write_file(directory, "chunk", header, [len(chunk_records)] + chunk_records,
+                         CHUNK_RECORD_BITS)
+
+        io_records = [self._io_record(m) for m in self.model.io_out]
+        self._write_file(directory, "io", header, [len(io_records)] + io_records,
+                         IO_RECORD_BITS)
+
+    def _write_file(self, directory, kind, header, words, bits):
+        digits = bits // 4
+        path = os.path.join(directory, f"{self.name}.{kind}.hex")
+        with open(path, "w") as out:
+            out.write("\n".join(header) + "\n")
+            for word in words:
+                out.write(f"{word:0{digits}x}\n")
+
+    @staticmethod
+    def _bank_record(m, chunk_index):
+        return (m.header
+                | m.token << 96
+                | int(m.header_err) << 110
+                | int(m.write) << 111
+                | m.mark << 112
+                | m.bank << 114
+                | m.flit << 128
+                | m.seq << 144
+                | chunk_index << 176)
+
+    @staticmethod
+    def _io_record(m):
+        return (m.first
+                | m.second << 1024
+                | m.token << 2048
+                | int(m.err) << 2062
+                | m.mark << 2063
+                | m.flit << 2064
+                | m.seq << 2080)
+
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+def case_workload():
+    case = Case("workload", 101, "sustained mixed traffic, all ports ready")
+    case.axi_read(rm.REG_ID)
+    case.figure_start()
+    case.traffic(480, io_share=0.3, write_share=0.5, mark_share=0.25, header_share=0.45)
+    case.flush_data()
+    case.figure_end()
+    case.end()
+    return case
+
+
+def case_order_channel():
+    case = Case("order_channel", 102, "ch2 not ready for 700 core cycles under marked io flits")
+    case.ready(1 << 2, READY_LOW, duration=700)
+    for step in range(240):
+        case.io_flit(mark=1)
+        if step % 3 == 0:
+            first = [case.header_slot(2, write=step % 6 == 0, mark=0),
+                     case.header_slot(case.rng.choice((0, 1, 3)), mark=step % 2)]
+            case.cm_flit(first, [])
+            case.flush_data()
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+
+    # Marked bank message stuck behind ch0, io flits after it must wait
+    case.ready(1 << 0, READY_LOW, duration=450)
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(3, mark=0)])
+    for step in range(60):
+        case.io_flit(mark=step % 2)
+        if step % 4 == 0:
+            case.cm_flit([case.header_slot(case.rng.choice((1, 2, 3)), mark=1)], [])
+    case.wait_core(460)
+    case.end()
+    return case
+
+
+def case_order_io():
+    case = Case("order_io", 103, "io port not ready for 700 core cycles under marked bank traffic")
+    case.ready(1 << PORT_IO, READY_LOW, duration=700)
+    for step in range(190):
+        if step % 5 == 0:
+            case.io_flit(mark=0)
+        slots = [case.header_slot(1, mark=1), case.header_slot(1, mark=1)]
+        second = [case.header_slot(1, mark=1),
+                  case.header_slot(case.rng.choice((0, 1, 2, 3)), mark=1,
+                                   write=step % 7 == 0)]
+        case.cm_flit(slots, second)
+        case.flush_data()
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+
+    # Marked io flit stuck, bank messages after it must wait
+    case.ready(1 << PORT_IO, READY_LOW, duration=450)
+    case.io_flit(mark=1)
+    case.traffic(50, io_share=0.2, mark_share=0.5)
+    case.wait_core(460)
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+
+    # Bank 1's marked count wraps its 10-bit window under random io ready
+    case.ready(1 << PORT_IO, READY_RANDOM, probability=100)
+    for step in range(130):
+        if step % 6 == 0:
+            case.io_flit(mark=step % 12 == 0)
+        case.cm_flit([case.header_slot(1, mark=1), case.header_slot(1, mark=1)],
+                     [case.header_slot(1, mark=1), case.header_slot(1, mark=step % 2)])
+    case.end()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 104, "random ready on every port, writes split across flits")
+    case.ready(ALL_PORTS, READY_RANDOM, probability=150)
+    case.traffic(200, io_share=0.35, write_share=0.6, mark_share=0.3, header_share=0.3)
+    case.flush_data()
+
+    # io flit between a marked write header and its chunk
+    for bank in range(rm.BANKS):
+        case.cm_flit([None, None, None, case.header_slot(bank, write=True, mark=1)], [])
+        case.io_flit(mark=1)
+        case.flush_data()
+
+    # Same with the chunk split over two halves and a second write between
+    for bank in range(rm.BANKS):
+        case.cm_flit([case.header_slot(bank, write=True, mark=1)],
+                     [case.header_slot((bank + 1) % 4, write=True, mark=0)])
+        case.io_flit(mark=1)
+        first = [None, None, None, None, case.data_slot(), case.data_slot(), case.data_slot()]
+        second = [case.data_slot()] + [case.data_slot() for _ in range(4)]
+        case.cm_flit(first, second)
+        case.io_flit(mark=0)
+
+    case.ready(ALL_PORTS, READY_RANDOM, probability=90)
+    case.traffic(100, io_share=0.35, write_share=0.6, mark_share=0.3)
+    case.end()
+    return case
+
+
+def case_link_reset():
+    case = Case("link_reset", 105, "link reset alone in traffic, interleave change")
+    case.axi_write(rm.REG_CTRL, 2)
+    case.axi_read(rm.REG_CTRL)
+    case.ready(ALL_PORTS, READY_RANDOM, probability=140)
+    case.traffic(60, io_share=0.35)
+    case.flush_data()
+    case.stray_half(case.rng.getrandbits(1024) & ~3 | 1, 1)
+    case.traffic(40, io_share=0.35)
+    case.flush_data()
+
+    # Write whose chunk would follow in the next flit, then the reset
+    case.cm_flit([case.header_slot(1, mark=1)], [case.header_slot(2, write=True, mark=1)])
+    case.link_reset(cycles=8)
+
+    case.traffic(6, io_share=0.5)
+    case.flush_data()
+    case.cm_flit([case.header_slot(3, mark=1)], [case.header_slot(0, write=True, mark=1)])
+    case.io_flit(mark=1)
+    case.flush_data()
+    case.traffic(50, io_share=0.35)
+    case.flush_data()
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+    case.check_registers()
+    case.axi_read(rm.REG_CTRL)
+
+    # Reset after the first half of a flit
+    case.axi_write(rm.REG_CTRL, 3)
+    case.ready(ALL_PORTS, READY_RANDOM, probability=140)
+    case.traffic(30, io_share=0.35)
+    case.flush_data()
+    case.send_first_half_only(case.encode_half(
+        [case.header_slot(0, mark=1), case.header_slot(1, write=True)]))
+    case.link_reset(cycles=6)
+    case.traffic(40, io_share=0.35)
+    case.end()
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 106, "core reset alone with a channel stalled and credits spent")
+    case.inject(0, rm.TARGET_HEADER)
+    case.traffic(10)
+    case.flush_data()
+    case.drain()
+    case.check_registers()
+
+    # ch1 stalled, bank 1 holds entries, write owes its chunk
+    case.ready(1 << 1, READY_LOW)
+    case.ready(1 << PORT_IO, READY_RANDOM, probability=120)
+    case.traffic(60, io_share=0.25, mark_share=0.3)
+    case.flush_data()
+    case.cm_flit([case.header_slot(1, mark=1)], [case.header_slot(3, write=True, mark=1)])
+    case.core_reset(22000)
+    case.flush_data()
+    case.traffic(60, io_share=0.3, mark_share=0.3)
+    case.flush_data()
+    case.wait_core(150)
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+    case.check_registers()
+
+    # Short core reset after the first half of an io flit
+    case.traffic(20)
+    case.flush_data()
+    first, second = case.io_halves(mark=1)
+    case.send_first_half_only(first)
+    case.core_reset(3040)
+    case.send_second_half_only(second)
+    case.traffic(40, mark_share=0.3)
+    case.flush_data()
+    case.drain()
+
+    # Core reset while the io port holds the second beat of a flit
+    case.ready(1 << PORT_IO, READY_ONE_BEAT)
+    for step in range(6):
+        case.io_flit(mark=step % 2)
+    case.cm_flit([case.header_slot(2, mark=1)], [case.header_slot(0)])
+    case.wait_io_mid()
+    case.core_reset(8000)
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.traffic(40, mark_share=0.3)
+    case.end()
+    return case
+
+
+def case_axi_reset():
+    case = Case("axi_reset", 107, "registers, AXI4-Lite responses and AXI reset alone in traffic")
+    case.axi_read(rm.REG_ID)
+    case.axi_read(0x38)
+    case.axi_read(0xFC)
+    case.axi_write(0x40, 0x1234)
+    case.axi_write(rm.REG_ID, 0)
+    case.axi_read(rm.REG_ID)
+    case.axi_write(rm.REG_CTRL, 1, strb=0xE)
+    case.axi_read(rm.REG_CTRL)
+    case.axi_write(rm.REG_CTRL, 1, strb=0x1)
+    case.axi_read(rm.REG_CTRL)
+    case.axi_write(rm.REG_INJECT, 0x16)
+    case.axi_read(rm.REG_INJECT)
+    case.axi_write(rm.REG_INJECT, 0)
+    case.axi_write(rm.REG_ERR_CORR, 0xFFFF)
+    case.check_registers()
+
+    # INTERLEAVE 1 takes effect at the link reset
+    case.link_reset(cycles=8)
+    case.traffic(30)
+    case.flush_data()
+    case.stray_half(case.rng.getrandbits(1024) & ~3 | 1, 1)
+    case.inject(2, rm.TARGET_CHUNK_DATA)
+    case.cm_flit([case.header_slot(2, write=True, mark=1)], [])
+    case.flush_data()
+    case.traffic(20)
+    case.flush_data()
+    case.drain()
+    case.check_registers()
+    case.axi_write(rm.REG_STATUS, 0)
+    case.axi_read(rm.REG_STATUS)
+    case.axi_write(rm.REG_STATUS, rm.STATUS_MALFORMED)
+    case.axi_read(rm.REG_STATUS)
+    case.stray_half(case.rng.getrandbits(1024) & ~3 | 1, 1)
+    case.drain()
+    case.axi_read(rm.REG_STATUS)
+    case.axi_read(rm.REG_ERR_MALFORMED)
+
+    # AXI reset in traffic; the data path keeps INTERLEAVE 1
+    case.ready(ALL_PORTS, READY_RANDOM, probability=180)
+    case.traffic(40)
+    case.axi_reset(cycles=6)
+    case.traffic(80)
+    case.flush_data()
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+    case.axi_read(rm.REG_CTRL)
+    case.axi_read(rm.REG_INJECT)
+    case.check_registers()
+    case.traffic(30)
+    case.flush_data()
+    case.drain()
+
+    # Write address presented three cycles before its data
+    case.axi_write(rm.REG_CTRL, 2, strb=0x1, aw_lead=3)
+    case.axi_read(rm.REG_CTRL)
+    case.end()
+    return case
+
+
+def case_errors():
+    case = Case("errors", 108, "injected single and double errors, sideband parity")
+
+    def status_clear():
+        case.axi_write(rm.REG_STATUS, 7)
+        case.axi_read(rm.REG_STATUS)
+
+    # Chunk data and chunk token field, single then double
+    for bank, target, double in ((0, rm.TARGET_CHUNK_DATA, 0), (1, rm.TARGET_CHUNK_DATA, 1),
+                                 (2, rm.TARGET_CHUNK_TOKEN, 0), (3, rm.TARGET_CHUNK_TOKEN, 1)):
+        case.inject(bank, target, double)
+        case.cm_flit([case.header_slot(bank, mark=1), case.header_slot(bank, write=True, mark=1)],
+                     [case.header_slot((bank + 1) % 4, write=True)])
+        case.io_flit(mark=1)
+        case.flush_data()
+        case.traffic(8, mark_share=0.4)
+        case.flush_data()
+        case.drain()
+        case.check_registers()
+        status_clear()
+
+    # Header word single
+    case.inject(1, rm.TARGET_HEADER)
+    case.traffic(12, mark_share=0.4)
+    case.flush_data()
+    case.drain()
+    case.check_registers()
+
+    # Uncorrectable snapshot on a marked header, marked io flit waiting behind it
+    case.ready(1 << 0, READY_LOW, duration=250)
+    case.cm_flit([case.header_slot(0)], [])
+    case.inject(0, rm.TARGET_HEADER, double=1)
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(3, mark=1)])
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(1)])
+    case.io_flit(mark=1)
+    case.traffic(10, mark_share=0.5)
+    case.flush_data()
+    case.drain()
+    case.check_registers()
+    status_clear()
+
+    # Same with the port ready
+    case.inject(2, rm.TARGET_HEADER, double=1)
+    case.cm_flit([case.header_slot(2, mark=1, write=True)], [])
+    case.io_flit(mark=1)
+    case.flush_data()
+    case.traffic(10, mark_share=0.5)
+    case.flush_data()
+    case.drain()
+    case.check_registers()
+
+    # Sideband parity on a marked io flit, marked bank traffic behind it
+    for double in (0, 1):
+        case.ready(1 << PORT_IO, READY_LOW, duration=300)
+        case.inject(3, rm.TARGET_IO_SIDEBAND, double)
+        case.io_flit(mark=1)
+        case.cm_flit([case.header_slot(1, mark=1), case.header_slot(2, mark=1)],
+                     [case.header_slot(0, mark=1, write=True)])
+        case.flush_data()
+        case.io_flit(mark=1)
+        case.traffic(10, mark_share=0.5)
+        case.flush_data()
+        case.drain()
+        case.check_registers()
+        status_clear()
+
+    case.traffic(30, mark_share=0.3)
+    case.end()
+    return case
+
+
+def case_malformed():
+    case = Case("malformed", 109, "malformed half flits of every kind")
+
+    def settle():
+        case.traffic(6, mark_share=0.4)
+        case.flush_data()
+        case.drain()
+        case.axi_read(rm.REG_ERR_MALFORMED)
+        case.axi_read(rm.REG_STATUS)
+
+    case.traffic(20)
+    case.flush_data()
+
+    # Reserved flit types 0 and 3
+    for flit_type in (0, 3):
+        case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(1, mark=1)],
+                     first_type=flit_type)
+        settle()
+
+    # Third header in a half
+    case.cm_flit([case.header_slot(0, mark=1), case.header_slot(1), case.header_slot(2, mark=1)],
+                 [case.header_slot(3, mark=1)])
+    settle()
+
+    # Chunk with no write header waiting
+    case.data_fifo.extend(case.rng.getrandbits(128) for _ in range(4))
+    case.waiting_writes += 1
+    case.cm_flit([case.header_slot(2, mark=1)] + [case.data_slot() for _ in range(4)],
+                 [case.header_slot(3, mark=1)])
+    settle()
+
+    # Reserved slot kind
+    case.cm_flit([case.header_slot(1, mark=1), ("K3",), case.header_slot(2)], [])
+    settle()
+
+    # Second half out of sequence
+    case.stray_half(case.encode_half([case.header_slot(3, mark=1)]), 1)
+    settle()
+
+    # Second half of a cache/mem flit with the io type
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(1, mark=1)],
+                 second_type=rm.TYPE_IO)
+    settle()
+
+    # Ninth write header waiting for its chunk
+    for _ in range(4):
+        case.cm_flit([case.header_slot(case.rng.randrange(4), write=True, mark=1),
+                      case.header_slot(case.rng.randrange(4), write=True)], [])
+    ninth = case.make_header(3, write=True, mark=1)
+    ninth_chunk = [case.rng.getrandbits(128) for _ in range(4)]
+    case.cm_flit([("H", ninth)], [])
+    case.flush_data()
+    case.cm_flit([("D", slot) for slot in ninth_chunk], [])
+    settle()
+    case.traffic(20)
+    case.flush_data()
+
+    # Eight writes waiting; the oldest one's chunk fills slots 1 to 4, so the
+    # write header in slot 5 finds seven waiting and is kept
+    for _ in range(4):
+        case.cm_flit([case.header_slot(case.rng.randrange(4), write=True, mark=1),
+                      case.header_slot(case.rng.randrange(4), write=True)], [])
+    case.cm_flit([case.data_slot() for _ in range(4)]
+                 + [case.header_slot(3, write=True, mark=1), case.header_slot(0, mark=1)], [])
+    case.io_flit(mark=1)
+    settle()
+    case.end()
+    return case
+
+
+def case_wrap():
+    case = Case("wrap", 110, "tokens past 16384 and every marked count wrapping")
+    case.ready(ALL_PORTS, READY_RANDOM, probability=210)
+    case.traffic(4800, io_share=0.12, write_share=0.04, mark_share=0.3, header_share=0.45)
+    case.end()
+    assert case.model.seq > rm.TOKEN_MASK + 1000
+    return case
+
+
+CASES = (case_workload, case_order_channel, case_order_io, case_backpressure,
+         case_link_reset, case_core_reset, case_axi_reset, case_errors, case_malformed, case_wrap)
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for build in CASES:
+        case = build()
+        case.write(CASE_DIR)
+        stats = case.stats
+        print(f"{case.name:14s} {len(case.entries):5d} commands  {stats['cm']:4d} cache/mem"
+              f"  {stats['io']:4d} io  {stats['headers']:5d} headers  {stats['writes']:4d} writes"
+              f"  {stats['marked']:4d} marked")
+
+
+if __name__ == "__main__":
+    main()

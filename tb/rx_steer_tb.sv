@@ -1,0 +1,1310 @@
+// ----------------------------------------------------------------------------
+// rx_steer_tb.sv : rx_steer self-checking top-level testbench
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+// Clock periods, reset pulses and the watchdog are delays computed at run time
+// verilator lint_off ZERODLY
+
+module rx_steer_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and encodings
+  // --------------------------------------------------------------------------
+  localparam int STIM_BITS   = 1088;
+  localparam int STIM_DEPTH  = 12288;
+  localparam int BANK_BITS   = 192;
+  localparam int BANK_DEPTH  = 20480;
+  localparam int CHUNK_BITS  = 528;
+  localparam int CHUNK_DEPTH = 4096;
+  localparam int IO_BITS     = 2112;
+  localparam int IO_DEPTH    = 2048;
+  localparam int FLIT_DEPTH  = 8192;
+  localparam int PORTS       = 5;
+  localparam int PORT_IO     = 4;
+
+  localparam int GRANT_HEADER = 256;
+  localparam int GRANT_CHUNK  = 256;
+  localparam int GRANT_IO     = 64;
+
+  localparam real CORE_PERIOD_NS = 0.74074;
+
+  // Procedural inputs change this long after the edge that decided them,
+  // because non-blocking assignments in initial blocks are run as blocking
+  // ones by one of the simulators. 100 ps never meets another clock's edge.
+  localparam real SKEW_NS = 0.1;
+
+  localparam int OP_HALF         = 1;
+  localparam int OP_IDLE         = 2;
+  localparam int OP_AXI_WRITE    = 3;
+  localparam int OP_AXI_READ     = 4;
+  localparam int OP_READY        = 5;
+  localparam int OP_DRAIN        = 6;
+  localparam int OP_LINK_RESET   = 7;
+  localparam int OP_CORE_RESET   = 8;
+  localparam int OP_AXI_RESET    = 9;
+  localparam int OP_WAIT_CORE    = 10;
+  localparam int OP_FIGURE_START = 11;
+  localparam int OP_FIGURE_END   = 12;
+  localparam int OP_END          = 13;
+  localparam int OP_WAIT_IO_MID  = 14;
+
+  localparam int READY_LOW      = 0;
+  localparam int READY_HIGH     = 1;
+  localparam int READY_RANDOM   = 2;
+  localparam int READY_ONE_BEAT = 3;
+
+  localparam logic [31:0] ID_VALUE = 32'h5258_0001;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  logic clk_link;
+  logic clk_core;
+  logic clk_axi;
+  real  link_period_ns;
+
+  initial begin
+    link_period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", link_period_ns)) begin
+      if (link_period_ns <= 0.0) link_period_ns = 1.0;
+    end
+    clk_link = 1'b0;
+    forever #(link_period_ns / 2.0) clk_link = ~clk_link;
+  end
+
+  // clk_axi is clk_core divided by two, rising edges aligned
+  initial begin
+    clk_core = 1'b0;
+    clk_axi  = 1'b0;
+    forever begin
+      #(CORE_PERIOD_NS / 2.0);
+      clk_core = 1'b1;
+      clk_axi  = ~clk_axi;
+      #(CORE_PERIOD_NS / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+  logic           rst_link_n;
+  logic           rst_core_n;
+  logic           rst_axi_n;
+
+  logic           flit_valid;
+  logic [1023:0]  flit_data;
+  logic           flit_half;
+  logic           flit_ready;
+  logic [4:0]     credit_hdr;
+  logic [4:0]     credit_chunk;
+  logic [4:0]     credit_io;
+
+  logic           io_valid;
+  logic [1023:0]  io_data;
+  logic           io_last;
+  logic [13:0]    io_token;
+  logic           io_err;
+  logic           io_ready;
+
+  logic [1:0]     ch_hdr_valid    [4];
+  logic [191:0]   ch_hdr          [4];
+  logic [27:0]    ch_hdr_token    [4];
+  logic [1:0]     ch_hdr_err      [4];
+  logic [1:0]     ch_chunk_valid  [4];
+  logic [1023:0]  ch_chunk        [4];
+  logic [27:0]    ch_chunk_token  [4];
+  logic [1:0]     ch_chunk_err    [4];
+  logic [3:0]     ch_ready;
+
+  logic           axi_awvalid;
+  logic           axi_awready;
+  logic [7:0]     axi_awaddr;
+  logic           axi_wvalid;
+  logic           axi_wready;
+  logic [31:0]    axi_wdata;
+  logic [3:0]     axi_wstrb;
+  logic           axi_bvalid;
+  logic           axi_bready;
+  logic [1:0]     axi_bresp;
+  logic           axi_arvalid;
+  logic           axi_arready;
+  logic [7:0]     axi_araddr;
+  logic           axi_rvalid;
+  logic           axi_rready;
+  logic [31:0]    axi_rdata;
+  logic [1:0]     axi_rresp;
+
+  logic           scan_en;
+  logic           test_mode;
+  logic [20:0]    scan_in;
+  logic [20:0]    scan_out;
+
+  rx_steer dut (
+    .clk_link          (clk_link),
+    .clk_core          (clk_core),
+    .clk_axi           (clk_axi),
+    .rst_link_n        (rst_link_n),
+    .rst_core_n        (rst_core_n),
+    .rst_axi_n         (rst_axi_n),
+    .flit_valid        (flit_valid),
+    .flit_data         (flit_data),
+    .flit_half         (flit_half),
+    .flit_ready        (flit_ready),
+    .credit_hdr        (credit_hdr),
+    .credit_chunk      (credit_chunk),
+    .credit_io         (credit_io),
+    .io_valid          (io_valid),
+    .io_data           (io_data),
+    .io_last           (io_last),
+    .io_token          (io_token),
+    .io_err            (io_err),
+    .io_ready          (io_ready),
+    .ch0_hdr_valid     (ch_hdr_valid[0]),
+    .ch0_hdr           (ch_hdr[0]),
+    .ch0_hdr_token     (ch_hdr_token[0]),
+    .ch0_hdr_err       (ch_hdr_err[0]),
+    .ch0_chunk_valid   (ch_chunk_valid[0]),
+    .ch0_chunk         (ch_chunk[0]),
+    .ch0_chunk_token   (ch_chunk_token[0]),
+    .ch0_chunk_err     (ch_chunk_err[0]),
+    .ch0_ready         (ch_ready[0]),
+    .ch1_hdr_valid     (ch_hdr_valid[1]),
+    .ch1_hdr           (ch_hdr[1]),
+    .ch1_hdr_token     (ch_hdr_token[1]),
+    .ch1_hdr_err       (ch_hdr_err[1]),
+    .ch1_chunk_valid   (ch_chunk_valid[1]),
+    .ch1_chunk         (ch_chunk[1]),
+    .ch1_chunk_token   (ch_chunk_token[1]),
+    .ch1_chunk_err     (ch_chunk_err[1]),
+    .ch1_ready         (ch_ready[1]),
+    .ch2_hdr_valid     (ch_hdr_valid[2]),
+    .ch2_hdr           (ch_hdr[2]),
+    .ch2_hdr_token     (ch_hdr_token[2]),
+    .ch2_hdr_err       (ch_hdr_err[2]),
+    .ch2_chunk_valid   (ch_chunk_valid[2]),
+    .ch2_chunk         (ch_chunk[2]),
+    .ch2_chunk_token   (ch_chunk_token[2]),
+    .ch2_chunk_err     (ch_chunk_err[2]),
+    .ch2_ready         (ch_ready[2]),
+    .ch3_hdr_valid     (ch_hdr_valid[3]),
+    .ch3_hdr           (ch_hdr[3]),
+    .ch3_hdr_token     (ch_hdr_token[3]),
+    .ch3_hdr_err       (ch_hdr_err[3]),
+    .ch3_chunk_valid   (ch_chunk_valid[3]),
+    .ch3_chunk         (ch_chunk[3]),
+    .ch3_chunk_token   (ch_chunk_token[3]),
+    .ch3_chunk_err     (ch_chunk_err[3]),
+    .ch3_ready         (ch_ready[3]),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+  logic [STIM_BITS-1:0] stim     [STIM_DEPTH];
+  logic [BANK_BITS-1:0] exp_bank [BANK_DEPTH];
+  logic [CHUNK_BITS-1:0] exp_chunk [CHUNK_DEPTH];
+  logic [IO_BITS-1:0]   exp_io   [IO_DEPTH];
+
+  string test_name;
+  int    stim_count;
+  int    bank_total;
+  int    chunk_total;
+  int    io_count;
+
+  int    bank_rec   [4][BANK_DEPTH];
+  int    bank_count [4];
+  int    bank_next  [4];
+  int    io_next;
+
+  int    flit_epoch [FLIT_DEPTH];
+
+  // Bank record fields
+  function automatic logic [95:0] rec_header(input logic [BANK_BITS-1:0] r);
+    return r[95:0];
+  endfunction
+  function automatic logic [13:0] rec_token(input logic [BANK_BITS-1:0] r);
+    return r[109:96];
+  endfunction
+  function automatic logic rec_err(input logic [BANK_BITS-1:0] r);
+    return r[110];
+  endfunction
+  function automatic logic rec_write(input logic [BANK_BITS-1:0] r);
+    return r[111];
+  endfunction
+  function automatic logic rec_mark(input logic [BANK_BITS-1:0] r);
+    return r[112];
+  endfunction
+  function automatic int rec_bank(input logic [BANK_BITS-1:0] r);
+    return int'(r[115:114]);
+  endfunction
+  function automatic int rec_flit(input logic [BANK_BITS-1:0] r);
+    return int'(r[143:128]);
+  endfunction
+  function automatic int rec_seq(input logic [BANK_BITS-1:0] r);
+    return int'(r[175:144]);
+  endfunction
+  function automatic int rec_chunk_index(input logic [BANK_BITS-1:0] r);
+    return int'(r[191:176]);
+  endfunction
+
+  // io record fields
+  function automatic int io_flit(input logic [IO_BITS-1:0] r);
+    return int'(r[2079:2064]);
+  endfunction
+  function automatic int io_seq(input logic [IO_BITS-1:0] r);
+    return int'(r[2111:2080]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Shared state
+  // --------------------------------------------------------------------------
+  bit    checks_on;
+  int    resets_begun;
+  bit    last_reset_core;
+  realtime last_reset_time;
+  int    core_resets;
+  int    last_flit_sent;
+
+  // Link controller credits
+  int    returned_hdr, returned_chunk, returned_io;
+  int    returned_hdr_q, returned_chunk_q, returned_io_q;
+  int    mon_spent_hdr, mon_spent_chunk, mon_spent_io;
+  int    drv_spent_hdr, drv_spent_chunk, drv_spent_io;
+  logic [7:0]  drv_spend_hdr;
+  logic [3:0]  drv_spend_chunk;
+  logic        drv_spend_io;
+  logic        drv_start;
+  logic [15:0] drv_flit;
+
+  // Figure
+  bit    figure_on;
+  int    figure_halves;
+  int    figure_stalls;
+  realtime figure_first;
+  realtime figure_last;
+
+  // Ready control
+  int    ready_mode  [PORTS];
+  int    ready_prob  [PORTS];
+  int    ready_left  [PORTS];
+  logic [31:0] lfsr;
+
+  // Run statistics
+  int    delivered  [PORTS];
+  int    discarded  [PORTS];
+  int    cut_flits;
+  int    low_run    [PORTS];
+  int    low_longest[PORTS];
+
+  // AXI
+  bit    axi_busy;
+  bit    axi_checks_on;
+
+  bit    failed;
+  bit    ended;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (test %s, %0.3f ns)", message, test_name, $realtime);
+      $error("bench failed");
+      $finish;
+    end
+  endtask
+
+  function automatic bit discardable(input int flit);
+    return flit_epoch[flit] < resets_begun;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ready generation
+  // --------------------------------------------------------------------------
+  function automatic logic [31:0] xorshift(input logic [31:0] x);
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  always @(posedge clk_core) begin : ready_gen
+    logic [4:0] next;
+    logic [4:0] taken;
+    for (int p = 0; p < 4; p++)
+      taken[p] = ch_ready[p] && (ch_hdr_valid[p] != 2'b00 || ch_chunk_valid[p] != 2'b00);
+    taken[PORT_IO] = io_ready && io_valid;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ready_left[p] > 0) begin
+        ready_left[p] = ready_left[p] - 1;
+        if (ready_left[p] == 0) ready_mode[p] = READY_HIGH;
+      end
+      lfsr = xorshift(lfsr);
+      case (ready_mode[p])
+        READY_LOW:      next[p] = 1'b0;
+        READY_RANDOM:   next[p] = int'(lfsr[7:0]) < ready_prob[p];
+        READY_ONE_BEAT: begin
+          next[p] = 1'b1;
+          if (taken[p]) begin
+            next[p] = 1'b0;
+            ready_mode[p] = READY_LOW;
+          end
+        end
+        default:        next[p] = 1'b1;
+      endcase
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      low_run[p] = next[p] ? 0 : low_run[p] + 1;
+      if (low_run[p] > low_longest[p]) low_longest[p] = low_run[p];
+    end
+    ch_ready <= next[3:0];
+    io_ready <= next[PORT_IO];
+  end
+
+  // --------------------------------------------------------------------------
+  // Link-side monitor: flit_ready, credits, acceptance
+  // --------------------------------------------------------------------------
+  int    link_cycle;
+  int    seen_begun;
+  bit    period_open;
+  bit    ready_low_seen;
+  int    period_start;
+  int    epoch_now;
+  bit    grant_phase;
+  int    grant_last_nonzero;
+  logic  last_half_accepted;
+
+  always @(posedge clk_link) begin : link_monitor
+    if (checks_on) begin
+      if (resets_begun != seen_begun) begin
+        seen_begun     = resets_begun;
+        period_open    = 1'b1;
+        ready_low_seen = 1'b0;
+        period_start   = link_cycle;
+      end
+
+      if (!rst_link_n) begin
+        if (flit_ready !== 1'b0)
+          fail("flit_ready high in link reset");
+        if (credit_hdr !== 5'd0 || credit_chunk !== 5'd0 || credit_io !== 5'd0)
+          fail("credits returned in link reset");
+        returned_hdr       = 0;
+        returned_chunk     = 0;
+        returned_io        = 0;
+        mon_spent_hdr      = 0;
+        mon_spent_chunk    = 0;
+        mon_spent_io       = 0;
+        grant_phase        = 1'b1;
+        grant_last_nonzero = -2;
+        last_half_accepted = 1'b1;
+        ready_low_seen     = 1'b1;
+      end else begin
+        if ($isunknown(flit_ready) || $isunknown({credit_hdr, credit_chunk, credit_io}))
+          fail("flit_ready or credits unknown after reset");
+
+        // Initial grant, then flit_ready in the next cycle
+        if (grant_phase) begin
+          if (flit_ready) begin
+            if (returned_hdr != GRANT_HEADER || returned_chunk != GRANT_CHUNK
+                || returned_io != GRANT_IO)
+              fail($sformatf("flit_ready rose with %0d/%0d/%0d credits granted",
+                             returned_hdr, returned_chunk, returned_io));
+            if (grant_last_nonzero != link_cycle - 1)
+              fail("flit_ready did not rise in the cycle after the initial grant");
+            grant_phase = 1'b0;
+          end
+        end else if (!flit_ready) begin
+          if (!period_open)
+            fail("flit_ready low in normal operation");
+          if (last_half_accepted == 1'b0)
+            fail("flit_ready fell between the halves of a flit");
+        end
+
+        if (!flit_ready) ready_low_seen = 1'b1;
+        if (period_open && ready_low_seen && flit_ready && !grant_phase) begin
+          period_open = 1'b0;
+          epoch_now   = seen_begun;
+        end
+        if (period_open && !ready_low_seen && link_cycle - period_start > 64)
+          fail("flit_ready did not fall after a core reset");
+
+        // Credits
+        if (credit_hdr != 0 || credit_chunk != 0 || credit_io != 0)
+          grant_last_nonzero = link_cycle;
+        returned_hdr   += int'(credit_hdr);
+        returned_chunk += int'(credit_chunk);
+        returned_io    += int'(credit_io);
+
+        // Accepted half
+        if (flit_valid && flit_ready) begin
+          mon_spent_hdr   += int'(drv_spend_hdr);
+          mon_spent_chunk += int'(drv_spend_chunk);
+          mon_spent_io    += int'(drv_spend_io);
+          if (drv_start) flit_epoch[int'(drv_flit)] = epoch_now;
+          last_half_accepted = flit_half;
+        end
+
+        if (returned_hdr - mon_spent_hdr > GRANT_HEADER
+            || returned_chunk - mon_spent_chunk > GRANT_CHUNK
+            || returned_io - mon_spent_io > GRANT_IO)
+          fail($sformatf("credits exceed the grant: %0d/%0d/%0d held",
+                         returned_hdr - mon_spent_hdr, returned_chunk - mon_spent_chunk,
+                         returned_io - mon_spent_io));
+      end
+    end
+    returned_hdr_q   <= returned_hdr;
+    returned_chunk_q <= returned_chunk;
+    returned_io_q    <= returned_io;
+    link_cycle = link_cycle + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Core-side checker: channel ports, io port, ordering
+  // --------------------------------------------------------------------------
+  int            core_resets_seen;
+  bit            hold       [PORTS];
+  logic [1:0]    held_hv    [4];
+  logic [191:0]  held_hdr   [4];
+  logic [27:0]   held_ht    [4];
+  logic [1:0]    held_he    [4];
+  logic [1:0]    held_cv    [4];
+  logic [1023:0] held_ck    [4];
+  logic [27:0]   held_ct    [4];
+  logic [1:0]    held_ce    [4];
+  logic [1023:0] held_io_data;
+  logic          held_io_last;
+  logic [13:0]   held_io_token;
+  logic          held_io_err;
+
+  bit            io_mid;
+  int            io_cur;
+  int            io_mid_resets;
+  realtime       beat_since [PORTS];
+
+  // Messages transferred in this cycle, checked for order once all are in
+  int            done_count;
+  int            done_seq   [12];
+  bit            done_is_io [12];
+  string         done_what  [12];
+
+  // A core reset discards every buffered message at once. A link reset lets
+  // the core side finish the beat it presents, taken here as one first
+  // presented within 4 core cycles of the reset's assertion.
+  task automatic check_discard(input int flit, input realtime since, input string what);
+    if (!discardable(flit)) return;
+    if (flit_epoch[flit] < resets_begun - 1)
+      fail($sformatf("%s delivered, buffered before an earlier reset", what));
+    else if (last_reset_core)
+      fail($sformatf("%s delivered after the core reset that should discard it", what));
+    else if (since > last_reset_time + 4.0 * CORE_PERIOD_NS)
+      fail($sformatf("%s presented at %0.3f ns, after the link reset at %0.3f ns", what, since,
+                     last_reset_time));
+  endtask
+
+  function automatic bit bank_matches(input int b, input logic [BANK_BITS-1:0] r,
+                                      input int slot, input int wslot);
+    logic [CHUNK_BITS-1:0] c;
+    if (ch_hdr[b][96*slot +: 96] !== rec_header(r)) return 1'b0;
+    if (ch_hdr_token[b][14*slot +: 14] !== rec_token(r)) return 1'b0;
+    if (ch_hdr_err[b][slot] !== rec_err(r)) return 1'b0;
+    if (rec_write(r)) begin
+      if (rec_chunk_index(r) == 0 || wslot > 1) return 1'b0;
+      c = exp_chunk[rec_chunk_index(r)];
+      if (ch_chunk_valid[b][wslot] !== 1'b1) return 1'b0;
+      if (ch_chunk[b][512*wslot +: 512] !== c[511:0]) return 1'b0;
+      if (ch_chunk_token[b][14*wslot +: 14] !== c[525:512]) return 1'b0;
+      if (ch_chunk_err[b][wslot] !== c[526]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string bank_mismatch(input int b, input logic [BANK_BITS-1:0] r,
+                                          input int slot, input int wslot);
+    string s;
+    logic [CHUNK_BITS-1:0] c;
+    s = $sformatf("ch%0d slot %0d: got token %h err %b header %h", b, slot,
+                  ch_hdr_token[b][14*slot +: 14], ch_hdr_err[b][slot],
+                  ch_hdr[b][96*slot +: 96]);
+    s = {s, $sformatf(", expected token %h err %b header %h", rec_token(r), rec_err(r),
+                      rec_header(r))};
+    if (rec_write(r)) begin
+      c = exp_chunk[rec_chunk_index(r)];
+      if (wslot > 1)
+        s = {s, ", write with no chunk slot left"};
+      else if (rec_chunk_index(r) == 0)
+        s = {s, ", write whose chunk was never sent"};
+      else
+        s = {s, $sformatf("; chunk slot %0d valid %b token %h err %b data[63:0] %h,",
+                          wslot, ch_chunk_valid[b][wslot], ch_chunk_token[b][14*wslot +: 14],
+                          ch_chunk_err[b][wslot], ch_chunk[b][512*wslot +: 64]),
+             $sformatf(" expected token %h err %b data[63:0] %h%s", c[525:512], c[526],
+                       c[63:0], (ch_chunk[b][512*wslot +: 512] !== c[511:0]) ? " (data differs)" : "")};
+    end
+    return s;
+  endfunction
+
+  task automatic bank_beat(input int b);
+    logic [1:0] hv;
+    logic [1:0] cv;
+    int         writes;
+    int         k;
+    logic [BANK_BITS-1:0] r;
+    hv = ch_hdr_valid[b];
+    cv = ch_chunk_valid[b];
+    if (hv == 2'b10) fail($sformatf("ch%0d header slot 1 valid without slot 0", b));
+    if (hv == 2'b00) fail($sformatf("ch%0d chunk valid without a header", b));
+    writes = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (hv[slot]) begin
+        k = bank_next[b];
+        if (k >= bank_count[b])
+          fail($sformatf("ch%0d unexpected header %h token %h", b, ch_hdr[b][96*slot +: 96],
+                         ch_hdr_token[b][14*slot +: 14]));
+        r = exp_bank[bank_rec[b][k]];
+        if (!bank_matches(b, r, slot, writes) && discardable(rec_flit(r))) begin
+          while (k < bank_count[b] && discardable(rec_flit(exp_bank[bank_rec[b][k]]))) begin
+            k++;
+            discarded[b]++;
+          end
+          if (k >= bank_count[b])
+            fail($sformatf("ch%0d unexpected header after a reset, token %h", b,
+                           ch_hdr_token[b][14*slot +: 14]));
+          r = exp_bank[bank_rec[b][k]];
+        end
+        if (!bank_matches(b, r, slot, writes))
+          fail({"message differs: ", bank_mismatch(b, r, slot, writes)});
+        check_discard(rec_flit(r), beat_since[b], $sformatf("ch%0d token %h", b, rec_token(r)));
+        bank_next[b] = k + 1;
+        delivered[b]++;
+        if (rec_write(r)) writes++;
+        done_seq[done_count]   = rec_seq(r);
+        done_is_io[done_count] = 1'b0;
+        done_what[done_count]  = $sformatf("ch%0d token %h", b, rec_token(r));
+        done_count++;
+      end
+    end
+    if (cv != (writes == 0 ? 2'b00 : writes == 1 ? 2'b01 : 2'b11))
+      fail($sformatf("ch%0d chunk valid %b for %0d write headers", b, cv, writes));
+  endtask
+
+  task automatic io_beat();
+    int k;
+    logic [IO_BITS-1:0] r;
+    // A core reset may cut a flit after its first beat
+    if (io_mid && io_mid_resets != core_resets) begin
+      io_mid  = 1'b0;
+      io_next = io_cur + 1;
+      cut_flits++;
+    end
+    if (!io_mid) begin
+      if (io_last) fail("io_last on the first beat of a flit");
+      k = io_next;
+      if (k >= io_count) fail($sformatf("unexpected io flit, token %h", io_token));
+      r = exp_io[k + 1];
+      if ((io_data !== r[1023:0] || io_token !== r[2061:2048] || io_err !== r[2062])
+          && discardable(io_flit(r))) begin
+        while (k < io_count && discardable(io_flit(exp_io[k + 1]))) begin
+          k++;
+          discarded[PORT_IO]++;
+        end
+        if (k >= io_count) fail($sformatf("unexpected io flit after a reset, token %h", io_token));
+        r = exp_io[k + 1];
+      end
+      if (io_data !== r[1023:0] || io_token !== r[2061:2048] || io_err !== r[2062])
+        fail($sformatf("io first beat differs: got token %h err %b data[63:0] %h, expected token %h err %b data[63:0] %h",
+                       io_token, io_err, io_data[63:0], r[2061:2048], r[2062], r[63:0]));
+      check_discard(io_flit(r), beat_since[PORT_IO], $sformatf("io token %h", io_token));
+      io_cur        = k;
+      io_mid        = 1'b1;
+      io_mid_resets = core_resets;
+      done_seq[done_count]   = io_seq(r);
+      done_is_io[done_count] = 1'b1;
+      done_what[done_count]  = $sformatf("io token %h", io_token);
+      done_count++;
+    end else begin
+      r = exp_io[io_cur + 1];
+      if (!io_last) fail("io flit cut: first beat again without io_last");
+      if (io_data !== r[2047:1024] || io_token !== r[2061:2048] || io_err !== r[2062])
+        fail($sformatf("io second beat differs: got token %h err %b data[63:0] %h, expected token %h err %b data[63:0] %h",
+                       io_token, io_err, io_data[63:0], r[2061:2048], r[2062], r[1087:1024]));
+      io_next = io_cur + 1;
+      io_mid  = 1'b0;
+      delivered[PORT_IO]++;
+    end
+  endtask
+
+  // Ordering of the interface specification, 5.4: nothing passes a marked
+  // message of the other path that was dispatched before it and is still owed
+  task automatic check_order(input int n);
+    logic [BANK_BITS-1:0] rb;
+    logic [IO_BITS-1:0]   ri;
+    if (done_is_io[n]) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int k = bank_next[b]; k < bank_count[b]; k++) begin
+          rb = exp_bank[bank_rec[b][k]];
+          if (rec_seq(rb) >= done_seq[n]) break;
+          if (rec_mark(rb) && !discardable(rec_flit(rb)))
+            fail($sformatf("order: %s delivered before marked ch%0d token %h", done_what[n], b,
+                           rec_token(rb)));
+        end
+      end
+    end else begin
+      for (int k = io_next; k < io_count; k++) begin
+        ri = exp_io[k + 1];
+        if (io_seq(ri) >= done_seq[n]) break;
+        if (ri[2063] && !discardable(io_flit(ri)))
+          fail($sformatf("order: %s delivered before marked io token %h", done_what[n],
+                         ri[2061:2048]));
+      end
+    end
+  endtask
+
+  task automatic core_check();
+    bit reset_seen;
+    bit any_valid;
+    reset_seen       = core_resets != core_resets_seen;
+    core_resets_seen = core_resets;
+
+    if (!rst_core_n) begin
+      for (int b = 0; b < 4; b++)
+        if (ch_hdr_valid[b] !== 2'b00 || ch_chunk_valid[b] !== 2'b00)
+          fail($sformatf("ch%0d valid in core reset", b));
+      if (io_valid !== 1'b0) fail("io_valid in core reset");
+      for (int p = 0; p < PORTS; p++) hold[p] = 1'b0;
+      return;
+    end
+
+    for (int b = 0; b < 4; b++)
+      if ($isunknown({ch_hdr_valid[b], ch_chunk_valid[b]}))
+        fail($sformatf("ch%0d valid unknown", b));
+    if ($isunknown(io_valid)) fail("io_valid unknown");
+
+    // Beats held until transferred
+    if (!reset_seen) begin
+      for (int b = 0; b < 4; b++) begin
+        if (hold[b]) begin
+          if (ch_hdr_valid[b] !== held_hv[b] || ch_chunk_valid[b] !== held_cv[b])
+            fail($sformatf("ch%0d valid changed before transfer (%b/%b to %b/%b)", b,
+                           held_hv[b], held_cv[b], ch_hdr_valid[b], ch_chunk_valid[b]));
+          for (int s = 0; s < 2; s++) begin
+            if (held_hv[b][s] && (ch_hdr[b][96*s +: 96] !== held_hdr[b][96*s +: 96]
+                                  || ch_hdr_token[b][14*s +: 14] !== held_ht[b][14*s +: 14]
+                                  || ch_hdr_err[b][s] !== held_he[b][s]))
+              fail($sformatf("ch%0d header slot %0d changed before transfer", b, s));
+            if (held_cv[b][s] && (ch_chunk[b][512*s +: 512] !== held_ck[b][512*s +: 512]
+                                  || ch_chunk_token[b][14*s +: 14] !== held_ct[b][14*s +: 14]
+                                  || ch_chunk_err[b][s] !== held_ce[b][s]))
+              fail($sformatf("ch%0d chunk slot %0d changed before transfer", b, s));
+          end
+        end
+      end
+      if (hold[PORT_IO] && (io_valid !== 1'b1 || io_data !== held_io_data
+                            || io_last !== held_io_last || io_token !== held_io_token
+                            || io_err !== held_io_err))
+        fail("io beat withdrawn or changed before transfer");
+    end
+
+    for (int b = 0; b < 4; b++)
+      if (!hold[b] || reset_seen) beat_since[b] = $realtime;
+    if (!hold[PORT_IO] || reset_seen) beat_since[PORT_IO] = $realtime;
+
+    // Transfers, io first so that a flit finished now counts as delivered
+    done_count = 0;
+    if (io_ready && io_valid) io_beat();
+    for (int b = 0; b < 4; b++)
+      if (ch_ready[b] && (ch_hdr_valid[b] != 2'b00 || ch_chunk_valid[b] != 2'b00))
+        bank_beat(b);
+    for (int n = 0; n < done_count; n++) check_order(n);
+
+    // Beats left waiting
+    for (int b = 0; b < 4; b++) begin
+      any_valid = ch_hdr_valid[b] != 2'b00 || ch_chunk_valid[b] != 2'b00;
+      hold[b]    = any_valid && !ch_ready[b];
+      held_hv[b] = ch_hdr_valid[b];
+      held_hdr[b] = ch_hdr[b];
+      held_ht[b] = ch_hdr_token[b];
+      held_he[b] = ch_hdr_err[b];
+      held_cv[b] = ch_chunk_valid[b];
+      held_ck[b] = ch_chunk[b];
+      held_ct[b] = ch_chunk_token[b];
+      held_ce[b] = ch_chunk_err[b];
+    end
+    hold[PORT_IO] = io_valid && !io_ready;
+    held_io_data  = io_data;
+    held_io_last  = io_last;
+    held_io_token = io_token;
+    held_io_err   = io_err;
+  endtask
+
+  always @(posedge clk_core) begin : core_monitor
+    if (checks_on) core_check();
+  end
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite: reset checks and master
+  // --------------------------------------------------------------------------
+  always @(posedge clk_axi) begin : axi_monitor
+    if (axi_checks_on && !rst_axi_n) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0
+          || axi_arready !== 1'b0 || axi_rvalid !== 1'b0)
+        fail("AXI4-Lite ready or valid high in AXI reset");
+    end
+  end
+
+  task automatic axi_write(input logic [7:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb, input int aw_lead,
+                           output logic [1:0] resp);
+    bit aw_done;
+    bit w_done;
+    int n;
+    bit bvalid;
+    while (axi_busy) axi_edge();
+    axi_edge();
+    axi_awvalid = 1'b1;
+    axi_awaddr  = addr;
+    if (aw_lead == 0) begin
+      axi_wvalid = 1'b1;
+      axi_wdata  = data;
+      axi_wstrb  = strb;
+    end
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    n       = 0;
+    while (!(aw_done && w_done)) begin
+      @(posedge clk_axi);
+      n++;
+      if (axi_bvalid) fail($sformatf("AXI bvalid before the write to 0x%02h was accepted", addr));
+      if (axi_awvalid && axi_awready) aw_done = 1'b1;
+      if (axi_wvalid && axi_wready) w_done = 1'b1;
+      #(SKEW_NS);
+      if (aw_done != w_done)
+        fail($sformatf("AXI write address and data not accepted together (0x%02h)", addr));
+      if (aw_done) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+      end
+      if (n == aw_lead) begin
+        axi_wvalid = 1'b1;
+        axi_wdata  = data;
+        axi_wstrb  = strb;
+      end
+      if (n > 64) fail($sformatf("AXI write to 0x%02h not accepted", addr));
+    end
+    axi_bready = 1'b1;
+    n = 0;
+    do begin
+      @(posedge clk_axi);
+      n++;
+      bvalid = axi_bvalid;
+      resp   = axi_bresp;
+      #(SKEW_NS);
+      if (n > 64) fail($sformatf("AXI write to 0x%02h has no response", addr));
+    end while (!bvalid);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [7:0] addr, output logic [31:0] data,
+                          output logic [1:0] resp);
+    int n;
+    bit handshake;
+    bit rvalid;
+    while (axi_busy) axi_edge();
+    axi_edge();
+    axi_arvalid = 1'b1;
+    axi_araddr  = addr;
+    n = 0;
+    do begin
+      @(posedge clk_axi);
+      n++;
+      if (axi_rvalid) fail($sformatf("AXI rvalid before the read of 0x%02h was accepted", addr));
+      handshake = axi_arready;
+      #(SKEW_NS);
+      if (n > 64) fail($sformatf("AXI read of 0x%02h not accepted", addr));
+    end while (!handshake);
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b1;
+    n = 0;
+    do begin
+      @(posedge clk_axi);
+      n++;
+      rvalid = axi_rvalid;
+      data   = axi_rdata;
+      resp   = axi_rresp;
+      #(SKEW_NS);
+      if (n > 64) fail($sformatf("AXI read of 0x%02h has no data", addr));
+    end while (!rvalid);
+    axi_rready = 1'b0;
+  endtask
+
+  // Address presented from the release of rst_axi_n. Section 7.4 asks for
+  // acceptance in the first cycle after the two-stage synchronizer, which is
+  // the third or fourth clk_axi edge depending on how arready is registered
+  task automatic axi_first_access(input string after);
+    int n;
+    bit handshake;
+    bit rvalid;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_arvalid = 1'b1;
+    axi_araddr  = 8'h00;
+    n = 0;
+    do begin
+      @(posedge clk_axi);
+      n++;
+      if (axi_rvalid) fail("AXI rvalid before the first read was accepted");
+      handshake = axi_arready;
+      #(SKEW_NS);
+      if (n > 16) fail($sformatf("AXI port not ready after %s", after));
+    end while (!handshake);
+    if (n < 3 || n > 4)
+      fail($sformatf("AXI address accepted at edge %0d after %s ends, expected 3 or 4", n, after));
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b1;
+    n = 0;
+    do begin
+      @(posedge clk_axi);
+      n++;
+      rvalid = axi_rvalid;
+      data   = axi_rdata;
+      resp   = axi_rresp;
+      #(SKEW_NS);
+      if (n > 64) fail("AXI first read has no data");
+    end while (!rvalid);
+    if (data !== ID_VALUE || resp !== 2'b00)
+      fail($sformatf("ID read after %s gave %h resp %0d", after, data, resp));
+    axi_rready = 1'b0;
+  endtask
+
+  task automatic link_edge();
+    @(posedge clk_link);
+    #(SKEW_NS);
+  endtask
+
+  task automatic axi_edge();
+    @(posedge clk_axi);
+    #(SKEW_NS);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Link controller
+  // --------------------------------------------------------------------------
+  function automatic bit credits_cover(input logic [63:0] command);
+    return returned_hdr_q - drv_spent_hdr >= int'(command[39:32])
+        && returned_chunk_q - drv_spent_chunk >= int'(command[43:40])
+        && returned_io_q - drv_spent_io >= int'(command[44]);
+  endfunction
+
+  task automatic send_half(input logic [63:0] command, input logic [1023:0] data);
+    int n;
+    bit accepted;
+    realtime edge_time;
+    if (command[9] && !command[10]) begin
+      while (!credits_cover(command)) begin
+        flit_valid = 1'b0;
+        link_edge();
+        if (figure_on && figure_halves > 0) figure_stalls++;
+      end
+    end
+    flit_valid      = 1'b1;
+    flit_data       = data;
+    flit_half       = command[8];
+    drv_spend_hdr   = command[23:16];
+    drv_spend_chunk = command[27:24];
+    drv_spend_io    = command[28];
+    drv_start       = command[9];
+    drv_flit        = command[63:48];
+    n = 0;
+    do begin
+      @(posedge clk_link);
+      accepted  = flit_ready;
+      edge_time = $realtime;
+      #(SKEW_NS);
+      n++;
+      if (n > 100000) fail("half flit never accepted");
+    end while (!accepted);
+    drv_spent_hdr   += int'(command[23:16]);
+    drv_spent_chunk += int'(command[27:24]);
+    drv_spent_io    += int'(command[28]);
+    last_flit_sent   = int'(command[63:48]);
+    flit_valid       = 1'b0;
+    if (figure_on) begin
+      if (figure_halves == 0) figure_first = edge_time;
+      figure_last = edge_time;
+      figure_halves++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Drain: every message owed so far delivered, then credits back
+  // --------------------------------------------------------------------------
+  function automatic bit bank_done(input int b);
+    logic [BANK_BITS-1:0] r;
+    for (int k = bank_next[b]; k < bank_count[b]; k++) begin
+      r = exp_bank[bank_rec[b][k]];
+      if (rec_flit(r) > last_flit_sent) return 1'b1;
+      if (!discardable(rec_flit(r))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit io_done();
+    logic [IO_BITS-1:0] r;
+    if (io_mid && io_mid_resets == core_resets) return 1'b0;
+    for (int k = io_next; k < io_count; k++) begin
+      r = exp_io[k + 1];
+      if (io_flit(r) > last_flit_sent) return 1'b1;
+      if (!discardable(io_flit(r))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain();
+    int n;
+    n = 0;
+    while (!(bank_done(0) && bank_done(1) && bank_done(2) && bank_done(3) && io_done())) begin
+      link_edge();
+      n++;
+      if (n > 10000) begin
+        for (int b = 0; b < 4; b++)
+          if (!bank_done(b))
+            fail($sformatf("drain: ch%0d still owes token %h", b,
+                           rec_token(exp_bank[bank_rec[b][bank_next[b]]])));
+        fail($sformatf("drain: io port still owes token %h",
+                       exp_io[io_next + 1][2061:2048]));
+      end
+    end
+    repeat (48) link_edge();
+    if (returned_hdr - mon_spent_hdr != GRANT_HEADER
+        || returned_chunk - mon_spent_chunk != GRANT_CHUNK
+        || returned_io - mon_spent_io != GRANT_IO)
+      fail($sformatf("idle credits %0d/%0d/%0d, expected %0d/%0d/%0d",
+                     returned_hdr - mon_spent_hdr, returned_chunk - mon_spent_chunk,
+                     returned_io - mon_spent_io, GRANT_HEADER, GRANT_CHUNK, GRANT_IO));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+  task automatic load_case();
+    logic [BANK_BITS-1:0] r;
+    int b;
+    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '0;
+    for (int i = 0; i < BANK_DEPTH; i++) exp_bank[i] = '0;
+    for (int i = 0; i < CHUNK_DEPTH; i++) exp_chunk[i] = '0;
+    for (int i = 0; i < IO_DEPTH; i++) exp_io[i] = '0;
+    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
+    $readmemh({"tests/cases/", test_name, ".bank.hex"}, exp_bank);
+    $readmemh({"tests/cases/", test_name, ".chunk.hex"}, exp_chunk);
+    $readmemh({"tests/cases/", test_name, ".io.hex"}, exp_io);
+    stim_count = int'(stim[0][31:0]);
+    bank_total = int'(exp_bank[0][31:0]);
+    chunk_total = int'(exp_chunk[0][31:0]);
+    io_count   = int'(exp_io[0][31:0]);
+    if (stim_count == 0 || stim_count >= STIM_DEPTH || bank_total >= BANK_DEPTH
+        || chunk_total >= CHUNK_DEPTH || io_count >= IO_DEPTH)
+      fail($sformatf("case files for %s missing or too large", test_name));
+    for (int i = 0; i < 4; i++) begin
+      bank_count[i] = 0;
+      bank_next[i]  = 0;
+    end
+    for (int i = 1; i <= bank_total; i++) begin
+      r = exp_bank[i];
+      b = rec_bank(r);
+      bank_rec[b][bank_count[b]] = i;
+      bank_count[b]++;
+    end
+    io_next = 0;
+  endtask
+
+  task automatic power_up();
+    rst_link_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_axi_n  = 1'b1;
+    #0.1;
+    rst_link_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_axi_n  = 1'b0;
+    repeat (4) link_edge();
+    checks_on     = 1'b1;
+    axi_checks_on = 1'b1;
+    repeat (16) link_edge();
+    rst_link_n   = 1'b1;
+    rst_core_n   = 1'b1;
+    rst_axi_n    = 1'b1;
+    resets_begun = resets_begun + 1;
+    axi_busy = 1'b1;
+    fork
+      begin
+        axi_first_access("power-up");
+        axi_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic run_command(input logic [63:0] command, input logic [1023:0] data);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          cycles;
+    int          pulse_ps;
+    case (int'(command[7:0]))
+      OP_HALF: send_half(command, data);
+
+      OP_IDLE: begin
+        flit_valid = 1'b0;
+        repeat (int'(data[31:0])) link_edge();
+      end
+
+      OP_AXI_WRITE: begin
+        axi_write(data[7:0], data[63:32], data[67:64], int'(data[87:80]), resp);
+        if (resp !== data[73:72])
+          fail($sformatf("AXI write to 0x%02h: resp %0d, expected %0d", data[7:0], resp,
+                         data[73:72]));
+        link_edge();
+      end
+
+      OP_AXI_READ: begin
+        axi_read(data[7:0], value, resp);
+        if (resp !== data[105:104])
+          fail($sformatf("AXI read of 0x%02h: resp %0d, expected %0d", data[7:0], resp,
+                         data[105:104]));
+        if ((value & data[95:64]) !== data[63:32])
+          fail($sformatf("register 0x%02h reads %h, expected %h", data[7:0], value,
+                         data[63:32]));
+        link_edge();
+      end
+
+      OP_READY: begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (data[p]) begin
+            ready_mode[p] = int'(data[11:8]);
+            ready_prob[p] = int'(data[23:16]);
+            ready_left[p] = int'(data[63:32]);
+          end
+        end
+      end
+
+      OP_DRAIN: begin
+        flit_valid = 1'b0;
+        drain();
+      end
+
+      OP_LINK_RESET: begin
+        flit_valid   = 1'b0;
+        rst_link_n   = 1'b0;
+        resets_begun = resets_begun + 1;
+        last_reset_core = 1'b0;
+        last_reset_time = $realtime;
+        drv_spent_hdr   = 0;
+        drv_spent_chunk = 0;
+        drv_spent_io    = 0;
+        repeat (int'(data[31:0])) link_edge();
+        rst_link_n = 1'b1;
+      end
+
+      OP_CORE_RESET: begin
+        rst_core_n   = 1'b0;
+        resets_begun = resets_begun + 1;
+        core_resets  = core_resets + 1;
+        last_reset_core = 1'b1;
+        last_reset_time = $realtime;
+        pulse_ps = int'(data[31:0]);
+        fork
+          begin
+            #(pulse_ps / 1000.0);
+            rst_core_n = 1'b1;
+          end
+        join_none
+      end
+
+      OP_AXI_RESET: begin
+        while (axi_busy) link_edge();
+        axi_busy = 1'b1;
+        cycles = int'(data[31:0]);
+        fork
+          begin
+            axi_edge();
+            rst_axi_n = 1'b0;
+            repeat (cycles) axi_edge();
+            rst_axi_n = 1'b1;
+            axi_first_access("AXI reset");
+            axi_busy = 1'b0;
+          end
+        join_none
+        link_edge();
+      end
+
+      OP_WAIT_CORE: begin
+        flit_valid = 1'b0;
+        repeat (int'(data[31:0])) @(posedge clk_core);
+        link_edge();
+      end
+
+      OP_WAIT_IO_MID: begin
+        flit_valid = 1'b0;
+        cycles = 0;
+        while (!(io_mid && io_valid && !io_ready)) begin
+          link_edge();
+          cycles++;
+          if (cycles > 20000) fail("io port never held a second beat");
+        end
+      end
+
+      OP_FIGURE_START: begin
+        figure_on     = 1'b1;
+        figure_halves = 0;
+        figure_stalls = 0;
+      end
+
+      OP_FIGURE_END: begin
+        figure_on = 1'b0;
+        if (figure_halves < 2) fail("figure window holds no flit");
+        $display("FIGURE link_cycles_per_flit %0.3f",
+                 ((figure_last - figure_first) / link_period_ns + 1.0)
+                 / (figure_halves / 2.0));
+        $display("figure window: %0d flits, %0d credit stall cycles", figure_halves / 2,
+                 figure_stalls);
+      end
+
+      OP_END: begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (delivered[p] == 0)
+            fail($sformatf("%s saw no traffic", p == PORT_IO ? "io port" : $sformatf("ch%0d", p)));
+          $display("%-3s delivered %4d, left undelivered at resets %3d, ready low at most %4d core cycles",
+                   p == PORT_IO ? "io" : $sformatf("ch%0d", p), delivered[p], discarded[p],
+                   low_longest[p]);
+        end
+        if (cut_flits > 0) $display("io flits cut by a core reset: %0d", cut_flits);
+        ended = 1'b1;
+        if (!failed) begin
+          $display("%s: %0d commands, %0d bank and %0d io messages checked", test_name,
+                   stim_count, bank_total, io_count);
+          $display("BENCH PASS");
+        end
+        $finish;
+      end
+
+      default: fail($sformatf("unknown command %0d", command[7:0]));
+    endcase
+  endtask
+
+  initial begin : main
+    real watchdog_us;
+
+    // Quiet inputs and bench state
+    flit_valid  = 1'b0;
+    flit_data   = '0;
+    flit_half   = 1'b0;
+    ch_ready    = 4'hF;
+    io_ready    = 1'b1;
+    axi_awvalid = 1'b0;
+    axi_awaddr  = '0;
+    axi_wvalid  = 1'b0;
+    axi_wdata   = '0;
+    axi_wstrb   = '0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr  = '0;
+    axi_rready  = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    drv_spend_hdr   = '0;
+    drv_spend_chunk = '0;
+    drv_spend_io    = 1'b0;
+    drv_start       = 1'b0;
+    drv_flit        = '0;
+    checks_on       = 1'b0;
+    axi_checks_on   = 1'b0;
+    failed          = 1'b0;
+    ended           = 1'b0;
+    axi_busy        = 1'b0;
+    resets_begun    = 0;
+    core_resets     = 0;
+    last_reset_core = 1'b0;
+    last_reset_time = 0.0;
+    core_resets_seen = 0;
+    seen_begun      = 0;
+    period_open     = 1'b0;
+    ready_low_seen  = 1'b0;
+    period_start    = 0;
+    epoch_now       = 0;
+    grant_phase     = 1'b1;
+    grant_last_nonzero = -2;
+    last_half_accepted = 1'b1;
+    link_cycle      = 0;
+    last_flit_sent  = 0;
+    returned_hdr    = 0;
+    returned_chunk  = 0;
+    returned_io     = 0;
+    mon_spent_hdr   = 0;
+    mon_spent_chunk = 0;
+    mon_spent_io    = 0;
+    drv_spent_hdr   = 0;
+    drv_spent_chunk = 0;
+    drv_spent_io    = 0;
+    figure_on       = 1'b0;
+    figure_halves   = 0;
+    figure_stalls   = 0;
+    io_mid          = 1'b0;
+    io_cur          = 0;
+    io_mid_resets   = 0;
+    done_count      = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = READY_HIGH;
+      ready_prob[p] = 255;
+      ready_left[p] = 0;
+      hold[p]       = 1'b0;
+      beat_since[p] = 0.0;
+      delivered[p]  = 0;
+      discarded[p]  = 0;
+      low_run[p]    = 0;
+      low_longest[p] = 0;
+    end
+    cut_flits = 0;
+    for (int f = 0; f < FLIT_DEPTH; f++) flit_epoch[f] = -1;
+    lfsr = 32'h1234_5678;
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) lfsr = lfsr ^ seed;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    load_case();
+
+    watchdog_us = 50.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog");
+      end
+    join_none
+
+    power_up();
+    for (int pc = 1; pc <= stim_count && !ended && !failed; pc++)
+      run_command(stim[pc][STIM_BITS-1:1024], stim[pc][1023:0]);
+    if (!ended) fail("case ended without END");
+  end
+
+endmodule
