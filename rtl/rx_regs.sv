@@ -1,0 +1,361 @@
+// ----------------------------------------------------------------------------
+// rx_regs.sv : AXI4-Lite register block and error counters
+// ----------------------------------------------------------------------------
+
+module rx_regs (
+  input  logic        clk_axi,
+  input  logic        rst_axi_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        clk_link,
+  input  logic        rst_link_n,
+
+  // AXI4-Lite
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [7:0]  axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [7:0]  axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  // core-domain events
+  input  logic [11:0] bank_corr,
+  input  logic [11:0] bank_uncorr,
+  input  logic        io_parity,
+
+  // link-domain events
+  input  logic        malformed,
+  input  logic        sample_config,
+
+  // configuration
+  output logic [1:0]  interleave,
+  output logic        inj_toggle,
+  output logic [1:0]  inj_bank,
+  output logic [1:0]  inj_target,
+  output logic        inj_double
+);
+
+  import rx_pkg::*;
+
+  localparam logic [31:0] ID_VALUE = 32'h5258_0001;
+  localparam logic [1:0]  OKAY     = 2'd0;
+  localparam logic [1:0]  SLVERR   = 2'd2;
+
+  localparam logic [7:0] ADDR_ID         = 8'h00;
+  localparam logic [7:0] ADDR_CTRL       = 8'h04;
+  localparam logic [7:0] ADDR_STATUS     = 8'h08;
+  localparam logic [7:0] ADDR_INJECT     = 8'h0C;
+  localparam logic [7:0] ADDR_CORR       = 8'h10;
+  localparam logic [7:0] ADDR_UNCORR     = 8'h20;
+  localparam logic [7:0] ADDR_IO_PARITY  = 8'h30;
+  localparam logic [7:0] ADDR_MALFORMED  = 8'h34;
+
+  // ==========================================================================
+  // Core-domain counters
+  // ==========================================================================
+
+  logic [15:0] corr_count [4];
+  logic [15:0] uncorr_count [4];
+  logic [15:0] parity_count;
+
+  function automatic logic [15:0] saturate_add(input logic [15:0] count,
+                                               input logic [2:0] amount);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(amount);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  // The banks' counts come from the far end of each row, so they are
+  // registered first.
+  logic [11:0] corr_in;
+  logic [11:0] uncorr_in;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      corr_in      <= '0;
+      uncorr_in    <= '0;
+      corr_count   <= '{default: '0};
+      uncorr_count <= '{default: '0};
+      parity_count <= '0;
+    end else begin
+      corr_in   <= bank_corr;
+      uncorr_in <= bank_uncorr;
+      for (int b = 0; b < 4; b++) begin
+        corr_count[b]   <= saturate_add(corr_count[b], corr_in[3*b +: 3]);
+        uncorr_count[b] <= saturate_add(uncorr_count[b], uncorr_in[3*b +: 3]);
+      end
+      parity_count <= saturate_add(parity_count, 3'(io_parity));
+    end
+  end
+
+  // ==========================================================================
+  // Core events to the register clock
+  // ==========================================================================
+
+  // clk_axi is clk_core divided by two with rising edges aligned. The phase
+  // is read from a register-clock toggle, and events wait in the core domain
+  // until the next shared edge.
+  logic axi_phase;
+  logic axi_phase_core;
+  logic shared_edge_next;
+  logic uncorr_event;
+  logic uncorr_held;
+  logic parity_held;
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      axi_phase <= 1'b0;
+    end else begin
+      axi_phase <= !axi_phase;
+    end
+  end
+
+  assign shared_edge_next = axi_phase_core == axi_phase;
+  assign uncorr_event     = uncorr_in != 12'd0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      axi_phase_core <= 1'b0;
+      uncorr_held    <= 1'b0;
+      parity_held    <= 1'b0;
+    end else begin
+      axi_phase_core <= axi_phase;
+      uncorr_held    <= uncorr_event || (uncorr_held && !shared_edge_next);
+      parity_held    <= io_parity || (parity_held && !shared_edge_next);
+    end
+  end
+
+  // ==========================================================================
+  // Link-domain malformed count
+  // ==========================================================================
+
+  logic [15:0] malformed_count;
+  logic [15:0] malformed_next;
+  logic [15:0] malformed_gray;
+  logic [1:0]  malformed_events;
+  logic [1:0]  malformed_events_next;
+  logic [1:0]  malformed_events_gray;
+
+  assign malformed_next        = saturate_add(malformed_count, 3'(malformed));
+  assign malformed_events_next = malformed_events + 2'(malformed);
+
+  // The event counter wraps, so STATUS sees events after the count saturates.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      malformed_count       <= '0;
+      malformed_gray        <= '0;
+      malformed_events      <= '0;
+      malformed_events_gray <= '0;
+    end else begin
+      malformed_count       <= malformed_next;
+      malformed_gray        <= bin_to_gray(malformed_next);
+      malformed_events      <= malformed_events_next;
+      malformed_events_gray <= 2'(bin_to_gray(16'(malformed_events_next)));
+    end
+  end
+
+  logic [15:0] malformed_gray_axi;
+  logic [15:0] malformed_axi;
+  logic [1:0]  events_gray_axi;
+  logic [1:0]  events_seen;
+  logic        link_axi_rst_n;
+  logic        malformed_event;
+  logic [2:0]  events_armed;
+
+  // A link reset clears the event counter, and after an AXI reset the
+  // synchronizer takes three cycles to show it. The register side follows
+  // the counter in both cases without setting STATUS.
+  rx_reset_sync u_link_axi_reset (
+    .clk       (clk_axi),
+    .rst_in_n  (rst_link_n),
+    .rst_out_n (link_axi_rst_n)
+  );
+
+  rx_sync #(
+    .WIDTH (18)
+  ) u_malformed_sync (
+    .clk   (clk_axi),
+    .rst_n (rst_axi_n),
+    .d     ({malformed_events_gray, malformed_gray}),
+    .q     ({events_gray_axi, malformed_gray_axi})
+  );
+
+  assign malformed_axi   = gray_to_bin(malformed_gray_axi);
+  assign malformed_event = link_axi_rst_n && events_armed[2]
+                           && events_gray_axi != events_seen;
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      events_seen  <= '0;
+      events_armed <= '0;
+    end else begin
+      events_seen  <= events_gray_axi;
+      events_armed <= {events_armed[1:0], 1'b1};
+    end
+  end
+
+  // ==========================================================================
+  // Write channel
+  // ==========================================================================
+
+  logic       write_take;
+  logic       write_known;
+  logic [1:0] ctrl_interleave;
+  logic [2:0] status;
+  logic [2:0] status_set;
+  logic [2:0] status_clear;
+
+  logic unused_write;
+  assign unused_write = ^{axi_wdata[30:5], axi_wstrb[2:1]};
+
+  assign write_take  = axi_awvalid && axi_wvalid && axi_awready;
+  assign write_known = axi_awaddr == ADDR_CTRL
+                       || axi_awaddr == ADDR_STATUS
+                       || axi_awaddr == ADDR_INJECT
+                       || axi_awaddr == ADDR_ID
+                       || (axi_awaddr >= ADDR_CORR && axi_awaddr <= ADDR_MALFORMED
+                           && axi_awaddr[1:0] == 2'd0);
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+      axi_bvalid  <= 1'b0;
+      axi_bresp   <= OKAY;
+    end else if (write_take) begin
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+      axi_bvalid  <= 1'b1;
+      axi_bresp   <= write_known ? OKAY : SLVERR;
+    end else if (axi_bvalid && axi_bready) begin
+      axi_awready <= 1'b1;
+      axi_wready  <= 1'b1;
+      axi_bvalid  <= 1'b0;
+    end else if (!axi_bvalid) begin
+      axi_awready <= 1'b1;
+      axi_wready  <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  assign status_set   = {parity_held, uncorr_held, malformed_event};
+  assign status_clear = (write_take && axi_awaddr == ADDR_STATUS && axi_wstrb[0])
+                        ? axi_wdata[2:0] : 3'd0;
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      ctrl_interleave <= '0;
+      status          <= '0;
+      inj_toggle      <= 1'b0;
+      inj_bank        <= '0;
+      inj_target      <= '0;
+      inj_double      <= 1'b0;
+    end else begin
+      status <= (status & ~status_clear) | status_set;
+      if (write_take && axi_awaddr == ADDR_CTRL && axi_wstrb[0]) begin
+        ctrl_interleave <= axi_wdata[1:0];
+      end
+      if (write_take && axi_awaddr == ADDR_INJECT) begin
+        if (axi_wstrb[0]) begin
+          inj_bank   <= axi_wdata[1:0];
+          inj_target <= axi_wdata[3:2];
+          inj_double <= axi_wdata[4];
+        end
+        if (axi_wstrb[3] && axi_wdata[31]) begin
+          inj_toggle <= !inj_toggle;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read channel
+  // ==========================================================================
+
+  logic        read_take;
+  logic [31:0] read_value;
+  logic        read_known;
+
+  assign read_take = axi_arvalid && axi_arready;
+
+  always_comb begin
+    read_value = '0;
+    read_known = 1'b1;
+    case (axi_araddr)
+      ADDR_ID:                read_value = ID_VALUE;
+      ADDR_CTRL:              read_value = 32'(ctrl_interleave);
+      ADDR_STATUS:            read_value = 32'(status);
+      ADDR_INJECT:            read_value = {27'd0, inj_double, inj_target, inj_bank};
+      ADDR_CORR:              read_value = 32'(corr_count[0]);
+      ADDR_CORR + 8'h04:      read_value = 32'(corr_count[1]);
+      ADDR_CORR + 8'h08:      read_value = 32'(corr_count[2]);
+      ADDR_CORR + 8'h0C:      read_value = 32'(corr_count[3]);
+      ADDR_UNCORR:            read_value = 32'(uncorr_count[0]);
+      ADDR_UNCORR + 8'h04:    read_value = 32'(uncorr_count[1]);
+      ADDR_UNCORR + 8'h08:    read_value = 32'(uncorr_count[2]);
+      ADDR_UNCORR + 8'h0C:    read_value = 32'(uncorr_count[3]);
+      ADDR_IO_PARITY:         read_value = 32'(parity_count);
+      ADDR_MALFORMED:         read_value = 32'(malformed_axi);
+      default:                read_known = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      axi_arready <= 1'b0;
+      axi_rvalid  <= 1'b0;
+      axi_rdata   <= '0;
+      axi_rresp   <= OKAY;
+    end else if (read_take) begin
+      axi_arready <= 1'b0;
+      axi_rvalid  <= 1'b1;
+      axi_rdata   <= read_value;
+      axi_rresp   <= read_known ? OKAY : SLVERR;
+    end else if (axi_rvalid && axi_rready) begin
+      axi_arready <= 1'b1;
+      axi_rvalid  <= 1'b0;
+    end else if (!axi_rvalid) begin
+      axi_arready <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration to the link side
+  // ==========================================================================
+
+  // Sampled while the link side waits after its reset, then held, so the
+  // data path sees a static value.
+  logic [1:0] interleave_link;
+
+  rx_sync #(
+    .WIDTH (2)
+  ) u_interleave_sync (
+    .clk   (clk_link),
+    .rst_n (rst_link_n),
+    .d     (ctrl_interleave),
+    .q     (interleave_link)
+  );
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      interleave <= '0;
+    end else if (sample_config) begin
+      interleave <= interleave_link;
+    end
+  end
+
+endmodule
