@@ -302,6 +302,10 @@ class, as does each message dropped under 4.6 or 7.2. Once the block is idle,
 the credits returned since reset, less those spent, equal the initial grant.
 A credit leaves at most 9 link cycles after the read that frees its entry.
 
+The link controller must not hold a write's data behind a later message that
+waits for a credit. The data of a write can be the only way for the bank to
+free entries, so holding it back can deadlock both paths.
+
 In normal operation ``flit_ready`` is high; the block does not apply
 back-pressure on the flit stream while credits are honoured. It falls only
 for the resets of section 7, and then only before a first half.
@@ -364,7 +368,8 @@ The rule is built from counts.
   entry, or a sideband parity error in an io flit's first word) takes the
   other path's dispatched count when the error is found, and is held until
   the other path has delivered up to it, or until the other path's head is
-  itself waiting for this path. It is then delivered with its error flag.
+  itself waiting for this path while the other path's output stage holds no
+  undelivered marked message. It is then delivered with its error flag.
   The ordering mark is kept apart from the stored entry and is always
   trusted.
 
@@ -521,8 +526,12 @@ until the reset ends. Counters in the core and link domains are not cleared.
 -----------------------------
 
 A port is ready in the first cycle after its reset ends only where this
-section says so. The AXI4-Lite port accepts an address in the first clk_axi
-cycle after ``rst_axi_n`` is released through its synchronizer.
+section says so. The AXI4-Lite port needs two clk_axi edges to release its
+reset through the synchronizer and a third to raise its registered ready.
+Counting the first rising edge of clk_axi that samples ``rst_axi_n`` high as
+edge 1, ``axi_awready`` and ``axi_arready`` can first be 1 after edge 3, so
+an address is accepted at edge 4 at the earliest. ``axi_awready`` also waits
+until both the write address and its data are presented (8.1).
 
 8 Registers
 ===========
@@ -631,10 +640,11 @@ rst_link_n, rst_core_n          in    async     resets
 scan_en, test_mode              in              scan control
 scan_in[3:0], scan_out[3:0]     in/out          chains: 0, 1 link; 2, 3 core
 bank_id[1:0]                    in    static    strap: channel number
-cfg_inj_toggle                  in    clk_axi   flips for each injection
-cfg_inj_bank[1:0]               in    clk_axi   held while toggle settles
-cfg_inj_target[1:0]             in    clk_axi
-cfg_inj_double                  in    clk_axi
+cfg_inj_toggle                  in    clk_link  flips for each injection
+cfg_inj_bank[1:0]               in    clk_axi   held while the toggle
+                                                settles
+cfg_inj_target[1:0]             in    clk_axi   as cfg_inj_bank
+cfg_inj_double                  in    clk_axi   as cfg_inj_bank
 msg_in_hdr_valid[1:0]           in    clk_link  header slots of the broadcast
 msg_in_hdr_bank[3:0]            in    clk_link  bank of each header
 msg_in_hdr_word[255:0]          in    clk_link  two 128-bit header words
@@ -647,6 +657,8 @@ msg_in_io_dispatched[7:0]       in    clk_core  io dispatched count, synced
 msg_in_io_head_valid            in    clk_core  io head waiting for release
 msg_in_io_head_snap[39:0]       in    clk_core  its bank snapshots
 msg_in_io_head_untrusted        in    clk_core  its snapshots are untrusted
+msg_in_io_out_marked            in    clk_core  io output stage holds an
+                                                undelivered marked flit
 msg_out_*                       out             as msg_in_*
 ret_in_free_hdr[5:0]            in    clk_link  headers freed this cycle
 ret_in_free_chunk[5:0]          in    clk_link  chunks freed this cycle
@@ -695,7 +707,8 @@ synchronizers of each lane's count and added, so it may lag the true count by
 a few cycles but never runs ahead of it. ``head_valid`` and ``head_snap`` give
 the next header in order that has not yet been released, and ``head_wait`` is
 1 when that header waits for the io path (its snapshot is ahead of the io
-delivered count, or its entry is untrusted). ``ready`` is 0 from a reset of
+delivered count, or its entry is untrusted) and the bank's output stage holds
+no undelivered marked header. ``ready`` is 0 from a reset of
 either domain until the discard of section 7 has ended. ``corr`` and
 ``uncorr`` count header and chunk words corrected or found uncorrectable in
 this core cycle.

@@ -2,9 +2,7 @@
 // rx_bank.sv : bank partition of the receive steering block
 // ----------------------------------------------------------------------------
 
-module rx_bank #(
-  parameter int DATA_LANES = 2
-) (
+module rx_bank (
   input  logic           clk_link,
   input  logic           clk_core,
   input  logic           rst_link_n,
@@ -84,6 +82,8 @@ module rx_bank #(
   output logic [1:0]     ch_chunk_err,
   input  logic           ch_ready
 );
+
+  import rx_pkg::DATA_LANES;
 
   // ==========================================================================
   // Resets

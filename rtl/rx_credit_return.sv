@@ -2,9 +2,7 @@
 // rx_credit_return.sv : per-class credit accumulation and initial grant
 // ----------------------------------------------------------------------------
 
-module rx_credit_return #(
-  parameter int DATA_LANES = 2
-) (
+module rx_credit_return (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -23,6 +21,8 @@ module rx_credit_return #(
   output logic [4:0] credit_chunk,
   output logic [4:0] credit_io
 );
+
+  import rx_pkg::DATA_LANES;
 
   localparam int PENDING_WIDTH = 10;
   localparam int GRANT_HDR     = 256;

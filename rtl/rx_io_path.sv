@@ -22,7 +22,7 @@ module rx_io_path (
   input  logic          quiet,
   output logic [1:0]    free_flits,
 
-  // injection, register clock
+  // injection: link-domain toggle, target held from the registers
   input  logic          inj_toggle,
   input  logic [1:0]    inj_target,
 

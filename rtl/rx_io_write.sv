@@ -15,7 +15,7 @@ module rx_io_write (
   input  logic [15:0]   io_parity,
   input  logic [39:0]   bank_snap,
 
-  // injection, register clock
+  // injection: link-domain toggle, target held from the registers
   input  logic          inj_toggle,
   input  logic [1:0]    inj_target,
 
@@ -64,18 +64,8 @@ module rx_io_write (
   // Injection
   // ==========================================================================
 
-  logic toggle_sync;
   logic toggle_seen;
   logic armed;
-
-  rx_sync #(
-    .WIDTH (1)
-  ) u_toggle_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (inj_toggle),
-    .q     (toggle_sync)
-  );
 
   assign inject_now = armed && io_valid && io_first;
 
@@ -84,8 +74,8 @@ module rx_io_write (
       toggle_seen <= 1'b0;
       armed       <= 1'b0;
     end else begin
-      toggle_seen <= toggle_sync;
-      if (toggle_sync != toggle_seen) begin
+      toggle_seen <= inj_toggle;
+      if (inj_toggle != toggle_seen) begin
         armed <= inj_target == 2'd3;
       end else if (inject_now) begin
         armed <= 1'b0;

@@ -16,6 +16,10 @@ package rx_pkg;
   localparam int LANE_ADDR_WIDTH  = 7;
   localparam int LANE_PTR_WIDTH   = 8;
 
+  // Chunk lanes of a bank. The bank is hardened with this value, so it is
+  // set here and never as a parameter of an instance.
+  localparam int DATA_LANES       = 2;
+
   // ==========================================================================
   // Header word (128,120)
   // ==========================================================================

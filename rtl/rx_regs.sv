@@ -239,12 +239,10 @@ module rx_regs (
       axi_bvalid  <= 1'b1;
       axi_bresp   <= write_known ? OKAY : SLVERR;
     end else if (axi_bvalid && axi_bready) begin
-      axi_awready <= 1'b1;
-      axi_wready  <= 1'b1;
       axi_bvalid  <= 1'b0;
     end else if (!axi_bvalid) begin
-      axi_awready <= 1'b1;
-      axi_wready  <= 1'b1;
+      axi_awready <= axi_awvalid && axi_wvalid;
+      axi_wready  <= axi_awvalid && axi_wvalid;
     end
   end
 
@@ -260,7 +258,6 @@ module rx_regs (
     if (!rst_axi_n) begin
       ctrl_interleave <= '0;
       status          <= '0;
-      inj_toggle      <= 1'b0;
       inj_bank        <= '0;
       inj_target      <= '0;
       inj_double      <= 1'b0;
@@ -269,18 +266,76 @@ module rx_regs (
       if (write_take && axi_awaddr == ADDR_CTRL && axi_wstrb[0]) begin
         ctrl_interleave <= axi_wdata[1:0];
       end
-      if (write_take && axi_awaddr == ADDR_INJECT) begin
-        if (axi_wstrb[0]) begin
-          inj_bank   <= axi_wdata[1:0];
-          inj_target <= axi_wdata[3:2];
-          inj_double <= axi_wdata[4];
-        end
-        if (axi_wstrb[3] && axi_wdata[31]) begin
-          inj_toggle <= !inj_toggle;
-        end
+      if (write_take && axi_awaddr == ADDR_INJECT && axi_wstrb[0]) begin
+        inj_bank   <= axi_wdata[1:0];
+        inj_target <= axi_wdata[3:2];
+        inj_double <= axi_wdata[4];
       end
     end
   end
+
+  // ==========================================================================
+  // Injection request
+  // ==========================================================================
+
+  // GO raises a request level that the link side acknowledges with its
+  // synchronized copy. The toggle that the banks and the io path watch lives
+  // in the link domain, so an AXI reset only drops the request and never
+  // shows them an edge. A GO that finds a handshake in progress is held.
+  logic inj_go;
+  logic inj_go_held;
+  logic inj_launch;
+  logic inj_request;
+  logic inj_request_link;
+  logic inj_request_seen;
+  logic inj_ack;
+
+  assign inj_go     = write_take && axi_awaddr == ADDR_INJECT && axi_wstrb[3] && axi_wdata[31];
+  assign inj_launch = (inj_go || inj_go_held) && !inj_request && !inj_ack;
+
+  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      inj_go_held <= 1'b0;
+      inj_request <= 1'b0;
+    end else begin
+      inj_go_held <= (inj_go || inj_go_held) && !inj_launch;
+      if (inj_launch) begin
+        inj_request <= 1'b1;
+      end else if (inj_ack) begin
+        inj_request <= 1'b0;
+      end
+    end
+  end
+
+  rx_sync #(
+    .WIDTH (1)
+  ) u_inject_sync (
+    .clk   (clk_link),
+    .rst_n (rst_link_n),
+    .d     (inj_request),
+    .q     (inj_request_link)
+  );
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      inj_request_seen <= 1'b0;
+      inj_toggle       <= 1'b0;
+    end else begin
+      inj_request_seen <= inj_request_link;
+      if (inj_request_link && !inj_request_seen) begin
+        inj_toggle <= !inj_toggle;
+      end
+    end
+  end
+
+  rx_sync #(
+    .WIDTH (1)
+  ) u_inject_ack_sync (
+    .clk   (clk_axi),
+    .rst_n (rst_axi_n),
+    .d     (inj_request_link),
+    .q     (inj_ack)
+  );
 
   // ==========================================================================
   // Read channel

@@ -17,9 +17,25 @@ module rx_secded_dec #(
 
   localparam logic [2047:0] COLUMNS = rx_pkg::secded_columns(R);
 
+  // Syndromes of one flipped bit, data or check, as a table. The flags are
+  // looked up from it rather than from the OR of the data flips, so that they
+  // need not wait for the K compares.
+  function automatic logic [(1<<R)-1:0] correctable_table();
+    logic [(1<<R)-1:0] table_bits;
+    table_bits = '0;
+    for (int j = 0; j < R; j++) begin
+      table_bits[1 << j] = 1'b1;
+    end
+    for (int i = 0; i < K; i++) begin
+      table_bits[COLUMNS[16*i +: R]] = 1'b1;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [(1<<R)-1:0] CORRECTABLE = correctable_table();
+
   logic [K-1:0] flip;
   logic         zero;
-  logic         check_bit_hit;
 
   // data bit flips
   for (genvar i = 0; i < K; i++) begin : g_bit
@@ -30,8 +46,7 @@ module rx_secded_dec #(
 
   // outcome
   assign zero          = syndrome == '0;
-  assign check_bit_hit = !zero && ((syndrome & (syndrome - R'(1))) == '0);
-  assign corrected     = (|flip) || check_bit_hit;
+  assign corrected     = CORRECTABLE[syndrome];
   assign uncorrectable = !zero && !corrected;
 
 endmodule

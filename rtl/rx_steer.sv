@@ -2,9 +2,7 @@
 // rx_steer.sv : receive steering block, top level
 // ----------------------------------------------------------------------------
 
-module rx_steer #(
-  parameter int DATA_LANES = 2
-) (
+module rx_steer (
   input  logic          clk_link,
   input  logic          clk_core,
   input  logic          clk_axi,
@@ -248,9 +246,7 @@ module rx_steer #(
   logic [5:0]    east1_corr;
   logic [5:0]    east1_uncorr;
 
-  rx_bank #(
-    .DATA_LANES (DATA_LANES)
-  ) u_bank0 (
+  rx_bank u_bank0 (
     .clk_link                  (clk_link),
     .clk_core                  (clk_core),
     .rst_link_n                (rst_link_n),
@@ -319,9 +315,7 @@ module rx_steer #(
     .ch_ready                  (ch0_ready)
   );
 
-  rx_bank #(
-    .DATA_LANES (DATA_LANES)
-  ) u_bank1 (
+  rx_bank u_bank1 (
     .clk_link                  (clk_link),
     .clk_core                  (clk_core),
     .rst_link_n                (rst_link_n),
@@ -390,9 +384,7 @@ module rx_steer #(
     .ch_ready                  (ch1_ready)
   );
 
-  rx_bank #(
-    .DATA_LANES (DATA_LANES)
-  ) u_bank2 (
+  rx_bank u_bank2 (
     .clk_link                  (clk_link),
     .clk_core                  (clk_core),
     .rst_link_n                (rst_link_n),
@@ -461,9 +453,7 @@ module rx_steer #(
     .ch_ready                  (ch2_ready)
   );
 
-  rx_bank #(
-    .DATA_LANES (DATA_LANES)
-  ) u_bank3 (
+  rx_bank u_bank3 (
     .clk_link                  (clk_link),
     .clk_core                  (clk_core),
     .rst_link_n                (rst_link_n),
@@ -660,6 +650,8 @@ module rx_steer #(
   logic [1:0]    drop_chunk_unpack;
   logic [1:0]    drop_chunk_dispatch;
   logic          malformed;
+  logic          lane_drop;
+  logic          malformed_half;
   logic [39:0]   bank_snap;
   logic [7:0]    io_dispatched_gray;
 
@@ -708,6 +700,7 @@ module rx_steer #(
     .bank_dispatched    (bank_snap),
     .io_dispatched_gray (io_dispatched_gray),
     .drop_chunk         (drop_chunk_dispatch),
+    .lane_drop          (lane_drop),
     .row_hdr_valid      (row_hdr_valid),
     .row_hdr_bank       (row_hdr_bank),
     .row_hdr_word       (row_hdr_word),
@@ -715,6 +708,10 @@ module rx_steer #(
     .row_chunk_bank     (row_chunk_bank),
     .row_chunk_word     (row_chunk_word)
   );
+
+  // The unpacker's flag and the lane drop belong to the same half in the
+  // same cycle, so a half with both counts once.
+  assign malformed_half = malformed || lane_drop;
 
   // ==========================================================================
   // io path
@@ -766,9 +763,7 @@ module rx_steer #(
   // Credits
   // ==========================================================================
 
-  rx_credit_return #(
-    .DATA_LANES (DATA_LANES)
-  ) u_credit (
+  rx_credit_return u_credit (
     .clk                 (clk_link),
     .rst_n               (link_rst_n),
     .free_hdr            (free_hdr),
@@ -815,7 +810,7 @@ module rx_steer #(
     .bank_corr     (bank_corr),
     .bank_uncorr   (bank_uncorr),
     .io_parity     (io_parity),
-    .malformed     (malformed),
+    .malformed     (malformed_half),
     .sample_config (sample_config),
     .interleave    (interleave),
     .inj_toggle    (inj_toggle),

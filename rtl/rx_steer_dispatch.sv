@@ -25,6 +25,7 @@ module rx_steer_dispatch (
   output logic [39:0]    bank_dispatched,
   output logic [7:0]     io_dispatched_gray,
   output logic [1:0]     drop_chunk,
+  output logic           lane_drop,
 
   // broadcast, one copy for each row
   output logic [1:0][1:0]    row_hdr_valid,
@@ -213,13 +214,33 @@ module rx_steer_dispatch (
     assign chunk_word[CHUNK_WORD_WIDTH*c + CHUNK_TAG_LSB +: CHUNK_TAG_DATA + CHUNK_TAG_CHECK] =
       {tag_check, tag};
 
-    // A chunk whose header was discarded by a core reset is dropped here.
-    assign chunk_send[c]         = chunk_valid[c] && !owner[c].discarded;
     assign chunk_bank[2*c +: 2] = owner[c].bank;
   end
 
+  // ==========================================================================
+  // Chunk drops
+  // ==========================================================================
+
+  // A chunk whose header was discarded by a core reset is dropped here.
+  logic [1:0] chunk_kept;
+
+  assign chunk_kept[0] = chunk_valid[0] && !owner[0].discarded;
+  assign chunk_kept[1] = chunk_valid[1] && !owner[1].discarded;
+
+  // With one lane a bank writes one chunk a cycle, so the later of two
+  // chunks for the same bank is dropped and the half counts as malformed.
+  if (DATA_LANES == 1) begin : g_one_lane
+    assign lane_drop = (&chunk_kept) && chunk_bank[1:0] == chunk_bank[3:2];
+  end else begin : g_two_lanes
+    assign lane_drop = 1'b0;
+  end
+
+  assign chunk_send[0] = chunk_kept[0];
+  assign chunk_send[1] = chunk_kept[1] && !lane_drop;
+
   assign drop_chunk = 2'(chunk_valid[0] && owner[0].discarded)
-                      + 2'(chunk_valid[1] && owner[1].discarded);
+                      + 2'(chunk_valid[1] && owner[1].discarded)
+                      + 2'(lane_drop);
 
   // ==========================================================================
   // Broadcast registers

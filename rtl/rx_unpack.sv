@@ -175,6 +175,7 @@ module rx_unpack (
   logic [1:0]       start_valid;
   logic [SLOTS-1:0] start_slot [2];
   logic [1:0][1:0] hdr_before;
+  logic [1:0][1:0] done_ahead;
   logic [1:0]       complete;
 
   always_comb begin
@@ -202,6 +203,18 @@ module rx_unpack (
         hdr_before[j][0] = hdr_before[j][0] || (start_slot[j][s] && first_seen[s]);
         hdr_before[j][1] = hdr_before[j][1] || (start_slot[j][s] && second_seen[s]);
       end
+    end
+  end
+
+  // done_ahead[c][k]: the c-th chunk to complete in this half ends in a slot
+  // before header k, so at least 4c+4 positions precede the header.
+  always_comb begin
+    done_ahead = '0;
+    for (int s = 1; s < SLOTS; s++) begin
+      done_ahead[0][0] = done_ahead[0][0] || (hdr_first[s] && pos[s][3:2] != 2'd0);
+      done_ahead[0][1] = done_ahead[0][1] || (hdr_second[s] && pos[s][3:2] != 2'd0);
+      done_ahead[1][0] = done_ahead[1][0] || (hdr_first[s] && pos[s][3]);
+      done_ahead[1][1] = done_ahead[1][1] || (hdr_second[s] && pos[s][3]);
     end
   end
 
@@ -260,6 +273,7 @@ module rx_unpack (
   logic [2:0][SLOTS-1:0]      s1_keep_select;
   logic [1:0]                 s1_start_valid;
   logic [1:0][1:0]            s1_hdr_before;
+  logic [1:0][1:0]            s1_done_ahead;
   logic [1:0]                 s1_complete;
   logic [1:0]                 s1_write;
   logic [1:0]                 s1_mark;
@@ -283,6 +297,7 @@ module rx_unpack (
       s1_keep_select  <= '0;
       s1_start_valid  <= '0;
       s1_hdr_before   <= '0;
+      s1_done_ahead   <= '0;
       s1_complete     <= '0;
       s1_write        <= '0;
       s1_mark         <= '0;
@@ -302,6 +317,7 @@ module rx_unpack (
       s1_keep_select  <= keep_select;
       s1_start_valid  <= start_valid;
       s1_hdr_before   <= hdr_before;
+      s1_done_ahead   <= done_ahead;
       s1_complete     <= complete;
       s1_write        <= lead_write;
       s1_mark         <= lead_mark;
@@ -349,12 +365,12 @@ module rx_unpack (
 
   // unclaimed counts write headers that no chunk start has claimed yet, and
   // claimed_busy marks a chunk in progress that holds a header, so the two
-  // together are the write headers that still await a chunk. A chunk start
+  // together are the write headers that still await a chunk. Each holds an
+  // entry of the dispatch queue until its chunk completes. A chunk start
   // claims the oldest unclaimed header, including one earlier in the same
   // half; with none, the chunk is dropped when it completes.
   logic [3:0] unclaimed;
   logic       claimed_busy;
-  logic [3:0] awaiting;
   logic       accept_write0;
   logic       accept_write1;
   logic       accept0;
@@ -369,14 +385,34 @@ module rx_unpack (
   logic [1:0] orphan_drops;
   logic [3:0] unclaimed_next;
 
-  assign awaiting = unclaimed + 4'(claimed_busy);
+  // The limit of eight is judged in slot order, so a chunk that completes in
+  // an earlier slot of the half frees its entry before a later header is
+  // judged. Only seven or eight waiting can refuse a header. Every chunk
+  // start then finds a header to claim, so only the chunk in progress at the
+  // start of the half can complete without freeing an entry.
+  logic waiting_full;
+  logic waiting_seven;
+  logic first_owned;
+  logic free_first;
+  logic free_second;
+  logic free_second_two;
 
-  // The limit is judged at the start of the half flit, counting the half's
-  // earlier write headers.
+  assign waiting_full  = unclaimed == 4'(QUEUE_DEPTH)
+                         || (unclaimed == 4'(QUEUE_DEPTH - 1) && claimed_busy);
+  assign waiting_seven = (unclaimed == 4'(QUEUE_DEPTH - 1) && !claimed_busy)
+                         || (unclaimed == 4'(QUEUE_DEPTH - 2) && claimed_busy);
+  assign first_owned   = s1_resid_zero || claimed_busy;
+
+  assign free_first      = (s1_done_ahead[0][0] && first_owned) || s1_done_ahead[1][0];
+  assign free_second     = (s1_done_ahead[0][1] && first_owned) || s1_done_ahead[1][1];
+  assign free_second_two = s1_done_ahead[1][1] && first_owned;
+
   assign accept_write0 = pick_valid[0] && pick_write[0]
-                         && awaiting < 4'(QUEUE_DEPTH);
+                         && (!waiting_full || free_first);
   assign accept_write1 = pick_valid[1] && pick_write[1]
-                         && awaiting + 4'(accept_write0) < 4'(QUEUE_DEPTH);
+                         && (waiting_full
+                               ? (accept_write0 ? free_second_two : free_second)
+                               : (!waiting_seven || !accept_write0 || free_second));
   assign accept0       = pick_valid[0] && (!pick_write[0] || accept_write0);
   assign accept1       = pick_valid[1] && (!pick_write[1] || accept_write1);
 
