@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------------
+# rx_bank.sdc : bank partition constraints, func and shift
+# ----------------------------------------------------------------------------
+# Times in ps, loads in fF.
+
+# ================================================================ mode
+# Sign-off runs func and shift. Synthesis and layout run as "flow": func
+# clocks with scan_en and test_mode left free, so that shift paths get hold
+# repair.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# ================================================================ clocks
+if {$mode eq "shift"} {
+    set link_period 5000.0
+    set core_period 5000.0
+} else {
+    set link_period 1000.0
+    set core_period 740.74
+}
+
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+if {$mode eq "shift"} {
+    set_clock_uncertainty -setup 150.0 [all_clocks]
+} else {
+    set_clock_uncertainty -setup 30.0 [get_clocks clk_link]
+    set_clock_uncertainty -setup 22.3 [get_clocks clk_core]
+}
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# ================================================================ derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register file has a typical view only, so it takes 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ================================================================ test control
+if {$mode eq "func"} {
+    # Functional mode: scan shift and test bypasses are off.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+    # Shift mode: the tester holds scan_en and test_mode high.
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# ================================================================ drivers and loads
+# Views of the placed bank are written with NO_PORT_DRIVERS set, because a
+# driving cell on the clock ports would be counted into every arc.
+if {![info exists ::env(NO_PORT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ================================================================ budgets
+# Derived in the budget notes of the floorplan. The bank is placed four times
+# under one set of budgets, so each port takes its worst placement.
+set msg_arrival     260.0
+set msg_pass        140.0
+set return_arrival  110.0
+set return_pass     130.0
+set return_required 190.0
+set channel_delay   565.0
+
+# ================================================================ clk_link
+set link [at_mean_arrival clk_link]
+
+# broadcast, link fields
+set msg_link [get_ports {msg_in_hdr_* msg_in_chunk_* msg_in_quiet}]
+set_input_delay {*}$link -max $msg_arrival $msg_link
+set_input_delay {*}$link -min 0.0          $msg_link
+
+# returns, link fields
+set free_in  [get_ports ret_in_free_*]
+set free_out [get_ports ret_out_free_*]
+set_input_delay  {*}$link -max $return_arrival  $free_in
+set_input_delay  {*}$link -min 0.0              $free_in
+set_output_delay {*}$link -max $return_required $free_out
+set_output_delay {*}$link -min 0.0              $free_out
+
+# scan chains 0 and 1
+set scan_link_in  [get_ports {scan_in[0] scan_in[1]}]
+set scan_link_out [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay  {*}$link -max [expr {0.2 * $link_period}] $scan_link_in
+set_input_delay  {*}$link -min 0.0                         $scan_link_in
+set_output_delay {*}$link -max [expr {0.2 * $link_period}] $scan_link_out
+set_output_delay {*}$link -min 0.0                         $scan_link_out
+
+# ================================================================ clk_core
+set core [at_mean_arrival clk_core]
+
+# broadcast, io ordering fields
+set msg_core [get_ports msg_in_io_*]
+set_input_delay {*}$core -max $msg_arrival $msg_core
+set_input_delay {*}$core -min 0.0          $msg_core
+
+# returns, core fields
+set order_in  [get_ports {ret_in_delivered* ret_in_dispatched* ret_in_head_* ret_in_ready* ret_in_corr* ret_in_uncorr*}]
+set order_out [get_ports {ret_out_delivered* ret_out_dispatched* ret_out_head_* ret_out_ready* ret_out_corr* ret_out_uncorr*}]
+set_input_delay  {*}$core -max $return_arrival  $order_in
+set_input_delay  {*}$core -min 0.0              $order_in
+set_output_delay {*}$core -max $return_required $order_out
+set_output_delay {*}$core -min 0.0              $order_out
+
+# channel port
+set channel_out [get_ports ch_* -filter "direction == output"]
+set_input_delay  {*}$core -max $channel_delay [get_ports ch_ready]
+set_input_delay  {*}$core -min 0.0            [get_ports ch_ready]
+set_output_delay {*}$core -max $channel_delay $channel_out
+set_output_delay {*}$core -min 0.0            $channel_out
+
+# scan chains 2 and 3
+set scan_core_in  [get_ports {scan_in[2] scan_in[3]}]
+set scan_core_out [get_ports {scan_out[2] scan_out[3]}]
+set_input_delay  {*}$core -max [expr {0.2 * $core_period}] $scan_core_in
+set_input_delay  {*}$core -min 0.0                         $scan_core_in
+set_output_delay {*}$core -max [expr {0.2 * $core_period}] $scan_core_out
+set_output_delay {*}$core -min 0.0                         $scan_core_out
+
+# ================================================================ pass-through
+# The broadcast and the returns cross the bank without a register. Each bound
+# counts from the port's declared arrival, so it is that arrival plus the
+# wire and buffers allowed across the bank.
+set_max_delay [expr {$msg_arrival + $msg_pass}] \
+    -from [get_ports msg_in_*] -to [get_ports msg_out_*]
+# The returns' bound also takes in the output delay of ret_out.
+set_max_delay [expr {$return_arrival + $return_pass + $return_required}] \
+    -from [get_ports ret_in_*] -to [get_ports ret_out_*]
+
+# ================================================================ crossings
+# Link and core are asynchronous. Every crossing is a Gray-coded FIFO pointer
+# or a synchronizer, so it needs only a bound that keeps the bits of one
+# pointer within one core period of each other.
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_max_delay 740.74 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+
+# ================================================================ asynchronous inputs
+# Resets assert asynchronously and are released by a synchronizer in their
+# own domain, so they need a bound of one period and no hold check.
+set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_link_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports {rst_link_n rst_core_n}]
+
+# The injection controls come from the register block on clk_axi, which the
+# bank does not have. A toggle synchronizer takes them in, so they only need
+# a bound of one core period and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_inj_*]
+set_false_path -hold -from [get_ports cfg_inj_*]
+
+# The bank number is a strap tied off at the top, static in every mode.
+set_max_delay $link_period -ignore_clock_latency -from [get_ports bank_id*]
+set_false_path -hold -from [get_ports bank_id*]
+
+if {$mode eq "flow"} {
+    # In layout scan_en and test_mode are free, but each sign-off mode holds
+    # them constant, so they only need a bound and no hold check.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# rx_bank.tcl : bank partition settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ================================================================ floorplan
+# Outline in um, from the synthesized area at the starting utilization and
+# the aspect that the top's outline needs (budget notes, section 2). Width
+# and height are multiples of 0.432 and 0.192 um, so that every copy, the
+# mirrored ones too, has its pins on the top's tracks.
+set die_size        {121.392 148.032}
+set core_margin     1.08
+set utilization     0.63
+set routing_layers  {M2 M6}
+
+# Register file columns, west to east. R0 has its pins on the west edge and
+# MY on the east edge, so each pair stands back to back and faces the logic
+# channels on either side. Each column takes the next macros, in name order,
+# of those matching its pattern, stacked upwards from macro_base.
+set macro_base      18.36
+set macro_halo      1.08
+set macro_columns {
+    {R0 {g_chunk_lane\[0\]} 3}
+    {MY {g_chunk_lane\[0\]} 3}
+    {R0 {g_chunk_lane\[0\]} 3}
+    {MY {g_hdr_lane\[0\]}   2}
+    {R0 {g_hdr_lane\[1\]}   2}
+    {MY {g_chunk_lane\[1\]} 3}
+    {R0 {g_chunk_lane\[1\]} 3}
+    {MY {g_chunk_lane\[1\]} 3}
+}
+
+# Pins by edge: the span as shares of the edge, south to north or west to
+# east, and the layers taken in turn. The east edge repeats the west edge pin
+# by pin, so msg_out and ret_in line up with msg_in and ret_out of the
+# neighbouring bank.
+set west_pins       {msg_in_* ret_out_*}
+set west_span       {0.5 1.0}
+set side_layers     {M4 M6}
+set south_pins      {ch_*}
+set south_span      {0.02 0.98}
+set south_layers    {M5 M3}
+set north_pins      {clk_link clk_core rst_link_n rst_core_n scan_* test_mode cfg_* bank_id*}
+set north_span      {0.3 0.7}
+set north_layers    {M5}
+
+# ================================================================ power grid
+# M1 and M2 follow the rows; M5 and M6 straps, the M6 ones made the bank's
+# supply pins for the top's M7 straps.
+set rail_width      0.018
+set strap_m5        {-width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6        {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# ================================================================ scan
+# Chains by clock port, numbered as the scan_in and scan_out bits.
+set scan_chains     {clk_link {0 1} clk_core {2 3}}
+
+# Inputs that reach a synchronizer's first stage straight from the port.
+set scan_async_inputs {cfg_inj_*}
+
+# ================================================================ placement
+set place_density   0.70

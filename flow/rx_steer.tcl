@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# rx_steer.tcl : top-level settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ================================================================ floorplan
+# The outline is an L: a box of aspect 1.5, with the upper-left share of its
+# width and height notched out for the link controller. Its height follows
+# from the banks, the row channel and the two edge strips (budget notes,
+# section 2).
+set aspect          1.5
+set notch_share     {0.4 0.5}
+set core_margin     1.08
+set strip_bottom    7.56
+set strip_top       7.56
+set row_channel     10.752
+set bank_gap        2.16
+set column_least    45.0
+set routing_layers  {M2 M7}
+
+# Banks: instance, row (lower or upper), side (west or east), orientation.
+# The upper row is mirrored about x so that its message pins face the row
+# channel and the notch corner.
+set banks {
+    u_bank0 lower west R0
+    u_bank1 lower east R0
+    u_bank2 upper west MX
+    u_bank3 upper east MX
+}
+set bank_halo       1.08
+
+# Bank origins on this grid keep the banks' pins on the top's tracks.
+set bank_grid       {0.432 0.192}
+
+# io buffer register files: one row of back-to-back pairs along the bottom
+# of the hub, pins facing the channels between the pairs.
+set io_macro_base   2.16
+set macro_halo      1.08
+
+# Pins. The notch's bottom edge lies inside the die box, so its pins stand
+# just below the notch.
+set notch_pins      {flit_* clk_link rst_link_n credit_* io_*}
+set notch_layers    {M5 M7}
+set west_pins       {clk_core clk_axi rst_core_n rst_axi_n test_mode scan_*}
+set side_layers     {M4 M6}
+set east_pins       {axi_*}
+set upper_ch_layer  M7
+
+# ================================================================ power grid
+# M8 and M9 carry the supply over the die; M7 takes it down to the banks' M6
+# pins and to the M5 and M6 straps of the top's own rows.
+set rail_width      0.018
+set strap_m5        {-width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3}
+set strap_m6        {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513}
+set strap_m7        {-width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0}
+set strap_m8        {-width 1.6   -spacing 0.4   -pitch 21.6 -offset 2.0}
+set strap_m9        {-width 1.6   -spacing 0.4   -pitch 21.6 -offset 2.0}
+
+# ================================================================ scan
+# The top's own chains; chains 0 to 15 pass through the banks in the RTL.
+set scan_chains     {clk_link {16 17} clk_core {18 19} clk_axi {20}}
+set scan_async_inputs {}
+
+# ================================================================ placement
+set place_density   0.60
