@@ -707,8 +707,10 @@ synchronizers of each lane's count and added, so it may lag the true count by
 a few cycles but never runs ahead of it. ``head_valid`` and ``head_snap`` give
 the next header in order that has not yet been released, and ``head_wait`` is
 1 when that header waits for the io path (its snapshot is ahead of the io
-delivered count, or its entry is untrusted) and the bank's output stage holds
-no undelivered marked header. ``ready`` is 0 from a reset of
+delivered count, or its entry is untrusted) and no marked header of the bank
+is released but undelivered. Because it returns a few cycles after the io
+delivered count moves, the io path uses it only when no marked io flit has
+been on its port in the last six core cycles. ``ready`` is 0 from a reset of
 either domain until the discard of section 7 has ended. ``corr`` and
 ``uncorr`` count header and chunk words corrected or found uncorrectable in
 this core cycle.

@@ -32,6 +32,7 @@ module rx_bank (
   input  logic           msg_in_io_head_valid,
   input  logic [39:0]    msg_in_io_head_snap,
   input  logic           msg_in_io_head_untrusted,
+  input  logic           msg_in_io_out_marked,
 
   // broadcast out
   output logic [1:0]     msg_out_hdr_valid,
@@ -46,6 +47,7 @@ module rx_bank (
   output logic           msg_out_io_head_valid,
   output logic [39:0]    msg_out_io_head_snap,
   output logic           msg_out_io_head_untrusted,
+  output logic           msg_out_io_out_marked,
 
   // returns in
   input  logic [5:0]     ret_in_free_hdr,
@@ -127,6 +129,7 @@ module rx_bank (
   assign msg_out_io_head_valid     = msg_in_io_head_valid;
   assign msg_out_io_head_snap      = msg_in_io_head_snap;
   assign msg_out_io_head_untrusted = msg_in_io_head_untrusted;
+  assign msg_out_io_out_marked     = msg_in_io_out_marked;
 
   // ==========================================================================
   // Scan
@@ -273,6 +276,7 @@ module rx_bank (
     .io_head_valid        (msg_in_io_head_valid),
     .io_head_snap         (msg_in_io_head_snap),
     .io_head_untrusted    (msg_in_io_head_untrusted),
+    .io_out_marked        (msg_in_io_out_marked),
     .ch_hdr_valid         (ch_hdr_valid),
     .ch_hdr               (ch_hdr),
     .ch_hdr_token         (ch_hdr_token),

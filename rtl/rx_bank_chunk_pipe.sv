@@ -46,7 +46,12 @@ module rx_bank_chunk_pipe (
   assign load_read     = !read_valid || load_syndrome;
   assign load_memory   = !memory_valid || load_read;
 
-  assign lane_read = !lane_empty && ((run && load_memory) || discard);
+  // The lane is read only while a stage is empty, which keeps take out of
+  // the read enable. A full pipe reads again one cycle after the take that
+  // frees it.
+  assign lane_read = !lane_empty
+                     && ((run && !(memory_valid && read_valid && syndrome_valid && head_valid))
+                         || discard);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,25 +79,94 @@ module rx_bank_chunk_pipe (
   // Read register
   // ==========================================================================
 
-  logic         read_clock;
-  logic [575:0] read_word;
+  // Each check bit is summed in two steps to keep both stages short: parts
+  // of its row from the macro output into the read register, then the parts
+  // and the stored check bit into the syndrome.
+  localparam int CODE_PARTS = 8;
+  localparam int TAG_PARTS  = 2;
+  localparam int CODE_SUMS  = CHUNK_CODE_CHECK * CODE_PARTS;
+  localparam int PART_BITS  = CHUNK_CODES * CODE_SUMS + CHUNK_TAG_CHECK * TAG_PARTS;
 
-  rx_clock_gate u_read_gate (
-    .clk     (clk),
-    .enable  (load_read && memory_valid),
-    .scan_en (scan_en),
-    .gclk    (read_clock)
-  );
+  // Members of row j of the code, split in rank order into parts of equal size
+  function automatic logic [255:0] part_mask(input int k, input int r, input int j,
+                                             input int part, input int parts);
+    logic [255:0] row;
+    int           weight;
+    int           rank;
+    row    = secded_row(k, r, j);
+    weight = 0;
+    for (int i = 0; i < k; i++) begin
+      weight = weight + int'(row[i]);
+    end
+    rank = 0;
+    part_mask = '0;
+    for (int i = 0; i < k; i++) begin
+      if (row[i]) begin
+        part_mask[i] = rank / ((weight + parts - 1) / parts) == part;
+        rank = rank + 1;
+      end
+    end
+  endfunction
 
-  always_ff @(posedge read_clock) begin
-    read_word <= lane_data;
+  logic [575:0]         read_word;
+  logic [PART_BITS-1:0] lane_part;
+  logic [PART_BITS-1:0] read_part;
+
+  for (genvar c = 0; c < CHUNK_CODES; c++) begin : g_code_part
+    for (genvar j = 0; j < CHUNK_CODE_CHECK; j++) begin : g_row
+      for (genvar p = 0; p < CODE_PARTS; p++) begin : g_part
+        localparam logic [255:0] MASK = part_mask(CHUNK_CODE_DATA, CHUNK_CODE_CHECK, j, p, CODE_PARTS);
+        assign lane_part[CODE_SUMS*c + CODE_PARTS*j + p] =
+          ^(lane_data[CHUNK_CODE_WIDTH*c +: CHUNK_CODE_DATA] & MASK[CHUNK_CODE_DATA-1:0]);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < CHUNK_TAG_CHECK; j++) begin : g_tag_row
+    for (genvar p = 0; p < TAG_PARTS; p++) begin : g_part
+      localparam logic [255:0] MASK = part_mask(CHUNK_TAG_DATA, CHUNK_TAG_CHECK, j, p, TAG_PARTS);
+      assign lane_part[CHUNK_CODES*CODE_SUMS + TAG_PARTS*j + p] =
+        ^(lane_data[CHUNK_TAG_LSB +: CHUNK_TAG_DATA] & MASK[CHUNK_TAG_DATA-1:0]);
+    end
+  end
+
+  // Wide registers are gated in slices of 50 to 75 bits. A gate with a
+  // smaller tree behind it sees the clock later, which leaves its enable
+  // more time after take.
+  localparam int READ_BITS  = CHUNK_WORD_WIDTH + PART_BITS;
+  localparam int READ_GATES = 12;
+
+  logic [READ_BITS-1:0] read_in;
+  logic [READ_BITS-1:0] read_all;
+
+  assign read_in                = {lane_part, lane_data};
+  assign {read_part, read_word} = read_all;
+
+  for (genvar g = 0; g < READ_GATES; g++) begin : g_read_gate
+    localparam int LO = g * READ_BITS / READ_GATES;
+    localparam int HI = (g + 1) * READ_BITS / READ_GATES;
+
+    logic             gated_clock;
+    logic [HI-LO-1:0] slice;
+
+    rx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_read && memory_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice <= read_in[HI-1:LO];
+    end
+
+    assign read_all[HI-1:LO] = slice;
   end
 
   // ==========================================================================
   // Syndromes
   // ==========================================================================
 
-  logic                     syndrome_clock;
   logic [SYNDROME_BITS-1:0] check;
   logic [SYNDROME_BITS-1:0] stored_check;
   logic [SYNDROME_BITS-1:0] syndrome;
@@ -100,49 +174,61 @@ module rx_bank_chunk_pipe (
   logic [CHUNK_TAG_DATA-1:0] stored_tag;
 
   for (genvar c = 0; c < CHUNK_CODES; c++) begin : g_code_check
-    rx_secded_enc #(
-      .K (CHUNK_CODE_DATA),
-      .R (CHUNK_CODE_CHECK)
-    ) u_enc (
-      .data  (read_word[CHUNK_CODE_WIDTH*c +: CHUNK_CODE_DATA]),
-      .check (check[CHUNK_CODE_CHECK*c +: CHUNK_CODE_CHECK])
-    );
+    for (genvar j = 0; j < CHUNK_CODE_CHECK; j++) begin : g_row
+      assign check[CHUNK_CODE_CHECK*c + j] = ^read_part[CODE_SUMS*c + CODE_PARTS*j +: CODE_PARTS];
+    end
 
     assign stored_check[CHUNK_CODE_CHECK*c +: CHUNK_CODE_CHECK] =
       read_word[CHUNK_CODE_WIDTH*c + CHUNK_CODE_DATA +: CHUNK_CODE_CHECK];
   end
 
-  rx_secded_enc #(
-    .K (CHUNK_TAG_DATA),
-    .R (CHUNK_TAG_CHECK)
-  ) u_tag_enc (
-    .data  (read_word[CHUNK_TAG_LSB +: CHUNK_TAG_DATA]),
-    .check (check[CHUNK_CODES*CHUNK_CODE_CHECK +: CHUNK_TAG_CHECK])
-  );
+  for (genvar j = 0; j < CHUNK_TAG_CHECK; j++) begin : g_tag_check
+    assign check[CHUNK_CODES*CHUNK_CODE_CHECK + j] =
+      ^read_part[CHUNK_CODES*CODE_SUMS + TAG_PARTS*j +: TAG_PARTS];
+  end
 
   assign stored_check[CHUNK_CODES*CHUNK_CODE_CHECK +: CHUNK_TAG_CHECK] =
     read_word[CHUNK_TAG_LSB + CHUNK_TAG_DATA +: CHUNK_TAG_CHECK];
 
-  rx_clock_gate u_syndrome_gate (
-    .clk     (clk),
-    .enable  (load_syndrome && read_valid),
-    .scan_en (scan_en),
-    .gclk    (syndrome_clock)
-  );
+  localparam int SYNDROME_ALL   = SYNDROME_BITS + CHUNK_TAG_DATA + CHUNK_WIDTH;
+  localparam int SYNDROME_GATES = 12;
 
-  always_ff @(posedge syndrome_clock) begin
-    for (int c = 0; c < CHUNK_CODES; c++) begin
-      stored_data[CHUNK_CODE_DATA*c +: CHUNK_CODE_DATA] <= read_word[CHUNK_CODE_WIDTH*c +: CHUNK_CODE_DATA];
+  logic [CHUNK_WIDTH-1:0]  read_data;
+  logic [SYNDROME_ALL-1:0] syndrome_in;
+  logic [SYNDROME_ALL-1:0] syndrome_all;
+
+  for (genvar c = 0; c < CHUNK_CODES; c++) begin : g_code_data
+    assign read_data[CHUNK_CODE_DATA*c +: CHUNK_CODE_DATA] = read_word[CHUNK_CODE_WIDTH*c +: CHUNK_CODE_DATA];
+  end
+
+  assign syndrome_in = {check ^ stored_check, read_word[CHUNK_TAG_LSB +: CHUNK_TAG_DATA], read_data};
+  assign {syndrome, stored_tag, stored_data} = syndrome_all;
+
+  for (genvar g = 0; g < SYNDROME_GATES; g++) begin : g_syndrome_gate
+    localparam int LO = g * SYNDROME_ALL / SYNDROME_GATES;
+    localparam int HI = (g + 1) * SYNDROME_ALL / SYNDROME_GATES;
+
+    logic             gated_clock;
+    logic [HI-LO-1:0] slice;
+
+    rx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_syndrome && read_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice <= syndrome_in[HI-1:LO];
     end
-    stored_tag <= read_word[CHUNK_TAG_LSB +: CHUNK_TAG_DATA];
-    syndrome   <= check ^ stored_check;
+
+    assign syndrome_all[HI-1:LO] = slice;
   end
 
   // ==========================================================================
   // Correction
   // ==========================================================================
 
-  logic                      head_clock;
   logic [CHUNK_WIDTH-1:0]    corrected_data;
   logic [CHUNK_TAG_DATA-1:0] corrected_tag;
   logic [CHUNK_CODES:0]      code_corrected;
@@ -172,20 +258,43 @@ module rx_bank_chunk_pipe (
     .uncorrectable (code_uncorrectable[CHUNK_CODES])
   );
 
-  rx_clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (load_head && syndrome_valid),
-    .scan_en (scan_en),
-    .gclk    (head_clock)
-  );
+  // The flags of the five codes are kept apart and joined after the head
+  // register, where there is time for it. The snapshot copy in the chunk
+  // only feeds the error check.
+  localparam int HEAD_ALL   = 2 * (CHUNK_CODES + 1) + TOKEN_WIDTH + CHUNK_WIDTH;
+  localparam int HEAD_GATES = 10;
 
-  // The snapshot copy in the chunk only feeds the error check.
-  always_ff @(posedge head_clock) begin
-    head_data          <= corrected_data;
-    head_token         <= corrected_tag[TOKEN_WIDTH-1:0];
-    head_corrected     <= (|code_corrected) && !(|code_uncorrectable);
-    head_uncorrectable <= |code_uncorrectable;
+  logic [CHUNK_CODES:0] head_code_corrected;
+  logic [CHUNK_CODES:0] head_code_uncorrectable;
+  logic [HEAD_ALL-1:0]  head_in;
+  logic [HEAD_ALL-1:0]  head_all;
+
+  assign head_in = {code_uncorrectable, code_corrected, corrected_tag[TOKEN_WIDTH-1:0], corrected_data};
+  assign {head_code_uncorrectable, head_code_corrected, head_token, head_data} = head_all;
+
+  for (genvar g = 0; g < HEAD_GATES; g++) begin : g_head_gate
+    localparam int LO = g * HEAD_ALL / HEAD_GATES;
+    localparam int HI = (g + 1) * HEAD_ALL / HEAD_GATES;
+
+    logic             gated_clock;
+    logic [HI-LO-1:0] slice;
+
+    rx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_head && syndrome_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice <= head_in[HI-1:LO];
+    end
+
+    assign head_all[HI-1:LO] = slice;
   end
+
+  assign head_corrected     = (|head_code_corrected) && !(|head_code_uncorrectable);
+  assign head_uncorrectable = |head_code_uncorrectable;
 
   logic unused_snap;
   assign unused_snap = ^corrected_tag[CHUNK_TAG_DATA-1:TOKEN_WIDTH];

@@ -19,7 +19,7 @@ module rx_bank_hdr_pipe (
   input  logic         take,
   input  logic [rx_pkg::IO_COUNT_WIDTH-1:0] io_delivered,
   input  logic [rx_pkg::IO_COUNT_WIDTH-1:0] io_dispatched,
-  input  logic         io_waits,
+  input  logic         waited_on,
 
   // head entry
   output logic         head_valid,
@@ -54,7 +54,12 @@ module rx_bank_hdr_pipe (
   assign load_read     = !read_valid || load_syndrome;
   assign load_memory   = !memory_valid || load_read;
 
-  assign lane_read = !lane_empty && ((run && load_memory) || discard);
+  // The lane is read only while a stage is empty, which keeps take out of
+  // the read enable. A full pipe reads again one cycle after the take that
+  // frees it.
+  assign lane_read = !lane_empty
+                     && ((run && !(memory_valid && read_valid && syndrome_valid && head_valid))
+                         || discard);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,58 +87,124 @@ module rx_bank_hdr_pipe (
   // Read register
   // ==========================================================================
 
-  logic         read_clock;
-  logic [127:0] read_word;
-  logic [1:0]   read_side;
+  // Each check bit is summed in two steps to keep both stages short: parts
+  // of its row from the macro output into the read register, then the parts
+  // and the stored check bit into the syndrome.
+  localparam int PARTS = 7;
 
-  rx_clock_gate u_read_gate (
-    .clk     (clk),
-    .enable  (load_read && memory_valid),
-    .scan_en (scan_en),
-    .gclk    (read_clock)
-  );
+  // Members of row j of the code, split in rank order into parts of equal size
+  function automatic logic [255:0] part_mask(input int k, input int r, input int j,
+                                             input int part, input int parts);
+    logic [255:0] row;
+    int           weight;
+    int           rank;
+    row    = secded_row(k, r, j);
+    weight = 0;
+    for (int i = 0; i < k; i++) begin
+      weight = weight + int'(row[i]);
+    end
+    rank = 0;
+    part_mask = '0;
+    for (int i = 0; i < k; i++) begin
+      if (row[i]) begin
+        part_mask[i] = rank / ((weight + parts - 1) / parts) == part;
+        rank = rank + 1;
+      end
+    end
+  endfunction
 
-  always_ff @(posedge read_clock) begin
-    read_word <= lane_data;
-    read_side <= lane_side;
+  localparam int GATES     = 4;
+  localparam int READ_BITS = HDR_CHECK_BITS * PARTS + 2 + HDR_WORD_WIDTH;
+
+  logic [127:0]                    read_word;
+  logic [1:0]                      read_side;
+  logic [HDR_CHECK_BITS*PARTS-1:0] lane_part;
+  logic [HDR_CHECK_BITS*PARTS-1:0] read_part;
+  logic [READ_BITS-1:0]            read_in;
+  logic [READ_BITS-1:0]            read_all;
+
+  for (genvar j = 0; j < HDR_CHECK_BITS; j++) begin : g_row
+    for (genvar p = 0; p < PARTS; p++) begin : g_part
+      localparam logic [255:0] MASK = part_mask(HDR_DATA_BITS, HDR_CHECK_BITS, j, p, PARTS);
+      assign lane_part[PARTS*j + p] = ^(lane_data[HDR_DATA_BITS-1:0] & MASK[HDR_DATA_BITS-1:0]);
+    end
+  end
+
+  // Registers are gated in slices of 30 to 50 bits. A gate with a smaller
+  // tree behind it sees the clock later, which leaves its enable more time
+  // after take.
+  assign read_in                           = {lane_part, lane_side, lane_data};
+  assign {read_part, read_side, read_word} = read_all;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_read_gate
+    localparam int LO = g * READ_BITS / GATES;
+    localparam int HI = (g + 1) * READ_BITS / GATES;
+
+    logic             gated_clock;
+    logic [HI-LO-1:0] slice;
+
+    rx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_read && memory_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice <= read_in[HI-1:LO];
+    end
+
+    assign read_all[HI-1:LO] = slice;
   end
 
   // ==========================================================================
   // Syndrome
   // ==========================================================================
 
-  logic                      syndrome_clock;
+  localparam int SYNDROME_BITS = 2 + HDR_WORD_WIDTH;
+
   logic [HDR_CHECK_BITS-1:0] check;
   logic [HDR_DATA_BITS-1:0]  stored_data;
   logic [HDR_CHECK_BITS-1:0] syndrome;
   logic [1:0]                stored_side;
+  logic [SYNDROME_BITS-1:0]  syndrome_in;
+  logic [SYNDROME_BITS-1:0]  syndrome_all;
 
-  rx_secded_enc #(
-    .K (HDR_DATA_BITS),
-    .R (HDR_CHECK_BITS)
-  ) u_enc (
-    .data  (read_word[HDR_DATA_BITS-1:0]),
-    .check (check)
-  );
+  for (genvar j = 0; j < HDR_CHECK_BITS; j++) begin : g_check
+    assign check[j] = ^read_part[PARTS*j +: PARTS];
+  end
 
-  rx_clock_gate u_syndrome_gate (
-    .clk     (clk),
-    .enable  (load_syndrome && read_valid),
-    .scan_en (scan_en),
-    .gclk    (syndrome_clock)
-  );
+  assign syndrome_in = {read_side, check ^ read_word[HDR_WORD_WIDTH-1:HDR_DATA_BITS],
+                        read_word[HDR_DATA_BITS-1:0]};
+  assign {stored_side, syndrome, stored_data} = syndrome_all;
 
-  always_ff @(posedge syndrome_clock) begin
-    stored_data <= read_word[HDR_DATA_BITS-1:0];
-    syndrome    <= check ^ read_word[HDR_WORD_WIDTH-1:HDR_DATA_BITS];
-    stored_side <= read_side;
+  for (genvar g = 0; g < GATES; g++) begin : g_syndrome_gate
+    localparam int LO = g * SYNDROME_BITS / GATES;
+    localparam int HI = (g + 1) * SYNDROME_BITS / GATES;
+
+    logic             gated_clock;
+    logic [HI-LO-1:0] slice;
+
+    rx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_syndrome && read_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice <= syndrome_in[HI-1:LO];
+    end
+
+    assign syndrome_all[HI-1:LO] = slice;
   end
 
   // ==========================================================================
   // Correction
   // ==========================================================================
 
-  logic                     head_clock;
+  localparam int HEAD_BITS = 4 + IO_COUNT_WIDTH + TOKEN_WIDTH + HDR_WIDTH;
+
   logic [HDR_DATA_BITS-1:0] corrected_data;
   logic                     corrected;
   logic                     uncorrectable;
@@ -151,22 +222,38 @@ module rx_bank_hdr_pipe (
     .uncorrectable (uncorrectable)
   );
 
-  rx_clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (load_head && syndrome_valid),
-    .scan_en (scan_en),
-    .gclk    (head_clock)
-  );
+  logic [HEAD_BITS-1:0] head_in;
+  logic [HEAD_BITS-1:0] head_all;
 
   // An uncorrectable snapshot is replaced by the io dispatched count.
-  always_ff @(posedge head_clock) begin
-    head_header        <= corrected_data[HDR_WIDTH-1:0];
-    head_token         <= corrected_data[HDR_TOKEN_LSB +: TOKEN_WIDTH];
-    head_snap          <= uncorrectable ? io_dispatched : corrected_data[HDR_SNAP_LSB +: IO_COUNT_WIDTH];
-    head_mark          <= stored_side[0];
-    head_write         <= stored_side[1];
-    head_corrected     <= corrected;
-    head_uncorrectable <= uncorrectable;
+  assign head_in = {
+    uncorrectable, corrected, stored_side,
+    uncorrectable ? io_dispatched : corrected_data[HDR_SNAP_LSB +: IO_COUNT_WIDTH],
+    corrected_data[HDR_TOKEN_LSB +: TOKEN_WIDTH],
+    corrected_data[HDR_WIDTH-1:0]
+  };
+  assign {head_uncorrectable, head_corrected, head_write, head_mark, head_snap, head_token,
+          head_header} = head_all;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_head_gate
+    localparam int LO = g * HEAD_BITS / GATES;
+    localparam int HI = (g + 1) * HEAD_BITS / GATES;
+
+    logic             gated_clock;
+    logic [HI-LO-1:0] slice;
+
+    rx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_head && syndrome_valid),
+      .scan_en (scan_en),
+      .gclk    (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice <= head_in[HI-1:LO];
+    end
+
+    assign head_all[HI-1:LO] = slice;
   end
 
   // ==========================================================================
@@ -181,7 +268,7 @@ module rx_bank_hdr_pipe (
                                               16'(stored_data[HDR_SNAP_LSB +: IO_COUNT_WIDTH]),
                                               IO_COUNT_WIDTH);
   assign released_now = count_reached(16'(io_delivered), 16'(head_snap), IO_COUNT_WIDTH)
-                        || (head_uncorrectable && io_waits);
+                        || (head_uncorrectable && waited_on);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -144,11 +144,25 @@ module rx_bank_lane_fifo #(
       end
     end
 
+    // The read is split in two to keep the select short: the read edge
+    // takes one entry of each group of 16, and the group is chosen after it.
+    // Only the chosen entry is guarded, but the others never reach read_side.
+    localparam int GROUP_BITS  = 4;
+    localparam int SELECT_BITS = LANE_ADDR_WIDTH - GROUP_BITS;
+
+    logic [SIDE_WIDTH-1:0]  side_group [1 << SELECT_BITS];
+    logic [SELECT_BITS-1:0] side_select;
+
     always_ff @(posedge clk_core) begin
       if (read_enable) begin
-        read_side <= side_memory[read_pointer[LANE_ADDR_WIDTH-1:0]];
+        for (int g = 0; g < (1 << SELECT_BITS); g++) begin
+          side_group[g] <= side_memory[{SELECT_BITS'(g), read_pointer[GROUP_BITS-1:0]}];
+        end
+        side_select <= read_pointer[LANE_ADDR_WIDTH-1:GROUP_BITS];
       end
     end
+
+    assign read_side = side_group[side_select];
   end else begin : g_no_side
     logic unused_side;
     assign unused_side = ^write_side;

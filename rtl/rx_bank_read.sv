@@ -32,6 +32,7 @@ module rx_bank_read #(
   input  logic                      io_head_valid,
   input  logic [39:0]               io_head_snap,
   input  logic                      io_head_untrusted,
+  input  logic                      io_out_marked,
 
   // channel port
   output logic [1:0]                ch_hdr_valid,
@@ -148,7 +149,7 @@ module rx_bank_read #(
   logic [1:0]   hdr_corrected;
   logic [1:0]   hdr_uncorrectable;
   logic [1:0]   hdr_released;
-  logic         io_waits;
+  logic [1:0]   waited_on;
 
   for (genvar l = 0; l < 2; l++) begin : g_hdr
     rx_bank_hdr_pipe u_pipe (
@@ -164,7 +165,7 @@ module rx_bank_read #(
       .take               (hdr_take[l]),
       .io_delivered       (io_delivered),
       .io_dispatched      (io_dispatched),
-      .io_waits           (io_waits),
+      .waited_on          (waited_on[l]),
       .head_valid         (hdr_valid[l]),
       .head_header        (hdr_header[l]),
       .head_token         (hdr_token[l]),
@@ -219,24 +220,29 @@ module rx_bank_read #(
   // ==========================================================================
 
   logic [BANK_COUNT_WIDTH-1:0] io_snap_of_bank;
-  logic       lead_stop;
+  logic [BANK_COUNT_WIDTH-1:0] io_lead;
+  logic                        io_waits;
+  logic                        lead_stop;
 
   assign io_snap_of_bank = io_head_snap[BANK_COUNT_WIDTH*bank_id +: BANK_COUNT_WIDTH];
+  assign io_lead         = delivered - io_snap_of_bank;
 
-  // Both are judged on the registered delivered count. The lead may pass 256
+  logic unused_lead;
+  assign unused_lead = ^io_lead[BANK_COUNT_WIDTH-3:0];
+
+  // Both are judged on the registered delivered count, from one difference:
+  // the snapshot is not reached while bit 9 is set, and the count has
+  // reached 256 beyond it while bits 9 and 8 differ. The lead may pass 256
   // by the few marked headers in flight to the port, well inside the window.
+  // A marked flit on the io port can be what the io head waits behind, so
+  // the io head counts as waiting for this bank only without one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       io_waits  <= 1'b0;
       lead_stop <= 1'b0;
     end else begin
-      io_waits  <= io_head_valid
-                   && (io_head_untrusted
-                       || !count_reached(16'(delivered), 16'(io_snap_of_bank),
-                                             BANK_COUNT_WIDTH));
-      lead_stop <= io_head_valid && !io_head_untrusted
-                   && count_reached(16'(delivered), 16'(io_snap_of_bank) + 16'd256,
-                                   BANK_COUNT_WIDTH);
+      io_waits  <= io_head_valid && !io_out_marked && (io_head_untrusted || io_lead[9]);
+      lead_stop <= io_head_valid && !io_head_untrusted && (io_lead[9] ^ io_lead[8]);
     end
   end
 
@@ -246,6 +252,10 @@ module rx_bank_read #(
 
   logic         hdr_turn;
   logic         chunk_turn;
+  logic         hdr_turn_side;
+  logic         chunk_turn_side;
+  logic [1:0]   hdr_turn_data;
+  logic [3:0]   chunk_turn_data;
   logic         space;
   logic         take0;
   logic         take1;
@@ -268,8 +278,8 @@ module rx_bank_read #(
   assign h1_valid = hdr_valid[!hdr_turn];
   assign h0_write = hdr_write[hdr_turn];
   assign h1_write = hdr_write[!hdr_turn];
-  assign h0_token = hdr_token[hdr_turn];
-  assign h1_token = hdr_token[!hdr_turn];
+  assign h0_token = hdr_token[hdr_turn_data[1]];
+  assign h1_token = hdr_token[!hdr_turn_data[1]];
   assign c0_valid = chunk_valid[chunk_turn];
   assign c1_valid = chunk_valid[!chunk_turn];
 
@@ -304,18 +314,37 @@ module rx_bank_read #(
     assign unused_parity = chunk_parity[0];
   end
 
+  // The first copies of the turns decide the takes. Side copies serve the
+  // error flags, counts and head report, and data copies drive the wide beat
+  // selects, a few hundred loads each.
+  logic hdr_turn_next;
+  logic chunk_turn_next;
+
+  always_comb begin
+    if (!ready) begin
+      hdr_turn_next   = hdr_parity[0] ^ hdr_parity[1];
+      chunk_turn_next = chunk_parity_differs;
+    end else begin
+      hdr_turn_next   = hdr_turn ^ (take0 && !take1);
+      chunk_turn_next = (DATA_LANES == 2) ? chunk_turn ^ (chunk_take0 && !chunk_take1) : chunk_turn;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hdr_turn   <= 1'b0;
-      chunk_turn <= 1'b0;
-    end else if (!ready) begin
-      hdr_turn   <= hdr_parity[0] ^ hdr_parity[1];
-      chunk_turn <= chunk_parity_differs;
+      hdr_turn        <= 1'b0;
+      chunk_turn      <= 1'b0;
+      hdr_turn_side   <= 1'b0;
+      chunk_turn_side <= 1'b0;
+      hdr_turn_data   <= '0;
+      chunk_turn_data <= '0;
     end else begin
-      hdr_turn <= hdr_turn ^ (take0 && !take1);
-      if (DATA_LANES == 2) begin
-        chunk_turn <= chunk_turn ^ (chunk_take0 && !chunk_take1);
-      end
+      hdr_turn        <= hdr_turn_next;
+      chunk_turn      <= chunk_turn_next;
+      hdr_turn_side   <= hdr_turn_next;
+      chunk_turn_side <= chunk_turn_next;
+      hdr_turn_data   <= {2{hdr_turn_next}};
+      chunk_turn_data <= {4{chunk_turn_next}};
     end
   end
 
@@ -323,21 +352,46 @@ module rx_bank_read #(
   logic [3:0]            beat_valid;
   logic [BEAT_WIDTH-1:0] beat_data;
   logic [1:0]            beat_chunk_err;
+  logic                  beat_marked;
+  logic [511:0]          beat_chunk [2];
+  logic [95:0]           beat_header [2];
 
-  assign beat_chunk_err[0] = chunk_uncorrectable[chunk_turn]
-                             || chunk_token[chunk_turn] != (h0_write ? h0_token : h1_token);
-  assign beat_chunk_err[1] = chunk_uncorrectable[!chunk_turn]
-                             || chunk_token[!chunk_turn] != h1_token;
+  // Tokens are compared lane by lane, ahead of the turn selects.
+  logic [1:0] token_match [2];
 
-  assign beat_valid = {chunk_take1, chunk_take0, take1, take0};
-  assign beat_data  = {
+  for (genvar c = 0; c < 2; c++) begin : g_token_match
+    for (genvar h = 0; h < 2; h++) begin : g_hdr
+      assign token_match[c][h] = chunk_token[c] == hdr_token[h];
+    end
+  end
+
+  assign beat_chunk_err[0] = chunk_uncorrectable[chunk_turn_side]
+                             || !token_match[chunk_turn_side][hdr_write[hdr_turn_side] ? hdr_turn_side
+                                                                                         : !hdr_turn_side];
+  assign beat_chunk_err[1] = chunk_uncorrectable[!chunk_turn_side]
+                             || !token_match[!chunk_turn_side][!hdr_turn_side];
+
+  assign beat_valid  = {chunk_take1, chunk_take0, take1, take0};
+  assign beat_marked = (take0 && hdr_mark[hdr_turn_side]) || (take1 && hdr_mark[!hdr_turn_side]);
+
+  for (genvar q = 0; q < 4; q++) begin : g_beat_chunk
+    assign beat_chunk[0][128*q +: 128] = chunk_payload[chunk_turn_data[q]][128*q +: 128];
+    assign beat_chunk[1][128*q +: 128] = chunk_payload[!chunk_turn_data[q]][128*q +: 128];
+  end
+
+  for (genvar q = 0; q < 2; q++) begin : g_beat_header
+    assign beat_header[0][48*q +: 48] = hdr_header[hdr_turn_data[q]][48*q +: 48];
+    assign beat_header[1][48*q +: 48] = hdr_header[!hdr_turn_data[q]][48*q +: 48];
+  end
+
+  assign beat_data = {
     beat_chunk_err,
-    chunk_token[!chunk_turn], chunk_token[chunk_turn],
-    chunk_payload[!chunk_turn], chunk_payload[chunk_turn],
-    hdr_mark[!hdr_turn], hdr_mark[hdr_turn],
-    hdr_uncorrectable[!hdr_turn], hdr_uncorrectable[hdr_turn],
+    chunk_token[!chunk_turn_data[0]], chunk_token[chunk_turn_data[0]],
+    beat_chunk[1], beat_chunk[0],
+    hdr_mark[!hdr_turn_data[0]], hdr_mark[hdr_turn_data[0]],
+    hdr_uncorrectable[!hdr_turn_data[0]], hdr_uncorrectable[hdr_turn_data[0]],
     h1_token, h0_token,
-    hdr_header[!hdr_turn], hdr_header[hdr_turn]
+    beat_header[1], beat_header[0]
   };
 
   // ==========================================================================
@@ -348,23 +402,26 @@ module rx_bank_read #(
   logic [BEAT_WIDTH-1:0] out_data;
   logic                  transfer;
   logic [1:0]            out_mark;
+  logic                  out_marked;
 
   rx_bank_out #(
     .WIDTH (BEAT_WIDTH)
   ) u_out (
-    .clk        (clk),
-    .rst_out_n  (rst_core_n),
-    .rst_skid_n (rst_n),
-    .scan_en    (scan_en),
-    .push       (take0),
-    .beat_valid (beat_valid),
-    .beat_data  (beat_data),
-    .space      (space),
-    .ready      (ch_ready),
-    .out_valid  (out_valid),
-    .out_data   (out_data),
-    .busy       (out_busy),
-    .transfer   (transfer)
+    .clk         (clk),
+    .rst_out_n   (rst_core_n),
+    .rst_skid_n  (rst_n),
+    .scan_en     (scan_en),
+    .push        (take0),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .beat_marked (beat_marked),
+    .space       (space),
+    .ready       (ch_ready),
+    .out_valid   (out_valid),
+    .out_data    (out_data),
+    .busy        (out_busy),
+    .transfer    (transfer),
+    .marked      (out_marked)
   );
 
   assign ch_hdr_valid   = out_valid[1:0];
@@ -376,6 +433,28 @@ module rx_bank_read #(
   assign ch_chunk       = out_data[1247:224];
   assign ch_chunk_token = out_data[1275:1248];
   assign ch_chunk_err   = out_data[1277:1276];
+
+  // ==========================================================================
+  // Error release
+  // ==========================================================================
+
+  // An uncorrectable head leaves on the io head's wait only as the oldest
+  // header of the bank, with no marked header in the output stage in this
+  // cycle or the one before. Otherwise the io head may be waiting behind one
+  // of those, or io_waits may not yet count its delivery.
+  logic out_marked_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_marked_before <= 1'b0;
+    end else begin
+      out_marked_before <= out_marked;
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_waited_on
+    assign waited_on[l] = io_waits && hdr_turn_side == 1'(l) && !out_marked && !out_marked_before;
+  end
 
   // ==========================================================================
   // Delivered count
@@ -407,16 +486,16 @@ module rx_bank_read #(
   logic [3:0] word_uncorrectable;
 
   assign word_corrected = {
-    chunk_take1 && chunk_corrected[!chunk_turn],
-    chunk_take0 && chunk_corrected[chunk_turn],
-    take1 && hdr_corrected[!hdr_turn],
-    take0 && hdr_corrected[hdr_turn]
+    chunk_take1 && chunk_corrected[!chunk_turn_side],
+    chunk_take0 && chunk_corrected[chunk_turn_side],
+    take1 && hdr_corrected[!hdr_turn_side],
+    take0 && hdr_corrected[hdr_turn_side]
   };
   assign word_uncorrectable = {
-    chunk_take1 && chunk_uncorrectable[!chunk_turn],
-    chunk_take0 && chunk_uncorrectable[chunk_turn],
-    take1 && hdr_uncorrectable[!hdr_turn],
-    take0 && hdr_uncorrectable[hdr_turn]
+    chunk_take1 && chunk_uncorrectable[!chunk_turn_side],
+    chunk_take0 && chunk_uncorrectable[chunk_turn_side],
+    take1 && hdr_uncorrectable[!hdr_turn_side],
+    take0 && hdr_uncorrectable[hdr_turn_side]
   };
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -438,16 +517,22 @@ module rx_bank_read #(
   // The oldest header not yet released. When both heads are released the
   // newer one is reported, which bounds the io path's lead for the headers
   // still in the pipe behind it.
-  logic       report_second;
-  logic [7:0] report_snap;
-  logic       report_released;
-  logic       report_uncorrectable;
+  logic       report_valid;
+  logic       report_lane;
+  logic [1:0] snap_ahead;
+  logic       stage_marked;
 
-  assign report_second        = hdr_released[hdr_turn] && h1_valid;
-  assign report_snap          = report_second ? hdr_snap[!hdr_turn] : hdr_snap[hdr_turn];
-  assign report_released      = report_second ? hdr_released[!hdr_turn] : hdr_released[hdr_turn];
-  assign report_uncorrectable = report_second ? hdr_uncorrectable[!hdr_turn]
-                                              : hdr_uncorrectable[hdr_turn];
+  // Each lane's snapshot is compared ahead of the lane select.
+  for (genvar l = 0; l < 2; l++) begin : g_snap_ahead
+    assign snap_ahead[l] = !count_reached(16'(io_delivered), 16'(hdr_snap[l]), IO_COUNT_WIDTH);
+  end
+
+  assign report_valid = hdr_valid[hdr_turn_side];
+  assign report_lane  = hdr_turn_side ^ (hdr_released[hdr_turn_side] && hdr_valid[!hdr_turn_side]);
+
+  // A released head still in its pipe is part of the output stage.
+  assign stage_marked = out_marked
+                        || (report_valid && hdr_released[hdr_turn_side] && hdr_mark[hdr_turn_side]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -455,11 +540,10 @@ module rx_bank_read #(
       head_snap  <= '0;
       head_wait  <= 1'b0;
     end else begin
-      head_valid <= ready && h0_valid;
-      head_snap  <= report_snap;
-      head_wait  <= ready && h0_valid && !report_released
-                    && (report_uncorrectable
-                        || !count_reached(16'(io_delivered), 16'(report_snap), IO_COUNT_WIDTH));
+      head_valid <= ready && report_valid;
+      head_snap  <= hdr_snap[report_lane];
+      head_wait  <= ready && report_valid && !hdr_released[report_lane] && !stage_marked
+                    && (hdr_uncorrectable[report_lane] || snap_ahead[report_lane]);
     end
   end
 

@@ -143,10 +143,15 @@ module rx_bank_write #(
     end
   end
 
-  // SRAM write registers
+  // SRAM write registers. The mark copies feed the counts, apart from the
+  // side flops that load the written marks.
+  logic [1:0] hdr_write_mark;
+
   always_ff @(posedge clk) begin
     hdr_write_data[127:0]   <= hdr_turn ? hdr_second : hdr_first;
     hdr_write_data[255:128] <= hdr_turn ? hdr_first  : hdr_second;
+    hdr_write_mark[0]       <= hdr_turn ? hdr_second[HDR_MARK_BIT] : hdr_first[HDR_MARK_BIT];
+    hdr_write_mark[1]       <= hdr_turn ? hdr_first[HDR_MARK_BIT]  : hdr_second[HDR_MARK_BIT];
   end
 
   for (genvar l = 0; l < 2; l++) begin : g_hdr_side
@@ -161,15 +166,18 @@ module rx_bank_write #(
   // Counted at the edge that writes the macro, so the core side's sum never
   // runs ahead of the headers stored.
   for (genvar l = 0; l < 2; l++) begin : g_mark_count
+    logic [9:0] count;
     logic [9:0] count_gray;
     logic [9:0] count_next;
 
-    assign count_next = 10'(gray_to_bin(16'(count_gray))) + 10'd1;
+    assign count_next = count + 10'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        count      <= '0;
         count_gray <= '0;
-      end else if (hdr_write_enable[l] && hdr_write_side[2*l]) begin
+      end else if (hdr_write_enable[l] && hdr_write_mark[l]) begin
+        count      <= count_next;
         count_gray <= 10'(bin_to_gray(16'(count_next)));
       end
     end

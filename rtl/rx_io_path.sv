@@ -47,6 +47,7 @@ module rx_io_path (
   output logic          head_valid,
   output logic [39:0]   head_snap,
   output logic          head_untrusted,
+  output logic          out_marked,
 
   output logic          ready,
   output logic          parity_event
@@ -139,6 +140,7 @@ module rx_io_path (
     .head_valid      (head_valid),
     .head_snap       (head_snap),
     .head_untrusted  (head_untrusted),
+    .out_marked      (out_marked),
     .ready           (ready),
     .parity_event    (parity_event)
   );

@@ -41,6 +41,7 @@ module rx_io_read (
   output logic          head_valid,
   output logic [39:0]   head_snap,
   output logic          head_untrusted,
+  output logic          out_marked,
 
   output logic          ready,
   output logic          parity_event
@@ -401,6 +402,7 @@ module rx_io_read (
       io_err       <= 1'b0;
       out_mark     <= 1'b0;
       out_stale    <= 1'b0;
+      out_marked   <= 1'b0;
       parity_event <= 1'b0;
     end else begin
       io_valid     <= pop || (io_valid && !io_ready);
@@ -420,6 +422,12 @@ module rx_io_read (
       end else if (link_in_reset && io_valid) begin
         out_stale <= 1'b1;
       end
+      // marked flit on the port, to be counted when its last beat leaves
+      if (load_first) begin
+        out_marked <= q_mark[0];
+      end else if (link_in_reset || (io_valid && io_last && io_ready)) begin
+        out_marked <= 1'b0;
+      end
     end
   end
 
@@ -438,6 +446,7 @@ module rx_io_read (
   // Ordering hold
   // ==========================================================================
 
+  logic                 deliver_on_take;
   logic                 head_now;
   logic [SIDE_BITS-1:0] head_side;
   logic                 head_bad;
@@ -447,6 +456,7 @@ module rx_io_read (
   logic [SIDE_BITS-1:0] head_effective;
   logic [3:0]           bank_lead;
 
+  assign deliver_on_take = io_valid && io_last && out_mark && !out_stale;
   assign head_now  = head_at_front || (q_valid[1] && q_first[1]);
   assign head_side = head_at_front ? q_side[0][SIDE_LSB +: SIDE_BITS]
                                    : q_side[1][SIDE_LSB +: SIDE_BITS];
@@ -475,6 +485,25 @@ module rx_io_read (
 
   assign head_effective = head_bad ? captured_snap : head_side;
 
+  // A bank's head_wait comes back some cycles after this path's delivered
+  // count moves, so it may still show a wait that a marked flit just ended.
+  // The release on it is therefore taken only with no marked flit on the port
+  // and none delivered in the last six cycles.
+  logic [2:0] marked_age;
+  logic       wait_usable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_age <= 3'd7;
+    end else if (deliver_on_take && io_ready) begin
+      marked_age <= '0;
+    end else if (marked_age != 3'd7) begin
+      marked_age <= marked_age + 3'd1;
+    end
+  end
+
+  assign wait_usable = !out_marked && marked_age >= 3'd6;
+
   for (genvar e = 0; e < 2; e++) begin : g_hold
     logic [SIDE_BITS-1:0] snap;
     logic [3:0]           bank_met;
@@ -485,7 +514,7 @@ module rx_io_read (
       for (int b = 0; b < 4; b++) begin
         bank_met[b] = count_reached(16'(returned_delivered[10*b +: 10]),
                                     16'(snap[10*b +: 10]), BANK_COUNT_WIDTH)
-                      || (q_side_error[e] && returned_head_valid[b] && returned_head_wait[b]);
+                      || (q_side_error[e] && wait_usable && returned_head_wait[b]);
       end
     end
 
@@ -520,10 +549,8 @@ module rx_io_read (
   // ==========================================================================
 
   logic       settle;
-  logic       deliver_on_take;
   logic [7:0] delivered_next;
 
-  assign deliver_on_take = io_valid && io_last && out_mark && !out_stale;
   assign delivered_next  = delivered + 8'd1;
   assign settle  = core_up && !running && !link_in_reset && quiet_core && empty
                    && !io_valid && q_valid == '0 && !inflight;

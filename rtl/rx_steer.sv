@@ -168,6 +168,7 @@ module rx_steer (
   logic               io_head_valid;
   logic [39:0]        io_head_snap;
   logic               io_head_untrusted;
+  logic               io_out_marked;
 
   logic               inj_toggle;
   logic [1:0]         inj_bank;
@@ -187,6 +188,7 @@ module rx_steer (
   logic          pass0_io_head_valid;
   logic [39:0]   pass0_io_head_snap;
   logic          pass0_io_head_untrusted;
+  logic          pass0_io_out_marked;
   logic [1:0]    end0_hdr_valid;
   logic [3:0]    end0_hdr_bank;
   logic [255:0]  end0_hdr_word;
@@ -199,6 +201,7 @@ module rx_steer (
   logic          end0_io_head_valid;
   logic [39:0]   end0_io_head_snap;
   logic          end0_io_head_untrusted;
+  logic          end0_io_out_marked;
   logic [5:0]    east0_free_hdr;
   logic [5:0]    east0_free_chunk;
   logic [19:0]   east0_delivered;
@@ -223,6 +226,7 @@ module rx_steer (
   logic          pass1_io_head_valid;
   logic [39:0]   pass1_io_head_snap;
   logic          pass1_io_head_untrusted;
+  logic          pass1_io_out_marked;
   logic [1:0]    end1_hdr_valid;
   logic [3:0]    end1_hdr_bank;
   logic [255:0]  end1_hdr_word;
@@ -235,6 +239,7 @@ module rx_steer (
   logic          end1_io_head_valid;
   logic [39:0]   end1_io_head_snap;
   logic          end1_io_head_untrusted;
+  logic          end1_io_out_marked;
   logic [5:0]    east1_free_hdr;
   logic [5:0]    east1_free_chunk;
   logic [19:0]   east1_delivered;
@@ -272,6 +277,7 @@ module rx_steer (
     .msg_in_io_head_valid      (io_head_valid),
     .msg_in_io_head_snap       (io_head_snap),
     .msg_in_io_head_untrusted  (io_head_untrusted),
+    .msg_in_io_out_marked      (io_out_marked),
     .msg_out_hdr_valid         (pass0_hdr_valid),
     .msg_out_hdr_bank          (pass0_hdr_bank),
     .msg_out_hdr_word          (pass0_hdr_word),
@@ -284,6 +290,7 @@ module rx_steer (
     .msg_out_io_head_valid     (pass0_io_head_valid),
     .msg_out_io_head_snap      (pass0_io_head_snap),
     .msg_out_io_head_untrusted (pass0_io_head_untrusted),
+    .msg_out_io_out_marked     (pass0_io_out_marked),
     .ret_in_free_hdr           (east0_free_hdr),
     .ret_in_free_chunk         (east0_free_chunk),
     .ret_in_delivered          (east0_delivered),
@@ -341,6 +348,7 @@ module rx_steer (
     .msg_in_io_head_valid      (pass0_io_head_valid),
     .msg_in_io_head_snap       (pass0_io_head_snap),
     .msg_in_io_head_untrusted  (pass0_io_head_untrusted),
+    .msg_in_io_out_marked      (pass0_io_out_marked),
     .msg_out_hdr_valid         (end0_hdr_valid),
     .msg_out_hdr_bank          (end0_hdr_bank),
     .msg_out_hdr_word          (end0_hdr_word),
@@ -353,6 +361,7 @@ module rx_steer (
     .msg_out_io_head_valid     (end0_io_head_valid),
     .msg_out_io_head_snap      (end0_io_head_snap),
     .msg_out_io_head_untrusted (end0_io_head_untrusted),
+    .msg_out_io_out_marked     (end0_io_out_marked),
     .ret_in_free_hdr           ('0),
     .ret_in_free_chunk         ('0),
     .ret_in_delivered          ('0),
@@ -410,6 +419,7 @@ module rx_steer (
     .msg_in_io_head_valid      (io_head_valid),
     .msg_in_io_head_snap       (io_head_snap),
     .msg_in_io_head_untrusted  (io_head_untrusted),
+    .msg_in_io_out_marked      (io_out_marked),
     .msg_out_hdr_valid         (pass1_hdr_valid),
     .msg_out_hdr_bank          (pass1_hdr_bank),
     .msg_out_hdr_word          (pass1_hdr_word),
@@ -422,6 +432,7 @@ module rx_steer (
     .msg_out_io_head_valid     (pass1_io_head_valid),
     .msg_out_io_head_snap      (pass1_io_head_snap),
     .msg_out_io_head_untrusted (pass1_io_head_untrusted),
+    .msg_out_io_out_marked     (pass1_io_out_marked),
     .ret_in_free_hdr           (east1_free_hdr),
     .ret_in_free_chunk         (east1_free_chunk),
     .ret_in_delivered          (east1_delivered),
@@ -479,6 +490,7 @@ module rx_steer (
     .msg_in_io_head_valid      (pass1_io_head_valid),
     .msg_in_io_head_snap       (pass1_io_head_snap),
     .msg_in_io_head_untrusted  (pass1_io_head_untrusted),
+    .msg_in_io_out_marked      (pass1_io_out_marked),
     .msg_out_hdr_valid         (end1_hdr_valid),
     .msg_out_hdr_bank          (end1_hdr_bank),
     .msg_out_hdr_word          (end1_hdr_word),
@@ -491,6 +503,7 @@ module rx_steer (
     .msg_out_io_head_valid     (end1_io_head_valid),
     .msg_out_io_head_snap      (end1_io_head_snap),
     .msg_out_io_head_untrusted (end1_io_head_untrusted),
+    .msg_out_io_out_marked     (end1_io_out_marked),
     .ret_in_free_hdr           ('0),
     .ret_in_free_chunk         ('0),
     .ret_in_delivered          ('0),
@@ -526,13 +539,13 @@ module rx_steer (
   assign unused_end0 = ^{end0_hdr_valid, end0_hdr_bank, end0_hdr_word, end0_chunk_valid,
                          end0_chunk_bank, end0_chunk_word, end0_quiet, end0_io_delivered,
                          end0_io_dispatched, end0_io_head_valid, end0_io_head_snap,
-                         end0_io_head_untrusted};
+                         end0_io_head_untrusted, end0_io_out_marked};
 
   logic unused_end1;
   assign unused_end1 = ^{end1_hdr_valid, end1_hdr_bank, end1_hdr_word, end1_chunk_valid,
                          end1_chunk_bank, end1_chunk_word, end1_quiet, end1_io_delivered,
                          end1_io_dispatched, end1_io_head_valid, end1_io_head_snap,
-                         end1_io_head_untrusted};
+                         end1_io_head_untrusted, end1_io_out_marked};
 
   // ==========================================================================
   // Scan
@@ -755,6 +768,7 @@ module rx_steer (
     .head_valid      (io_head_valid),
     .head_snap       (io_head_snap),
     .head_untrusted  (io_head_untrusted),
+    .out_marked      (io_out_marked),
     .ready           (io_core_ready),
     .parity_event    (io_parity)
   );
