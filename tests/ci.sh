@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh : checks run at every landing
+# ----------------------------------------------------------------------------
+# Each step runs to its end and is counted; the run fails if any step fails.
+# Steps that need an earlier step's result are counted as failed when it is
+# missing, never skipped.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+logs=build/ci
+mkdir -p "$logs"
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "== $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -25 "$logs/$name.log"
+        echo "   FAIL ($(( $(date +%s) - start )) s): see $logs/$name.log"
+    fi
+}
+
+# A sign-off run passes here on SIGNOFF PARTIAL or OPEN; the exit code says so.
+signoff_step() {
+    signoff run "$@"
+}
+
+# The floorplan check must fail on a bank whose register file is turned.
+bad_floorplan() {
+    local good=build/flow/rx_bank/3_3_place_detail.def
+    local bad=$logs/bad_orientation.def
+    [[ -f $good ]] || { echo "no placed bank DEF"; return 1; }
+    python3 - "$good" "$bad" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+turned, count = re.subn(r"(fakeregfile_128x64 \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \)) N ;", r"\1 FS ;", text, count=1)
+if count != 1:
+    sys.exit("no register file found to turn")
+open(sys.argv[2], "w").write(turned)
+PY
+    if make check-rx_bank DEF="$bad" > "$logs/bad_orientation.out" 2>&1; then
+        echo "the check passed a turned register file"
+        return 1
+    fi
+    grep -q "FAIL  macro_orientation" build/flow/rx_bank/logs/check.log
+}
+
+# ================================================================ lock and bench
+step lock           signoff lock
+step bank_bench     signoff_step signoff/rx_bank.toml  --only lock,design,bench --out build/signoff/ci_bank_bench -j 4
+step top_bench      signoff_step signoff/rx_steer.toml --only lock,design,bench --out build/signoff/ci_top_bench  -j 4
+step top_mutants    signoff_step signoff/rx_steer.toml --only mutants --out build/signoff/ci_top_mutants -j 8
+
+# ================================================================ flow
+step bank_place     make bank-place bank-abstract
+step top_place      make top-place
+step bank_check     make bank-check
+step top_check      make top-check
+step bad_floorplan  bad_floorplan
+
+# ================================================================ early sign-off
+step bank_early     signoff_step signoff/rx_bank.toml  --early build/flow/rx_bank/3_3_place_detail.def  --out build/signoff/ci_bank_early -j 4
+step top_early      signoff_step signoff/rx_steer.toml --early build/flow/rx_steer/3_3_place_detail.def --out build/signoff/ci_top_early  -j 4
+
+# ================================================================ summary
+if (( failed > 0 )); then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+(( failed == 0 ))
