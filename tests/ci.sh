@@ -60,7 +60,8 @@ PY
 step lock           signoff lock
 step bank_bench     signoff_step signoff/rx_bank.toml  --only lock,design,bench --out build/signoff/ci_bank_bench -j 4
 step top_bench      signoff_step signoff/rx_steer.toml --only lock,design,bench --out build/signoff/ci_top_bench  -j 4
-step top_mutants    signoff_step signoff/rx_steer.toml --only mutants --out build/signoff/ci_top_mutants -j 8
+step bank_mutants   signoff_step signoff/rx_bank.toml  --only mutants --out build/signoff/ci_bank_mutants -j 8
+step top_mutants    signoff_step signoff/rx_steer.toml --only mutants --out build/signoff/ci_top_mutants  -j 8
 
 # ================================================================ flow
 step bank_place     make bank-place bank-abstract

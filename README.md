@@ -75,7 +75,7 @@ required tool, and only its verdict SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs, is:
 
-    make ci
+    tests/ci.sh
 
 It runs the lock comparison, the testbench and mutants through the sign-off
 command, synthesis and placement of both levels at full size, the floorplan
