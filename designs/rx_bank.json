@@ -76,7 +76,9 @@
    "+test=axi_reset",
    "+test=errors",
    "+test=malformed",
-   "+test=wrap"
+   "+test=wrap",
+   "+test=error_latched",
+   "+test=write_data_first"
   ]
  },
  "spec": "doc/specification.rst",

@@ -13,7 +13,8 @@ The plan was reviewed before design work by reading concrete cases through
 it. Each row below gives the failing case, its severity, the fix taken or the
 reason for none, and the test or run that covers it. Testbench runs are named
 by their plusargs (rx_steer testbench, section 2). Rows R1 to R6 come from a
-second review of the plan, and rows P1 onwards from the project's own work.
+second review of the plan, and rows P1 onwards from the project's own work
+(the protocol models).
 
 The findings are listed below.
 
@@ -44,7 +45,7 @@ The findings are listed below.
      - serious
      - Window compare, hold evaluated and latched at the head only, and the
        lead stop (256 for a bank count, 64 for the io count).
-     - Message model with 2-bit counts. ``test=order_chan`` (one channel not
+     - Message model with 2-bit counts. ``test=order_channel`` (one channel not
        ready for over 400 core cycles under marked io traffic) and
        ``test=order_io`` (the reverse).
    * - DR3
@@ -114,7 +115,7 @@ The findings are listed below.
      - serious
      - A chunk carries its header's token and io snapshot, and a marked write
        is delivered only when its header and chunk leave in one beat.
-     - ``test=split_write`` (an io flit between a marked write header and
+     - ``test=backpressure`` (an io flit between a marked write header and
        its chunk). Message model.
    * - R2
      - An uncorrectable snapshot at the io head waits for the banks' full
@@ -124,7 +125,8 @@ The findings are listed below.
      - The dispatched count is captured once when the error is found, and the
        wait also ends when the other path's head waits for this path.
      - ``test=errors`` (double-bit error in a marked header with a marked io
-       flit waiting). Message model (error event).
+       flit waiting) and ``test=error_latched`` (the other path's marked
+       message held on its port). Message model (error event).
    * - R3
      - A core-only reset moved a read pointer in one step, so its Gray code
        changed in several bits and the link side could see a false value and
@@ -157,6 +159,26 @@ The findings are listed below.
        header's snapshot, and the chunk's token is checked against it.
      - ``test=errors`` (single and double errors in the chunk's token
        field).
+
+   * - P1
+     - An erroneous head released because the other path's head waits for it
+       could overtake a marked message that the other path had released but
+       not yet delivered, since that message is no longer its head.
+     - serious
+     - The release also needs the other path's output stage to hold no
+       undelivered marked message (new bank input ``msg_in_io_out_marked``
+       and a gated ``head_wait``), and the io path uses ``head_wait`` only six
+       cycles after its last marked delivery.
+     - Message model (seeded variant without the condition fails).
+       ``test=error_latched``.
+   * - P2
+     - A write whose data sits behind a later message that waits for a credit
+       can never complete, and the credits it holds stop the other path.
+     - serious
+     - A rule on the link controller: a write's data is never held behind a
+       later message that waits for a credit (interface specification,
+       section 5.1).
+     - Message model (seeded variant fails). ``test=write_data_first``.
 
 2 Status
 ========

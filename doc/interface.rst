@@ -368,7 +368,7 @@ The rule is built from counts.
   entry, or a sideband parity error in an io flit's first word) takes the
   other path's dispatched count when the error is found, and is held until
   the other path has delivered up to it, or until the other path's head is
-  itself waiting for this path while the other path's output stage holds no
+  itself waiting for this path while neither path's output stage holds an
   undelivered marked message. It is then delivered with its error flag.
   The ordering mark is kept apart from the stored entry and is always
   trusted.

@@ -32,6 +32,7 @@ OP_FIGURE_START = 11
 OP_FIGURE_END = 12
 OP_END = 13
 OP_WAIT_IO_MID = 14
+OP_AHEAD_CHECK = 15
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -52,11 +53,18 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__
 INJECT_SETTLE_CYCLES = 16
 
 
-def half_command(half, start, eager, spend, need, flit):
+def half_command(half, start, eager, spend, need, flit, stream):
     return (OP_HALF | half << 8 | start << 9 | eager << 10
             | spend.header << 16 | spend.chunk << 24 | spend.io << 28
             | need.header << 32 | need.chunk << 40 | need.io << 44
-            | flit << 48)
+            | flit << 48 | stream)
+
+
+def stream_field(model):
+    """Data stream after a half, for the link controller's write-data rule."""
+    waiting, position = model.data_stream()
+    return (waiting << 11 | int(model.half_malformed) << 15 | position << 29
+            | int(model.half_slots) << 31)
 
 
 # ------------------------------------------------------------------------------
@@ -138,31 +146,35 @@ class Case:
     # ----------------------------------------------------------------------
     # Flits
     # ----------------------------------------------------------------------
+    def _decode(self, data, half, flit):
+        spend = self.model.half_flit(data, half, flit)
+        return spend, stream_field(self.model)
+
     def send_flit(self, first, second):
         flit = self._next_flit()
-        spend0 = self.model.half_flit(first, 0, flit)
-        spend1 = self.model.half_flit(second, 1, flit)
+        spend0, stream0 = self._decode(first, 0, flit)
+        spend1, stream1 = self._decode(second, 1, flit)
         need = spend0 + spend1
-        self._emit(half_command(0, 1, int(self.eager), spend0, need, flit), first)
-        self._emit(half_command(1, 0, 0, spend1, rm.Spend(), flit), second)
+        self._emit(half_command(0, 1, int(self.eager), spend0, need, flit, stream0), first)
+        self._emit(half_command(1, 0, 0, spend1, rm.Spend(), flit, stream1), second)
         self.eager = False
         return flit
 
     def send_first_half_only(self, first):
         flit = self._next_flit()
-        spend = self.model.half_flit(first, 0, flit)
-        self._emit(half_command(0, 1, int(self.eager), spend, spend, flit), first)
+        spend, stream = self._decode(first, 0, flit)
+        self._emit(half_command(0, 1, int(self.eager), spend, spend, flit, stream), first)
         self.eager = False
 
     def send_second_half_only(self, second):
         flit = self.flits
-        spend = self.model.half_flit(second, 1, flit)
-        self._emit(half_command(1, 0, 0, spend, rm.Spend(), flit), second)
+        spend, stream = self._decode(second, 1, flit)
+        self._emit(half_command(1, 0, 0, spend, rm.Spend(), flit, stream), second)
 
     def stray_half(self, data, half):
         flit = self._next_flit()
-        spend = self.model.half_flit(data, half, flit)
-        self._emit(half_command(half, 1, int(self.eager), spend, spend, flit), data)
+        spend, stream = self._decode(data, half, flit)
+        self._emit(half_command(half, 1, int(self.eager), spend, spend, flit, stream), data)
         self.eager = False
 
     def cm_flit(self, first_slots, second_slots, first_type=rm.TYPE_CACHE_MEM,
@@ -299,6 +311,10 @@ class Case:
 
     def wait_io_mid(self):
         self._emit(OP_WAIT_IO_MID)
+
+    def ahead_check(self, flits):
+        """At least this many data flits sent ahead since the last check."""
+        self._emit(OP_AHEAD_CHECK, flits)
 
     def figure_start(self):
         self._emit(OP_FIGURE_START)
@@ -771,8 +787,181 @@ def case_wrap():
     return case
 
 
+def case_error_latched():
+    case = Case("error_latched", 111,
+                "uncorrectable snapshot while the other path holds a marked message on its port")
+
+    def settle():
+        case.flush_data()
+        case.ready(ALL_PORTS, READY_HIGH)
+        case.drain()
+        case.check_registers()
+        case.axi_write(rm.REG_STATUS, 7)
+        case.axi_read(rm.REG_STATUS)
+
+    def one_beat(port, cycles):
+        case.ready(1 << port, READY_ONE_BEAT)
+        case.wait_core(cycles)
+
+    def chunk():
+        return [case.data_slot() for _ in range(4)]
+
+    case.traffic(20, mark_share=0.3)
+    settle()
+
+    # Bad header at bank 1's head waits for marked io flit Y1 held on the io port
+    case.ready(1 << PORT_IO, READY_LOW)
+    case.io_flit(mark=1)
+    case.inject(1, rm.TARGET_HEADER, double=1)
+    case.cm_flit([case.header_slot(1, write=True, mark=1)] + chunk(),
+                 [case.header_slot(1, mark=1)])
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(1)])
+    case.io_flit(mark=1)
+    case.wait_core(300)
+    one_beat(PORT_IO, 150)
+    case.ready(1 << PORT_IO, READY_RANDOM, probability=40)
+    case.wait_core(300)
+    settle()
+
+    # Good read X at bank 2's head waits for Y1, Y2 waits for X, then the bad
+    # write Z; once X has gone, Y2 is held on the io port while Z is the head
+    case.ready(1 << PORT_IO, READY_LOW)
+    case.io_flit(mark=1)
+    case.wait_core(40)
+    case.cm_flit([case.header_slot(2, mark=1)], [])
+    case.io_flit(mark=1)
+    case.inject(2, rm.TARGET_HEADER, double=1)
+    case.cm_flit([case.header_slot(2, write=True, mark=1)] + chunk(), [])
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(2, mark=1)], [case.header_slot(3, mark=1)])
+    case.wait_core(200)
+    one_beat(PORT_IO, 60)
+    one_beat(PORT_IO, 300)
+    one_beat(PORT_IO, 60)
+    one_beat(PORT_IO, 60)
+    settle()
+
+    # Mirror: marked write M held on ch3, parity error on the marked io flit
+    # E behind it, bank 3 and bank 0 heads waiting for E
+    case.ready(1 << 3, READY_LOW)
+    case.cm_flit([case.header_slot(3, write=True, mark=1)] + chunk(), [])
+    case.inject(3, rm.TARGET_IO_SIDEBAND)
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(3, mark=1)], [case.header_slot(0, mark=1)])
+    case.io_flit(mark=1)
+    case.wait_core(300)
+    one_beat(3, 150)
+    settle()
+
+    # Marked read H of bank 0 waits for Y0 held on the io port, the bad io
+    # flit E follows H; after Y0, H is held on ch0 and E must still wait
+    case.ready(1 << PORT_IO | 1 << 0, READY_LOW)
+    case.io_flit(mark=1)
+    case.wait_core(40)
+    case.cm_flit([case.header_slot(0, mark=1)], [])
+    case.inject(0, rm.TARGET_IO_SIDEBAND, double=1)
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(2, mark=1)])
+    case.io_flit(mark=1)
+    case.wait_core(200)
+    one_beat(PORT_IO, 60)
+    one_beat(PORT_IO, 300)
+    one_beat(0, 150)
+    settle()
+
+    # Same with Y0 and up to two unmarked flits leaving back to back, so that
+    # E comes up while bank 0 may still report H as waiting
+    for gap in range(3):
+        case.ready(1 << PORT_IO | 1 << 0, READY_LOW)
+        case.io_flit(mark=1)
+        for _ in range(gap):
+            case.io_flit(mark=0)
+        case.cm_flit([case.header_slot(0, mark=1)], [])
+        case.inject(0, rm.TARGET_IO_SIDEBAND)
+        case.io_flit(mark=1)
+        case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(2, mark=1)])
+        case.wait_core(100)
+        case.ready(1 << PORT_IO, READY_HIGH)
+        case.wait_core(200)
+        one_beat(0, 100)
+        settle()
+
+    # Marked read X held on ch1 with io flit Y waiting for it, then a bad
+    # header behind Y in bank 1, which must not follow X out before Y
+    case.ready(1 << 1, READY_LOW)
+    case.cm_flit([case.header_slot(1, mark=1)], [])
+    case.io_flit(mark=1)
+    case.inject(1, rm.TARGET_HEADER, double=1)
+    case.cm_flit([case.header_slot(1, mark=1)], [case.header_slot(3, mark=1)])
+    case.io_flit(mark=1)
+    case.wait_core(300)
+    case.ready(1 << 1, READY_HIGH)
+    case.wait_core(100)
+    settle()
+
+    case.traffic(20, mark_share=0.3)
+    case.end()
+    return case
+
+
+def case_write_data_first():
+    case = Case("write_data_first", 112,
+                "write data sent ahead of a flit that waits for a credit")
+    case.traffic(20, mark_share=0.3)
+    case.flush_data()
+    case.drain()
+
+    # io credits spent with the io port not ready, a marked write, then
+    # marked io flits. The chunk is owed whole, in part, or with a second
+    # write's.
+    for bank in range(rm.BANKS):
+        case.ready(1 << PORT_IO, READY_LOW, duration=600)
+        for _ in range(rm.GRANT_IO):
+            case.io_flit(mark=0)
+        first = [case.header_slot(bank, write=True, mark=1)]
+        second = [case.header_slot((bank + 1) % 4, write=bank >= 2, mark=bank % 2)]
+        if bank == 1:
+            second += [case.data_slot(), case.data_slot()]
+        case.cm_flit(first, second)
+        for _ in range(3):
+            case.io_flit(mark=1)
+        case.flush_data()
+        case.cm_flit([case.header_slot((bank + 2) % 4, mark=1)], [])
+        case.ahead_check(1)
+        case.drain()
+
+    # Header credits spent with every channel not ready; the write's chunk
+    # rides in a later flit that itself waits for a header credit
+    case.ready(0xF, READY_LOW, duration=700)
+    for step in range(63):
+        case.cm_flit([case.header_slot((step + k) % 4) for k in range(2)],
+                     [case.header_slot((step + k) % 4) for k in range(2, 4)])
+    case.cm_flit([case.header_slot(1, write=True, mark=1), case.header_slot(2)],
+                 [case.header_slot(3), case.header_slot(0)])
+    for step in range(12):
+        first = [case.header_slot(step % 4), case.header_slot((step + 1) % 4, mark=1)]
+        if step == 11:
+            first += [case.data_slot() for _ in range(4)]
+        case.cm_flit(first, [case.header_slot((step + 2) % 4), case.header_slot((step + 3) % 4)])
+    case.io_flit(mark=1)
+    case.ahead_check(1)
+    case.drain()
+
+    # Random traffic with the io port mostly not ready, so that io flits wait
+    # for credits while data split across flits is owed
+    case.ready(0xF, READY_RANDOM, probability=160)
+    case.ready(1 << PORT_IO, READY_RANDOM, probability=12)
+    case.traffic(300, io_share=0.45, write_share=0.6, mark_share=0.3, header_share=0.3)
+    case.flush_data()
+    case.ahead_check(1)
+    case.end()
+    return case
+
+
 CASES = (case_workload, case_order_channel, case_order_io, case_backpressure,
-         case_link_reset, case_core_reset, case_axi_reset, case_errors, case_malformed, case_wrap)
+         case_link_reset, case_core_reset, case_axi_reset, case_errors, case_malformed, case_wrap,
+         case_error_latched, case_write_data_first)
 
 
 def main():
@@ -781,7 +970,7 @@ def main():
         case = build()
         case.write(CASE_DIR)
         stats = case.stats
-        print(f"{case.name:14s} {len(case.entries):5d} commands  {stats['cm']:4d} cache/mem"
+        print(f"{case.name:16s} {len(case.entries):5d} commands  {stats['cm']:4d} cache/mem"
               f"  {stats['io']:4d} io  {stats['headers']:5d} headers  {stats['writes']:4d} writes"
               f"  {stats['marked']:4d} marked")
 

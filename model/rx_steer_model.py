@@ -155,6 +155,8 @@ class RxSteerModel:
         self.io_flit = None
         self.pending_inject = {}
         self.err_malformed = 0
+        self.half_slots = False
+        self.half_malformed = False
 
     def core_reset(self):
         """Core-domain counters clear. Buffered messages are the bench's to
@@ -234,6 +236,7 @@ class RxSteerModel:
         return min(value + 1, COUNTER_MAX)
 
     def _malformed(self):
+        self.half_malformed = True
         self.err_malformed = self._bump(self.err_malformed)
         self.status |= STATUS_MALFORMED
 
@@ -258,6 +261,8 @@ class RxSteerModel:
     # ------------------------------------------------------------------
     def half_flit(self, data, half, flit):
         """Decode one accepted half flit; returns the credits it spends."""
+        self.half_slots = False
+        self.half_malformed = False
         if half != self.expect_half:
             self._malformed()
             return Spend()
@@ -300,6 +305,7 @@ class RxSteerModel:
 
     def _cache_mem_half(self, data, flit):
         control = data & MASK128
+        self.half_slots = True
         spend = Spend()
         malformed = False
         headers = 0
@@ -386,3 +392,7 @@ class RxSteerModel:
 
     def waiting_chunks(self):
         return len(self.waiting_writes) + (1 if self.chunk_slots else 0)
+
+    def data_stream(self):
+        """Writes waiting for a chunk start and data slots of the open chunk."""
+        return len(self.waiting_writes), len(self.chunk_slots)

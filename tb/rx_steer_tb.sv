@@ -48,6 +48,7 @@ module rx_steer_tb;
   localparam int OP_FIGURE_END   = 12;
   localparam int OP_END          = 13;
   localparam int OP_WAIT_IO_MID  = 14;
+  localparam int OP_AHEAD_CHECK  = 15;
 
   localparam int READY_LOW      = 0;
   localparam int READY_HIGH     = 1;
@@ -298,6 +299,16 @@ module rx_steer_tb;
   logic        drv_spend_io;
   logic        drv_start;
   logic [15:0] drv_flit;
+
+  // Write data stream as the model left it after the last half of the case,
+  // and the data slots sent ahead of their place in the case
+  int    stim_pc;
+  int    drv_waiting;
+  int    drv_position;
+  int    drv_prepaid;
+  int    ahead_flits;
+  int    ahead_checked;
+  logic [127:0] ahead_slot [14];
 
   // Figure
   bit    figure_on;
@@ -909,31 +920,110 @@ module rx_steer_tb;
   // --------------------------------------------------------------------------
   // Link controller
   // --------------------------------------------------------------------------
-  function automatic bit credits_cover(input logic [63:0] command);
+  function automatic int chunk_credits();
+    return returned_chunk_q - drv_spent_chunk;
+  endfunction
+
+  function automatic bit credits_cover(input logic [63:0] command, input int chunks_ahead);
     return returned_hdr_q - drv_spent_hdr >= int'(command[39:32])
-        && returned_chunk_q - drv_spent_chunk >= int'(command[43:40])
+        && chunk_credits() >= int'(command[43:40]) - chunks_ahead
         && returned_io_q - drv_spent_io >= int'(command[44]);
   endfunction
 
-  task automatic send_half(input logic [63:0] command, input logic [1023:0] data);
+  // Data slots of writes already sent that the link controller still owes
+  function automatic int owed_slots();
+    return 4 * drv_waiting + (drv_position == 0 ? 0 : 4 - drv_position) - drv_prepaid;
+  endfunction
+
+  function automatic bit data_sendable();
+    return owed_slots() > 0
+        && ((drv_position + drv_prepaid) % 4 != 0 || chunk_credits() > 0);
+  endfunction
+
+  // Data slots already sent ahead are emptied when their half comes up.
+  // Returns the slots emptied, and in starts the chunk starts among them.
+  function automatic int strip_half(input logic [63:0] command, inout logic [1023:0] data,
+                                    input int prepaid, input int position, output int starts);
     int n;
-    bit accepted;
-    realtime edge_time;
-    if (command[9] && !command[10]) begin
-      while (!credits_cover(command)) begin
-        flit_valid = 1'b0;
-        link_edge();
-        if (figure_on && figure_halves > 0) figure_stalls++;
+    starts = 0;
+    n      = 0;
+    if (!command[31]) return 0;
+    for (int s = 1; s < 8; s++) begin
+      if (n < prepaid && data[2*s+3 -: 2] == 2'd2) begin
+        if ((position + n) % 4 == 0) starts++;
+        data[2*s+3 -: 2] = 2'd0;
+        n++;
       end
     end
+    return n;
+  endfunction
+
+  // Chunk starts of the flit at stim_pc that were already sent ahead
+  function automatic int flit_starts_ahead(input logic [63:0] command,
+                                           input logic [1023:0] data);
+    logic [1023:0] copy;
+    logic [63:0]   next;
+    int            n;
+    int            starts;
+    int            more;
+    copy = data;
+    n    = strip_half(command, copy, drv_prepaid, drv_position, starts);
+    if (stim_pc >= stim_count) return starts;
+    next = stim[stim_pc + 1][STIM_BITS-1:1024];
+    if (int'(next[7:0]) == OP_HALF && next[8] && !next[9]) begin
+      copy = stim[stim_pc + 1][1023:0];
+      void'(strip_half(next, copy, drv_prepaid - n, int'(command[30:29]), more));
+      starts += more;
+    end
+    return starts;
+  endfunction
+
+  // Next owed data slots of the case, up to a reset, a register write or a
+  // malformed half, skipping those already sent ahead
+  function automatic int find_ahead(input int limit);
+    logic [63:0] c;
+    int          skip;
+    int          found;
+    skip  = drv_prepaid;
+    found = 0;
+    for (int p = stim_pc; p <= stim_count && found < limit; p++) begin
+      c = stim[p][STIM_BITS-1:1024];
+      case (int'(c[7:0]))
+        OP_HALF: begin
+          if (c[15]) return found;
+          if (c[31]) begin
+            for (int s = 1; s < 8 && found < limit; s++) begin
+              if (stim[p][2*s+3 -: 2] == 2'd2) begin
+                if (skip > 0) begin
+                  skip--;
+                end else begin
+                  ahead_slot[found] = stim[p][128*s +: 128];
+                  found++;
+                end
+              end
+            end
+          end
+        end
+        OP_IDLE, OP_READY, OP_WAIT_CORE, OP_AXI_READ, OP_FIGURE_START, OP_FIGURE_END: ;
+        default: return found;
+      endcase
+    end
+    return found;
+  endfunction
+
+  task automatic offer_half(input logic [1023:0] data, input logic half, input logic start,
+                            input logic [15:0] flit, input int headers, input int chunks,
+                            input int io, output realtime edge_time);
+    int n;
+    bit accepted;
     flit_valid      = 1'b1;
     flit_data       = data;
-    flit_half       = command[8];
-    drv_spend_hdr   = command[23:16];
-    drv_spend_chunk = command[27:24];
-    drv_spend_io    = command[28];
-    drv_start       = command[9];
-    drv_flit        = command[63:48];
+    flit_half       = half;
+    drv_spend_hdr   = 8'(headers);
+    drv_spend_chunk = 4'(chunks);
+    drv_spend_io    = io != 0;
+    drv_start       = start;
+    drv_flit        = flit;
     n = 0;
     do begin
       @(posedge clk_link);
@@ -943,11 +1033,85 @@ module rx_steer_tb;
       n++;
       if (n > 100000) fail("half flit never accepted");
     end while (!accepted);
-    drv_spent_hdr   += int'(command[23:16]);
-    drv_spent_chunk += int'(command[27:24]);
-    drv_spent_io    += int'(command[28]);
-    last_flit_sent   = int'(command[63:48]);
+    drv_spent_hdr   += headers;
+    drv_spent_chunk += chunks;
+    drv_spent_io    += io;
     flit_valid       = 1'b0;
+  endtask
+
+  // One cache/mem flit of owed data slots, within the chunk credits held
+  // and two chunk starts a half
+  task automatic send_data_ahead(output bit sent);
+    logic [1023:0] half_data [2];
+    int            starts    [2];
+    int            found;
+    int            taken;
+    int            position;
+    int            credits;
+    int            used;
+    realtime       edge_time;
+    found    = find_ahead(owed_slots() < 14 ? owed_slots() : 14);
+    position = (drv_position + drv_prepaid) % 4;
+    credits  = chunk_credits();
+    taken    = 0;
+    used     = 0;
+    for (int h = 0; h < 2; h++) begin
+      half_data[h] = 1024'(1);
+      starts[h]    = 0;
+      for (int s = 1; s < 8; s++) begin
+        if (taken == found) break;
+        if (position == 0 && (starts[h] == 2 || used == credits)) break;
+        if (position == 0) begin
+          starts[h]++;
+          used++;
+        end
+        half_data[h][2*s+3 -: 2]    = 2'd2;
+        half_data[h][128*s +: 128] = ahead_slot[taken];
+        taken++;
+        position = (position + 1) % 4;
+      end
+    end
+    sent = taken > 0;
+    if (!sent) return;
+    offer_half(half_data[0], 1'b0, 1'b0, '0, 0, starts[0], 0, edge_time);
+    offer_half(half_data[1], 1'b1, 1'b0, '0, 0, starts[1], 0, edge_time);
+    drv_prepaid += taken;
+    ahead_flits++;
+  endtask
+
+  task automatic send_half(input logic [63:0] command, input logic [1023:0] data);
+    logic [1023:0] stripped_data;
+    int            stripped;
+    int            starts;
+    bit            sent;
+    realtime       edge_time;
+    if (command[9] && !command[10]) begin
+      while (!credits_cover(command, flit_starts_ahead(command, data))) begin
+        // Owed write data goes ahead of a flit that waits for a credit,
+        // because it may be all that lets a bank free entries (5.1)
+        if (data_sendable()) begin
+          send_data_ahead(sent);
+          if (sent) continue;
+        end
+
+        // Write data rule
+        if (data_sendable())
+          fail($sformatf("link controller holds %0d data slots of an earlier write behind flit %0d, which waits for a credit",
+                         owed_slots(), command[63:48]));
+        flit_valid = 1'b0;
+        link_edge();
+        if (figure_on && figure_halves > 0) figure_stalls++;
+      end
+    end
+    if (drv_prepaid > 0 && command[15]) fail("data sent ahead past a malformed half");
+    stripped_data = data;
+    stripped = strip_half(command, stripped_data, drv_prepaid, drv_position, starts);
+    offer_half(stripped_data, command[8], command[9], command[63:48], int'(command[23:16]),
+               int'(command[27:24]) - starts, int'(command[28]), edge_time);
+    drv_prepaid   -= stripped;
+    drv_waiting    = int'(command[14:11]);
+    drv_position   = int'(command[30:29]);
+    last_flit_sent = int'(command[63:48]);
     if (figure_on) begin
       if (figure_halves == 0) figure_first = edge_time;
       figure_last = edge_time;
@@ -1118,6 +1282,9 @@ module rx_steer_tb;
         drv_spent_hdr   = 0;
         drv_spent_chunk = 0;
         drv_spent_io    = 0;
+        if (drv_prepaid != 0) fail("data sent ahead across a link reset");
+        drv_waiting  = 0;
+        drv_position = 0;
         repeat (int'(data[31:0])) link_edge();
         rst_link_n = 1'b1;
       end
@@ -1170,6 +1337,13 @@ module rx_steer_tb;
         end
       end
 
+      OP_AHEAD_CHECK: begin
+        if (ahead_flits - ahead_checked < int'(data[31:0]))
+          fail($sformatf("%0d data flits sent ahead of a flit waiting for a credit, expected %0d or more",
+                         ahead_flits - ahead_checked, data[31:0]));
+        ahead_checked = ahead_flits;
+      end
+
       OP_FIGURE_START: begin
         figure_on     = 1'b1;
         figure_halves = 0;
@@ -1195,6 +1369,8 @@ module rx_steer_tb;
                    low_longest[p]);
         end
         if (cut_flits > 0) $display("io flits cut by a core reset: %0d", cut_flits);
+        if (ahead_flits > 0)
+          $display("data flits sent ahead of a flit waiting for a credit: %0d", ahead_flits);
         ended = 1'b1;
         if (!failed) begin
           $display("%s: %0d commands, %0d bank and %0d io messages checked", test_name,
@@ -1263,6 +1439,12 @@ module rx_steer_tb;
     drv_spent_hdr   = 0;
     drv_spent_chunk = 0;
     drv_spent_io    = 0;
+    drv_waiting     = 0;
+    drv_position    = 0;
+    drv_prepaid     = 0;
+    ahead_flits     = 0;
+    ahead_checked   = 0;
+    stim_pc         = 0;
     figure_on       = 1'b0;
     figure_halves   = 0;
     figure_stalls   = 0;
@@ -1302,8 +1484,8 @@ module rx_steer_tb;
     join_none
 
     power_up();
-    for (int pc = 1; pc <= stim_count && !ended && !failed; pc++)
-      run_command(stim[pc][STIM_BITS-1:1024], stim[pc][1023:0]);
+    for (stim_pc = 1; stim_pc <= stim_count && !ended && !failed; stim_pc++)
+      run_command(stim[stim_pc][STIM_BITS-1:1024], stim[stim_pc][1023:0]);
     if (!ended) fail("case ended without END");
   end
 
