@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module rx_bank_out #(
-  parameter int WIDTH = 1278
+  parameter int WIDTH = 1276
 ) (
   input  logic             clk,
   input  logic             rst_out_n,
@@ -14,7 +14,7 @@ module rx_bank_out #(
   input  logic             push,
   input  logic [3:0]       beat_valid,
   input  logic [WIDTH-1:0] beat_data,
-  input  logic             beat_marked,
+  input  logic [1:0]       beat_marks,
   output logic             space,
 
   // channel port
@@ -22,28 +22,55 @@ module rx_bank_out #(
   output logic [3:0]       out_valid,
   output logic [WIDTH-1:0] out_data,
   output logic             busy,
-  output logic             transfer,
-  output logic             marked
+  output logic             marked,
+
+  // marks presented in the next cycle, with and without ready
+  output logic [1:0]       next_marks_ready,
+  output logic [1:0]       next_marks_held
 );
 
   logic [3:0]       skid_valid;
   logic [WIDTH-1:0] skid_data;
+  logic [1:0]       skid_marks;
   logic             skid_busy;
-  logic             skid_marked;
-  logic             out_marked;
-  logic             load_out;
+  logic [1:0]       out_marks;
 
   // ==========================================================================
   // Handshake
   // ==========================================================================
 
-  // The builder sees only the registered skid state, so ready reaches no
-  // deeper than the output register's load.
+  // The builder sees only the registered skid state. Every next state is
+  // worked out without ready, which then only selects. The values on either
+  // side of such a select carry keep, so that synthesis does not fold ready
+  // back into their logic, where it would arrive too late.
   assign busy      = |out_valid;
   assign skid_busy = |skid_valid;
   assign space     = !skid_busy;
-  assign transfer  = busy && ready;
-  assign load_out  = !busy || ready;
+
+  (* keep *) logic load_out;
+
+  assign load_out = !busy || ready;
+
+  // next beat on a load
+  (* keep *) logic [3:0] fill_valid;
+  (* keep *) logic [1:0] fill_marks;
+
+  assign fill_valid = skid_busy ? skid_valid : (push ? beat_valid : '0);
+  assign fill_marks = skid_busy ? skid_marks : (push ? beat_marks : '0);
+
+  // both registers without ready
+  (* keep *) logic [3:0] held_valid;
+  (* keep *) logic [1:0] held_marks;
+  (* keep *) logic [3:0] kept_valid;
+  (* keep *) logic [1:0] kept_marks;
+
+  assign held_valid = busy ? out_valid : fill_valid;
+  assign held_marks = busy ? out_marks : fill_marks;
+  assign kept_valid = busy ? fill_valid : '0;
+  assign kept_marks = busy ? fill_marks : '0;
+
+  assign next_marks_ready = fill_marks;
+  assign next_marks_held  = held_marks;
 
   // ==========================================================================
   // Skid register
@@ -52,22 +79,16 @@ module rx_bank_out #(
   // Discarded by either reset: its beat has not been presented yet.
   always_ff @(posedge clk or negedge rst_skid_n) begin
     if (!rst_skid_n) begin
-      skid_valid  <= '0;
-      skid_marked <= 1'b0;
-    end else if (skid_busy) begin
-      if (load_out) begin
-        skid_valid  <= '0;
-        skid_marked <= 1'b0;
-      end
-    end else if (push && !load_out) begin
-      skid_valid  <= beat_valid;
-      skid_marked <= beat_marked;
+      skid_valid <= '0;
+      skid_marks <= '0;
+    end else begin
+      skid_valid <= ready ? '0 : kept_valid;
+      skid_marks <= ready ? '0 : kept_marks;
     end
   end
 
-  // Both data registers are gated in slices of about 128 bits. A gate with a
-  // smaller tree behind it sees the clock later, which leaves its enable more
-  // time after ready.
+  // Both data registers are gated in slices of about 128 bits, by enables
+  // that do not depend on ready.
   localparam int GATES = (WIDTH + 127) / 128;
 
   for (genvar g = 0; g < GATES; g++) begin : g_skid_gate
@@ -98,21 +119,20 @@ module rx_bank_out #(
   // Cleared only by the core reset, so a presented beat survives a link reset.
   always_ff @(posedge clk or negedge rst_out_n) begin
     if (!rst_out_n) begin
-      out_valid  <= '0;
-      out_marked <= 1'b0;
-    end else if (load_out) begin
-      if (skid_busy) begin
-        out_valid  <= skid_valid;
-        out_marked <= skid_marked;
-      end else if (push) begin
-        out_valid  <= beat_valid;
-        out_marked <= beat_marked;
-      end else begin
-        out_valid  <= '0;
-        out_marked <= 1'b0;
-      end
+      out_valid <= '0;
+      out_marks <= '0;
+    end else begin
+      out_valid <= ready ? fill_valid : held_valid;
+      out_marks <= ready ? fill_marks : held_marks;
     end
   end
+
+  // The data is selected between skid and builder ahead of ready. The gate
+  // opens whenever there is a beat to load, and the load itself holds the
+  // slice while a presented beat waits.
+  (* keep *) logic [WIDTH-1:0] fill_data;
+
+  assign fill_data = skid_busy ? skid_data : beat_data;
 
   for (genvar g = 0; g < GATES; g++) begin : g_out_gate
     localparam int LO = g * WIDTH / GATES;
@@ -123,19 +143,21 @@ module rx_bank_out #(
 
     rx_clock_gate u_gate (
       .clk     (clk),
-      .enable  (load_out && (skid_busy || push)),
+      .enable  (skid_busy || push),
       .scan_en (scan_en),
       .gclk    (gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
-      slice <= skid_busy ? skid_data[HI-1:LO] : beat_data[HI-1:LO];
+      if (load_out) begin
+        slice <= fill_data[HI-1:LO];
+      end
     end
 
     assign out_data[HI-1:LO] = slice;
   end
 
   // a marked header not yet transferred, in either register
-  assign marked = out_marked || skid_marked;
+  assign marked = (|out_marks) || (|skid_marks);
 
 endmodule

@@ -58,7 +58,7 @@ module rx_bank_read #(
 
   import rx_pkg::*;
 
-  localparam int BEAT_WIDTH = 2 * (HDR_WIDTH + TOKEN_WIDTH + 2 + CHUNK_WIDTH + TOKEN_WIDTH + 1);
+  localparam int BEAT_WIDTH = 2 * (HDR_WIDTH + TOKEN_WIDTH + 1 + CHUNK_WIDTH + TOKEN_WIDTH + 1);
 
   logic rst_n;
 
@@ -352,7 +352,7 @@ module rx_bank_read #(
   logic [3:0]            beat_valid;
   logic [BEAT_WIDTH-1:0] beat_data;
   logic [1:0]            beat_chunk_err;
-  logic                  beat_marked;
+  logic [1:0]            beat_marks;
   logic [511:0]          beat_chunk [2];
   logic [95:0]           beat_header [2];
 
@@ -371,8 +371,8 @@ module rx_bank_read #(
   assign beat_chunk_err[1] = chunk_uncorrectable[!chunk_turn_side]
                              || !token_match[!chunk_turn_side][!hdr_turn_side];
 
-  assign beat_valid  = {chunk_take1, chunk_take0, take1, take0};
-  assign beat_marked = (take0 && hdr_mark[hdr_turn_side]) || (take1 && hdr_mark[!hdr_turn_side]);
+  assign beat_valid = {chunk_take1, chunk_take0, take1, take0};
+  assign beat_marks = {take1 && hdr_mark[!hdr_turn_side], take0 && hdr_mark[hdr_turn_side]};
 
   for (genvar q = 0; q < 4; q++) begin : g_beat_chunk
     assign beat_chunk[0][128*q +: 128] = chunk_payload[chunk_turn_data[q]][128*q +: 128];
@@ -388,7 +388,6 @@ module rx_bank_read #(
     beat_chunk_err,
     chunk_token[!chunk_turn_data[0]], chunk_token[chunk_turn_data[0]],
     beat_chunk[1], beat_chunk[0],
-    hdr_mark[!hdr_turn_data[0]], hdr_mark[hdr_turn_data[0]],
     hdr_uncorrectable[!hdr_turn_data[0]], hdr_uncorrectable[hdr_turn_data[0]],
     h1_token, h0_token,
     beat_header[1], beat_header[0]
@@ -400,28 +399,29 @@ module rx_bank_read #(
 
   logic [3:0]            out_valid;
   logic [BEAT_WIDTH-1:0] out_data;
-  logic                  transfer;
-  logic [1:0]            out_mark;
   logic                  out_marked;
+  logic [1:0]            next_marks_ready;
+  logic [1:0]            next_marks_held;
 
   rx_bank_out #(
     .WIDTH (BEAT_WIDTH)
   ) u_out (
-    .clk         (clk),
-    .rst_out_n   (rst_core_n),
-    .rst_skid_n  (rst_n),
-    .scan_en     (scan_en),
-    .push        (take0),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_marked (beat_marked),
-    .space       (space),
-    .ready       (ch_ready),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .busy        (out_busy),
-    .transfer    (transfer),
-    .marked      (out_marked)
+    .clk              (clk),
+    .rst_out_n        (rst_core_n),
+    .rst_skid_n       (rst_n),
+    .scan_en          (scan_en),
+    .push             (take0),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_marks       (beat_marks),
+    .space            (space),
+    .ready            (ch_ready),
+    .out_valid        (out_valid),
+    .out_data         (out_data),
+    .busy             (out_busy),
+    .marked           (out_marked),
+    .next_marks_ready (next_marks_ready),
+    .next_marks_held  (next_marks_held)
   );
 
   assign ch_hdr_valid   = out_valid[1:0];
@@ -429,10 +429,9 @@ module rx_bank_read #(
   assign ch_hdr         = out_data[191:0];
   assign ch_hdr_token   = out_data[219:192];
   assign ch_hdr_err     = out_data[221:220];
-  assign out_mark       = out_data[223:222];
-  assign ch_chunk       = out_data[1247:224];
-  assign ch_chunk_token = out_data[1275:1248];
-  assign ch_chunk_err   = out_data[1277:1276];
+  assign ch_chunk       = out_data[1245:222];
+  assign ch_chunk_token = out_data[1273:1246];
+  assign ch_chunk_err   = out_data[1275:1274];
 
   // ==========================================================================
   // Error release
@@ -462,19 +461,31 @@ module rx_bank_read #(
 
   // Loaded from the dispatched count when the discard ends; a beat finished
   // during a link reset is not counted.
-  logic [1:0] delivered_marks;
+  //
+  // The count after the presented beat is held in a register of its own, and
+  // both next values are worked out ahead of ch_ready, which only selects. It
+  // follows the output stage every cycle, so it is right again one cycle
+  // after a reset that spares the output register. The values on either side
+  // of the select carry keep, since synthesis would otherwise share one adder
+  // behind it.
+  logic [9:0] delivered_after;
+  (* keep *) logic [9:0] delivered_kept;
+  (* keep *) logic [9:0] delivered_moved;
+  (* keep *) logic [9:0] after_ready;
+  (* keep *) logic [9:0] after_held;
 
-  assign delivered_marks = out_mark & out_valid[1:0];
+  assign delivered_kept  = (!ready && done) ? dispatched : delivered;
+  assign delivered_moved = (ready && out_busy) ? delivered_after : delivered_kept;
+  assign after_ready     = delivered_moved + 10'(next_marks_ready[0]) + 10'(next_marks_ready[1]);
+  assign after_held      = delivered_kept + 10'(next_marks_held[0]) + 10'(next_marks_held[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delivered <= '0;
-    end else if (!ready) begin
-      if (done) begin
-        delivered <= dispatched;
-      end
-    end else if (transfer) begin
-      delivered <= delivered + 10'(delivered_marks[0]) + 10'(delivered_marks[1]);
+      delivered       <= '0;
+      delivered_after <= '0;
+    end else begin
+      delivered       <= ch_ready ? delivered_moved : delivered_kept;
+      delivered_after <= ch_ready ? after_ready : after_held;
     end
   end
 
