@@ -180,6 +180,25 @@ The findings are listed below.
        section 5.1).
      - Message model (seeded variant fails). ``test=write_data_first``.
 
+   * - P3
+     - The lead limits of 256 and 64 (half the window) let a path's count pass
+       a head that waits on a captured count by more than half the window,
+       and a negative lead of more than the limit also stopped the path that
+       the head waited for.
+     - serious
+     - Limits of 192 for a bank and 48 for the io path, judged on the signed
+       lead, so that the limit and the messages the leading path can hold stay
+       below half the window.
+     - Pipeline and message models (seeded limits fail).
+       ``test=order_channel`` and ``test=order_io``.
+   * - P4
+     - During the discard after a core reset both header lanes of a bank step
+       at once. A second core reset in the discard, with a flit left open,
+       can then write a header into a full lane.
+     - serious
+     - Open: the discard must step the lanes in link order.
+     - Pipeline model (seeded variant). No testbench run yet.
+
 2 Status
 ========
 

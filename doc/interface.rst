@@ -284,10 +284,12 @@ chunks                                      returned (its chunk is then
 
 The link controller sends a header, a chunk or an io flit only when it holds a
 credit of that class, and spends one credit for each. The credit ports return
-credits each link cycle as counts. After reset, and after a reset of either
-domain alone, ``flit_ready`` is low until the initial grant below has been
-returned on the credit ports (at most 31 a cycle per class); it rises in the
-cycle after the last of it.
+credits each link cycle as counts. After power-up and after a link reset,
+``flit_ready`` is low until the initial grant below has been returned on the
+credit ports (at most 31 a cycle per class); it rises in the cycle after the
+last of it. A core reset alone returns no second grant, because the link
+controller keeps its credits and the discarded entries come back as ordinary
+credits.
 
 =========== ======================================
 Class       Initial grant
@@ -360,10 +362,13 @@ The rule is built from counts.
 * The hold is evaluated at the head of each path only, and a released head is
   kept in the output stage until transferred, so a valid is never withdrawn.
 * Lead stop: a bank stops delivering marked headers while its delivered count
-  has reached 256 beyond the io head's snapshot of it, and the io path stops
-  delivering marked flits while its delivered count has reached 64 beyond any
-  waiting bank head's io snapshot. This keeps every comparison inside its
-  window when one path runs on while the other's port is not ready.
+  leads the io head's snapshot of it by 192 or more, and the io path stops
+  delivering marked flits while its delivered count leads any waiting bank
+  head's io snapshot by 48 or more. A head held on a captured count (below)
+  counts with that count. The limit and the marked messages that its own path
+  can hold stay below half the window (192 + 272 < 512, 48 + 68 < 128), which
+  keeps every comparison inside its window when one path runs on while the
+  other's port is not ready.
 * A head whose snapshot is uncorrectable (a double-bit error in a header
   entry, or a sideband parity error in an io flit's first word) takes the
   other path's dispatched count when the error is found, and is held until
@@ -692,8 +697,9 @@ chunks alternately into its chunk lanes, and pushes each header's mark into
 the mark FIFO of its lane. The bank input register captures the broadcast in
 link cycle 4 and the SRAM write registers in cycle 5, in every bank.
 
-``msg_in_quiet`` is 1 from the cycle after the link side has emptied its
-pipeline during a core reset (7.2) until every bank and the io path report
+``msg_in_quiet`` is 1 from at least two link cycles after the link side has
+emptied its pipeline during a core reset (7.2), so that the last write pointer
+and mark count have left, until every bank and the io path report
 ready; the bank synchronizes it into the core domain.
 
 10.3 Returns

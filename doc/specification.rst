@@ -247,10 +247,13 @@ While one path's port is held, for example a channel whose ready is low
 through a DRAM refresh, the other path can go on delivering marked messages.
 Without a limit its delivered count could pass the waiting head's snapshot by
 more than half the window, and the head would then wait forever. A bank
-therefore stops delivering marked headers once its delivered count is 256
+therefore stops delivering marked headers once its delivered count is 192
 beyond the io head's snapshot of it. The io path stops delivering marked flits
-once its delivered count is 64 beyond the io snapshot of any waiting bank
-head.
+once its delivered count is 48 beyond the io snapshot of any waiting bank
+head. The cycle-level protocol model showed that a limit of half the window
+(256 and 64) is too high once a head waits on a captured count: the limit and
+the marked messages that the leading path can still hold must stay below half
+the window, which 192 + 272 < 512 and 48 + 68 < 128 satisfy.
 
 These limits keep each compare inside its window. Where the snapshot leads,
 the distance is bounded by the table of section 6.2. Where the delivered count

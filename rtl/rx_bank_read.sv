@@ -228,21 +228,23 @@ module rx_bank_read #(
   assign io_lead         = delivered - io_snap_of_bank;
 
   logic unused_lead;
-  assign unused_lead = ^io_lead[BANK_COUNT_WIDTH-3:0];
+  assign unused_lead = ^io_lead[BANK_COUNT_WIDTH-4:0];
 
   // Both are judged on the registered delivered count, from one difference:
-  // the snapshot is not reached while bit 9 is set, and the count has
-  // reached 256 beyond it while bits 9 and 8 differ. The lead may pass 256
-  // by the few marked headers in flight to the port, well inside the window.
-  // A marked flit on the io port can be what the io head waits behind, so
-  // the io head counts as waiting for this bank only without one.
+  // the snapshot is not reached while bit 9 is set, and the count leads it
+  // by 192 or more while bit 9 is clear and bit 8, or bits 7 and 6, are set.
+  // The lead and the marked headers this bank can hold (256 entries and the
+  // read pipe) stay below half the window. An untrusted io head carries its
+  // captured counts, so the stop holds against it too. A marked flit on the
+  // io port can be what the io head waits behind, so the io head counts as
+  // waiting for this bank only without one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       io_waits  <= 1'b0;
       lead_stop <= 1'b0;
     end else begin
       io_waits  <= io_head_valid && !io_out_marked && (io_head_untrusted || io_lead[9]);
-      lead_stop <= io_head_valid && !io_head_untrusted && (io_lead[9] ^ io_lead[8]);
+      lead_stop <= io_head_valid && !io_lead[9] && (io_lead[8] || (io_lead[7] && io_lead[6]));
     end
   end
 

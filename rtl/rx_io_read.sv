@@ -521,12 +521,18 @@ module rx_io_read (
     assign met_now[e] = &bank_met;
   end
 
+  // Lead stop: marked flits stop while this path leads a waiting bank head's
+  // snapshot by 48 or more. The lead and the flits this path can hold (64 in
+  // the buffer and a few in flight) stay below half the 8-bit window. A bank
+  // head that waits for this path gives a negative lead and stops nothing.
+  logic [7:0] bank_lead_count [4];
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      bank_lead_count[b] = delivered - returned_head_snap[8*b +: 8];
       bank_lead[b] = returned_head_valid[b]
-                     && count_reached(16'(delivered),
-                                      16'(returned_head_snap[8*b +: 8]) + 16'd64,
-                                      IO_COUNT_WIDTH);
+                     && !bank_lead_count[b][7]
+                     && (bank_lead_count[b][6] || (bank_lead_count[b][5] && bank_lead_count[b][4]));
     end
   end
 
