@@ -33,6 +33,7 @@ OP_FIGURE_END = 12
 OP_END = 13
 OP_WAIT_IO_MID = 14
 OP_AHEAD_CHECK = 15
+OP_DELIVERED = 16
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -316,6 +317,10 @@ class Case:
         """At least this many data flits sent ahead since the last check."""
         self._emit(OP_AHEAD_CHECK, flits)
 
+    def expect_delivered(self, ports, flit):
+        """Every message of these ports up to this flit delivered by now."""
+        self._emit(OP_DELIVERED, ports | flit << 32)
+
     def figure_start(self):
         self._emit(OP_FIGURE_START)
 
@@ -422,6 +427,20 @@ def case_order_channel():
         if step % 4 == 0:
             case.cm_flit([case.header_slot(case.rng.choice((1, 2, 3)), mark=1)], [])
     case.wait_core(460)
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+
+    # Unmarked io flit at the io head waiting for a marked header held on
+    # ch0. Marked headers of the other banks sent after it lead its
+    # snapshots by a few and must be delivered meanwhile.
+    case.ready(1 << 0, READY_LOW, duration=500)
+    case.cm_flit([case.header_slot(0, mark=1)], [])
+    case.io_flit(mark=0)
+    for step in range(6):
+        last = case.cm_flit([case.header_slot(1 + step % 3, mark=1)],
+                            [case.header_slot(1 + (step + 1) % 3, mark=1)])
+    case.wait_core(200)
+    case.expect_delivered(0xE, last)
     case.end()
     return case
 
@@ -524,6 +543,18 @@ def case_link_reset():
         [case.header_slot(0, mark=1), case.header_slot(1, write=True)]))
     case.link_reset(cycles=6)
     case.traffic(40, io_share=0.35)
+    case.flush_data()
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+
+    # Link reset between the halves of a flit, then a core reset before any
+    # flit: flit_ready must fall with no first half offered
+    case.send_first_half_only(case.encode_half([case.header_slot(2, mark=1)]))
+    case.link_reset(cycles=6)
+    case.idle(200)
+    case.core_reset(22000)
+    case.idle(120)
+    case.traffic(30, io_share=0.35)
     case.end()
     return case
 
@@ -571,6 +602,48 @@ def case_core_reset():
     case.core_reset(8000)
     case.ready(ALL_PORTS, READY_HIGH)
     case.traffic(40, mark_share=0.3)
+    case.flush_data()
+    case.drain()
+
+    # Delivered counts restart from the dispatched counts; marked io flits
+    # behind marked headers held on ch0 must wait for them
+    case.ready(1 << 0, READY_LOW, duration=300)
+    case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(0)])
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(0)], [case.header_slot(0, mark=1), case.header_slot(0)])
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(2, mark=1)], [])
+    case.io_flit(mark=0)
+    case.wait_core(320)
+    case.drain()
+
+    # Bank 3 holds the most entries and ends the discard last; the flits
+    # that wait for flit_ready to rise again must all arrive
+    case.ready(1 << 3, READY_LOW)
+    case.traffic(6, mark_share=0.3)
+    case.flush_data()
+    for step in range(48):
+        case.cm_flit([case.header_slot(3, mark=step % 2), case.header_slot(3)],
+                     [case.header_slot(3), case.header_slot(3, mark=1)])
+    case.core_reset(22000)
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.idle(4)
+    case.cm_flit([case.header_slot(3, mark=1), case.header_slot(0)],
+                 [case.header_slot(3, write=True, mark=1), case.header_slot(1, mark=1)])
+    case.io_flit(mark=1)
+    case.flush_data()
+    case.traffic(20, banks=(3,), io_share=0.3, mark_share=0.5)
+    case.flush_data()
+    case.drain()
+
+    # Short core reset right after a flit for bank 1 alone, which lands once
+    # the core side is out of reset and must still be discarded
+    case.cm_flit([None, None, None, case.header_slot(1, mark=1)],
+                 [None, None, case.header_slot(1, mark=1), case.header_slot(1)])
+    case.core_reset(4000)
+    case.cm_flit([case.header_slot(1, mark=1)], [case.header_slot(1)])
+    case.io_flit(mark=1)
+    case.traffic(20, mark_share=0.3)
     case.end()
     return case
 
@@ -704,6 +777,26 @@ def case_errors():
         status_clear()
 
     case.traffic(30, mark_share=0.3)
+    case.flush_data()
+    case.drain()
+
+    # Single error in the io snapshot of a header that waits for the last of
+    # an odd number of marked io flits, held on the io port. The raw snapshot
+    # is one lower and must not release the header. Both header lanes.
+    for bank, lane in ((1, 0), (1, 1), (2, 0), (2, 1)):
+        if case.model.io_marked % 2:
+            case.io_flit(mark=1)
+        if case.model.bank_headers[bank] % 2 != lane:
+            case.cm_flit([case.header_slot(bank)], [])
+        case.drain()
+        case.ready(1 << PORT_IO, READY_LOW)
+        case.io_flit(mark=1)
+        case.inject(bank, rm.TARGET_HEADER)
+        case.cm_flit([case.header_slot(bank, mark=bank % 2)], [case.header_slot(3)])
+        case.wait_core(150)
+        case.ready(1 << PORT_IO, READY_HIGH)
+        case.drain()
+        case.check_registers()
     case.end()
     return case
 
@@ -898,6 +991,39 @@ def case_error_latched():
     case.wait_core(300)
     case.ready(1 << 1, READY_HIGH)
     case.wait_core(100)
+    settle()
+
+    # Parity error on marked io flit E queued behind two unmarked flits held
+    # on the io port, so that the bank counts it captures include the marked
+    # header of bank 2 sent after it. Only bank 2's waiting head can release
+    # E, and an unmarked beat held on ch2 must not stop that.
+    case.ready(1 << 2, READY_LOW)
+    case.cm_flit([case.header_slot(2)], [case.header_slot(0)])
+    case.ready(1 << PORT_IO, READY_LOW)
+    case.io_flit(mark=0)
+    case.io_flit(mark=0)
+    case.inject(2, rm.TARGET_IO_SIDEBAND)
+    bad = case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(2, mark=1)], [case.header_slot(1)])
+    case.wait_core(100)
+    case.ready(1 << PORT_IO, READY_HIGH)
+    case.wait_core(300)
+    case.expect_delivered(1 << PORT_IO, bad)
+    settle()
+
+    # Marked header M held on ch2 in a beat of its own behind an unmarked
+    # one, then E with a parity error at the io head and a marked header of
+    # bank 2 waiting for E. E must still wait for M.
+    case.ready(1 << 2, READY_LOW)
+    case.cm_flit([case.header_slot(2)], [case.header_slot(0)])
+    case.idle(30)
+    case.cm_flit([case.header_slot(2, mark=1)], [])
+    case.inject(2, rm.TARGET_IO_SIDEBAND)
+    case.io_flit(mark=1)
+    case.cm_flit([case.header_slot(2, mark=1)], [case.header_slot(1)])
+    case.wait_core(300)
+    one_beat(2, 100)
+    one_beat(2, 100)
     settle()
 
     case.traffic(20, mark_share=0.3)

@@ -146,6 +146,10 @@ class RxSteerModel:
         """Link side to reset values; CTRL.INTERLEAVE is sampled at the end."""
         self.interleave = self.ctrl & 3
         self.token = 0
+        # Marked io flits and headers of each bank since the reset, which
+        # give a header's io snapshot and its header lane
+        self.io_marked = 0
+        self.bank_headers = [0] * BANKS
         self.waiting_writes = []
         self.chunk_slots = []
         self.chunk_owner = None
@@ -297,6 +301,7 @@ class RxSteerModel:
         message = IoMessage(seq=self._next_seq(), flit=flit, mark=first >> 2 & 1,
                             first=first, second=second,
                             token=self._next_token())
+        self.io_marked += message.mark
         if self.pending_inject.pop("io", None) is not None:
             message.err = True
             self.err_io_parity = self._bump(self.err_io_parity)
@@ -351,6 +356,7 @@ class RxSteerModel:
             else:
                 self._corrected(bank)
         self.bank_out[bank].append(message)
+        self.bank_headers[bank] += 1
         if write:
             self.waiting_writes.append(message)
         return True

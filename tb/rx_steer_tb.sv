@@ -49,6 +49,7 @@ module rx_steer_tb;
   localparam int OP_END          = 13;
   localparam int OP_WAIT_IO_MID  = 14;
   localparam int OP_AHEAD_CHECK  = 15;
+  localparam int OP_DELIVERED    = 16;
 
   localparam int READY_LOW      = 0;
   localparam int READY_HIGH     = 1;
@@ -1122,25 +1123,34 @@ module rx_steer_tb;
   // --------------------------------------------------------------------------
   // Drain: every message owed so far delivered, then credits back
   // --------------------------------------------------------------------------
-  function automatic bit bank_done(input int b);
+  // Every message up to a flit delivered, or left behind by a reset
+  function automatic bit bank_done_through(input int b, input int flit);
     logic [BANK_BITS-1:0] r;
     for (int k = bank_next[b]; k < bank_count[b]; k++) begin
       r = exp_bank[bank_rec[b][k]];
-      if (rec_flit(r) > last_flit_sent) return 1'b1;
+      if (rec_flit(r) > flit) return 1'b1;
       if (!discardable(rec_flit(r))) return 1'b0;
     end
     return 1'b1;
   endfunction
 
-  function automatic bit io_done();
+  function automatic bit io_done_through(input int flit);
     logic [IO_BITS-1:0] r;
     if (io_mid && io_mid_resets == core_resets) return 1'b0;
     for (int k = io_next; k < io_count; k++) begin
       r = exp_io[k + 1];
-      if (io_flit(r) > last_flit_sent) return 1'b1;
+      if (io_flit(r) > flit) return 1'b1;
       if (!discardable(io_flit(r))) return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit bank_done(input int b);
+    return bank_done_through(b, last_flit_sent);
+  endfunction
+
+  function automatic bit io_done();
+    return io_done_through(last_flit_sent);
   endfunction
 
   task automatic drain();
@@ -1231,6 +1241,7 @@ module rx_steer_tb;
     logic [1:0]  resp;
     int          cycles;
     int          pulse_ps;
+    int          flit;
     case (int'(command[7:0]))
       OP_HALF: send_half(command, data);
 
@@ -1342,6 +1353,18 @@ module rx_steer_tb;
           fail($sformatf("%0d data flits sent ahead of a flit waiting for a credit, expected %0d or more",
                          ahead_flits - ahead_checked, data[31:0]));
         ahead_checked = ahead_flits;
+      end
+
+      // A release that 5.4 grants must have happened by this point
+      OP_DELIVERED: begin
+        flit = int'(data[47:32]);
+        for (int b = 0; b < 4; b++)
+          if (data[b] && !bank_done_through(b, flit))
+            fail($sformatf("ch%0d still owes token %h of flit %0d or earlier", b,
+                           rec_token(exp_bank[bank_rec[b][bank_next[b]]]), flit));
+        if (data[PORT_IO] && !io_done_through(flit))
+          fail($sformatf("io port still owes token %h of flit %0d or earlier",
+                         exp_io[io_next + 1][2061:2048], flit));
       end
 
       OP_FIGURE_START: begin
