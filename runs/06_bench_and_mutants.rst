@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. 05_bench_and_mutants.rst : testbench and mutation runs on the RTL
+.. 06_bench_and_mutants.rst : testbench and mutation runs on the RTL
 .. ---------------------------------------------------------------------------
 
 =====================================
-05 Testbench and mutants on the RTL
+06 Testbench and mutants on the RTL
 =====================================
 
 1 First bench run
