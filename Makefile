@@ -24,6 +24,20 @@ LIB_FILES    := $(foreach vt,$(THRESHOLDS), \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS   := $(LIB_DIR)/fakeregfile_128x64.lib
 
+# Fast (FF, 0.77 V, 0 C) and typical corners, for hold repair and the views
+corner_libs   = $(foreach vt,$(THRESHOLDS), \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+FAST_LIB_FILES    := $(call corner_libs,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
+
+GDS_FILES    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+FILL_CELLS   := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -45,8 +59,15 @@ RTL_FILES_rx_bank        := $(call rtl_files,rx_bank)
 RTL_FILES_rx_steer       := $(call rtl_files,rx_steer)
 LEF_FILES_rx_bank        := $(LEF_FILES)
 LEF_FILES_rx_steer       := $(LEF_FILES) $(BANK)/rx_bank.lef
-MACRO_LIB_FILES_rx_bank  := $(MACRO_LIBS)
-MACRO_LIB_FILES_rx_steer := $(MACRO_LIBS)
+# The register file has a typical view only, which every corner takes.
+MACRO_LIB_FILES_rx_bank          := $(MACRO_LIBS)
+FAST_MACRO_LIB_FILES_rx_bank     := $(MACRO_LIBS)
+TYPICAL_MACRO_LIB_FILES_rx_bank  := $(MACRO_LIBS)
+MACRO_LIB_FILES_rx_steer         := $(MACRO_LIBS) $(BANK)/rx_bank_ss.lib
+FAST_MACRO_LIB_FILES_rx_steer    := $(MACRO_LIBS) $(BANK)/rx_bank_ff.lib
+TYPICAL_MACRO_LIB_FILES_rx_steer := $(MACRO_LIBS) $(BANK)/rx_bank_tt.lib
+GDS_BLOCKS_rx_bank       :=
+GDS_BLOCKS_rx_steer      := $(BANK)/final.gds
 BLACKBOXES_rx_bank       :=
 BLACKBOXES_rx_steer      := rx_bank
 
@@ -55,7 +76,14 @@ BLACKBOXES_rx_steer      := rx_bank
 # reads: the key of the stage before (the netlist for the first), its
 # scripts, settings and constraints. A stage reruns when its key changes,
 # not when a file is merely touched or rebuilt the same.
-STAGES       := 2_1_floorplan 2_2_pdn 2_3_scan_swap 3_1_scan_stitch 3_2_place_global 3_3_place_detail
+STAGES_rx_bank  := 2_1_floorplan 2_2_pdn 2_3_scan_swap 3_1_scan_stitch 3_2_place_global 3_3_place_detail \
+                   3_4_place_repair 4_1_cts 5_1_grt 5_2_route 5_3_fill 5_4_eco
+STAGES_rx_steer := 2_1_floorplan 2_2_pdn 2_3_scan_swap 3_1_scan_stitch 3_2_place_global 3_3_place_detail \
+                   3_4_place_repair 4_1_cts 5_1_grt 5_2_route 5_3_fill
+
+# The last stage of each level, which the views, the GDS and sign-off read
+FINAL_rx_bank   := 5_4_eco
+FINAL_rx_steer  := 5_3_fill
 
 script_2_1_floorplan     = floorplan_$(1).tcl
 script_2_2_pdn           = pdn_$(1).tcl
@@ -63,6 +91,12 @@ script_2_3_scan_swap     = scan_swap.tcl
 script_3_1_scan_stitch   = scan_stitch.tcl
 script_3_2_place_global  = place_global.tcl
 script_3_3_place_detail  = place_detail.tcl
+script_3_4_place_repair  = place_repair.tcl
+script_4_1_cts           = cts.tcl
+script_5_1_grt           = global_route.tcl
+script_5_2_route         = detail_route.tcl
+script_5_3_fill          = fill.tcl
+script_5_4_eco           = eco_$(1).tcl
 
 before_2_1_floorplan     = synth
 before_2_2_pdn           = 2_1_floorplan
@@ -70,27 +104,40 @@ before_2_3_scan_swap     = 2_2_pdn
 before_3_1_scan_stitch   = 2_3_scan_swap
 before_3_2_place_global  = 3_1_scan_stitch
 before_3_3_place_detail  = 3_2_place_global
+before_3_4_place_repair  = 3_3_place_detail
+before_4_1_cts           = 3_4_place_repair
+before_5_1_grt           = 4_1_cts
+before_5_2_route         = 5_1_grt
+before_5_3_fill          = 5_2_route
+before_5_4_eco           = 5_3_fill
 
 # $(call stage_level,LEVEL/STAGE) and $(call stage_name,LEVEL/STAGE)
 stage_level   = $(patsubst %/,%,$(dir $(1)))
 stage_name    = $(notdir $(1))
 # What a stage reads from the stages before it: the first one the netlist
-# itself (and at the top the bank's abstract), the others the key before.
+# itself (and at the top the bank's abstract and timing views), the others
+# the key before.
+BANK_VIEWS    := $(BANK)/rx_bank.lef $(BANK)/rx_bank_ss.lib $(BANK)/rx_bank_ff.lib $(BANK)/rx_bank_tt.lib
 before        = $(if $(filter synth,$(before_$(call stage_name,$(1)))), \
                   $(BUILD)/$(call stage_level,$(1))/synth/netlist.v \
-                  $(if $(filter rx_steer/%,$(1)),$(BANK)/rx_bank.lef), \
+                  $(if $(filter rx_steer/%,$(1)),$(BANK_VIEWS)), \
                   $(BUILD)/$(call stage_level,$(1))/$(before_$(call stage_name,$(1))).key)
 before_output = $(if $(filter synth,$(before_$(call stage_name,$(1)))),, \
                   $(BUILD)/$(call stage_level,$(1))/$(before_$(call stage_name,$(1))).odb)
 stage_inputs  = flow/common.tcl flow/$(call stage_level,$(1)).tcl constraints/$(call stage_level,$(1)).sdc \
                 flow/$(call script_$(call stage_name,$(1)),$(call stage_level,$(1))) \
-                "DONT_USE=$(LAYOUT_DONT_USE)" "LIBS=$(LIB_FILES) $(MACRO_LIBS)"
+                $(if $(filter rx_steer/3_4_place_repair,$(1)),flow/channel_repeaters.tcl) \
+                "DONT_USE=$(LAYOUT_DONT_USE)" "LIBS=$(LIB_FILES) $(MACRO_LIBS)" \
+                "FAST=$(FAST_LIB_FILES)" "FILL=$(FILL_CELLS)"
 
 # Environment of a layout run
 define pnr_env
 LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 LEF_FILES="$(LEF_FILES_$(1))" LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES_$(1))" \
-SDC_FILE=constraints/$(1).sdc DONT_USE="$(LAYOUT_DONT_USE)"
+FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIB_FILES="$(FAST_MACRO_LIB_FILES_$(1))" \
+TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" TYPICAL_MACRO_LIB_FILES="$(TYPICAL_MACRO_LIB_FILES_$(1))" \
+SDC_FILE=constraints/$(1).sdc DONT_USE="$(LAYOUT_DONT_USE)" FILL_CELLS="$(FILL_CELLS)" \
+FINAL_STAGE=$(FINAL_$(1))
 endef
 
 # $(call timed,LOG,COMMAND): run into a log, print the tail on failure
@@ -134,25 +181,81 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key | $(call before_output,$(1)/$(2))
 	$$(call timed,$(BUILD)/$(1)/logs/$(2).log, $(call pnr_env,$(1)) $(PNR_RUN) flow/$(call script_$(2),$(1)))
 endef
 
-$(foreach level,rx_bank rx_steer,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,rx_bank rx_steer,$(foreach stage,$(STAGES_$(level)),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# ================================================================ final layout
+# The last stage's DEF and database go under the names that sign-off reads.
+# The register file has no GDS and stays a black box; the banks' GDS is
+# merged into the top's.
+GDS_RUN      := QT_QPA_PLATFORM=offscreen klayout -zz -r
+
+define final_rules
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$(FINAL_$(1)).key FORCE
+	@flow/signature.sh $$@ $(BUILD)/$(1)/$(FINAL_$(1)).key
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.key | $(BUILD)/$(1)/$(FINAL_$(1)).odb
+	cp $(BUILD)/$(1)/$(FINAL_$(1)).def $$@
+	cp $(BUILD)/$(1)/$(FINAL_$(1)).odb $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(GDS_BLOCKS_$(1))
+	$$(call timed,$(BUILD)/$(1)/logs/gds.log, \
+	    DEF_FILE=$(BUILD)/$(1)/final.def DESIGN=$(1) GDS_FILE=$$@ TECH_FILE=$(KLAYOUT_TECH) \
+	    LEF_FILES="$(LEF_FILES_$(1))" CELL_GDS="$(GDS_FILES)" BLOCK_GDS="$(GDS_BLOCKS_$(1))" \
+	    GDS_ALLOW_EMPTY='fakeregfile_.*' $(GDS_RUN) flow/gds_merge.py)
+endef
+
+$(foreach level,rx_bank rx_steer,$(eval $(call final_rules,$(level))))
 
 # ================================================================ bank views
-$(BANK)/abstract.key: $(BANK)/3_3_place_detail.key FORCE
-	@flow/signature.sh $@ $(BANK)/3_3_place_detail.key flow/abstract.tcl
+# Each timing view is written in a session of its own corner, from the
+# constraints without the ports' driving cells. The views come from the
+# final layout; BANK_VIEW_STAGE=4_1_cts gives early ones from the tree, for
+# a top that starts before the bank is routed.
+BANK_VIEW_STAGE ?= final
+bank_view_source = $(if $(filter final,$(BANK_VIEW_STAGE)),$(BANK)/final.def,$(BANK)/$(BANK_VIEW_STAGE).odb)
 
-$(BANK)/rx_bank.lef: $(BANK)/abstract.key | $(BANK)/3_3_place_detail.odb
+$(BANK)/views.key: $(BANK)/$(if $(filter final,$(BANK_VIEW_STAGE)),final,$(BANK_VIEW_STAGE)).key \
+                   flow/views.tcl constraints/rx_bank.sdc FORCE
+	@flow/signature.sh $@ $(filter-out FORCE,$^) "STAGE=$(BANK_VIEW_STAGE)"
+
+$(BANK)/rx_bank.lef: $(BANK)/views.key | $(bank_view_source)
 	$(call timed,$(BANK)/logs/abstract.log, \
-	    $(call pnr_env,rx_bank) $(PNR_RUN) flow/abstract.tcl)
+	    $(call pnr_env,rx_bank) VIEW=abstract VIEW_STAGE=$(BANK_VIEW_STAGE) $(PNR_RUN) flow/views.tcl)
+
+$(BANK)/rx_bank.v: $(BANK)/views.key | $(bank_view_source)
+	$(call timed,$(BANK)/logs/netlist.log, \
+	    $(call pnr_env,rx_bank) VIEW=netlist VIEW_STAGE=$(BANK_VIEW_STAGE) $(PNR_RUN) flow/views.tcl)
+
+$(BANK)/rx_bank_%.lib: $(BANK)/views.key | $(bank_view_source)
+	$(call timed,$(BANK)/logs/liberty_$*.log, \
+	    $(call pnr_env,rx_bank) VIEW=$* VIEW_STAGE=$(BANK_VIEW_STAGE) NO_PORT_DRIVERS=1 \
+	    $(PNR_RUN) flow/views.tcl)
 
 # ================================================================ pictures and checks
-$(BUILD)/%/layout.png: $(BUILD)/%/3_3_place_detail.odb flow/picture.tcl
+$(BUILD)/%/layout.png: $(BUILD)/%/final.def flow/picture.tcl
 	$(call timed,$(BUILD)/$*/logs/picture.log, \
-	    LEVEL=$* BUILD_DIR=$(BUILD)/$* LEF_FILES="$(LEF_FILES_$*)" $(VIEWER_RUN) flow/picture.tcl)
+	    LEVEL=$* BUILD_DIR=$(BUILD)/$* LEF_FILES="$(LEF_FILES_$*)" DEF_FILE=$(BUILD)/$*/final.def \
+	    $(VIEWER_RUN) flow/picture.tcl)
 
-$(TOP)/congestion.png: $(TOP)/3_3_place_detail.odb flow/congestion.tcl
+$(BUILD)/%/placed.png: $(BUILD)/%/3_4_place_repair.odb flow/picture.tcl
+	$(call timed,$(BUILD)/$*/logs/picture.log, \
+	    LEVEL=$* BUILD_DIR=$(BUILD)/$* LEF_FILES="$(LEF_FILES_$*)" DEF_FILE=$(BUILD)/$*/3_4_place_repair.def \
+	    IMAGE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl)
+
+# The notch corner's map, from the global-routed placement
+$(TOP)/congestion.png: $(TOP)/5_1_grt.odb flow/congestion.tcl
 	$(call timed,$(TOP)/logs/congestion.log, \
-	    LEVEL=rx_steer BUILD_DIR=$(TOP) LEF_FILES="$(LEF_FILES_rx_steer)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LEVEL=rx_steer BUILD_DIR=$(TOP) LEF_FILES="$(LEF_FILES_rx_steer)" \
+	    DEF_FILE=$(TOP)/5_1_grt.def \
 	    $(VIEWER_RUN) flow/congestion.tcl)
+
+# Committed pictures: downscaled copies under doc/images
+doc/images/rx_bank_layout.png: $(BANK)/layout.png flow/shrink_image.py
+doc/images/rx_steer_layout.png: $(TOP)/layout.png flow/shrink_image.py
+doc/images/rx_steer_congestion.png: $(TOP)/congestion.png flow/shrink_image.py
+doc/images/%.png:
+	@mkdir -p doc/images
+	SOURCE=$< TARGET=$@ LIMIT=300000 $(GDS_RUN) flow/shrink_image.py
 
 check-%: FORCE
 	$(call timed,$(BUILD)/$*/logs/check.log, \
@@ -160,8 +263,10 @@ check-%: FORCE
 	    $(VIEWER_RUN) flow/check_floorplan.tcl)
 
 # ================================================================ targets
-.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-abstract bank-picture bank-check
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture top-congestion top-check
+.PHONY: bank-synth bank-floorplan bank-pdn bank-scan bank-place bank-repair bank-cts bank-grt bank-route
+.PHONY: bank-fill bank-eco bank-gds bank-views bank-abstract bank-picture bank-check
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-repair top-cts top-grt top-route
+.PHONY: top-fill top-gds top-picture top-congestion top-check pictures
 .PHONY: versions clean-bank clean-top
 
 bank-synth:     $(BANK)/synth/netlist.v
@@ -169,6 +274,14 @@ bank-floorplan: $(BANK)/2_1_floorplan.odb
 bank-pdn:       $(BANK)/2_2_pdn.odb
 bank-scan:      $(BANK)/3_1_scan_stitch.odb
 bank-place:     $(BANK)/3_3_place_detail.odb
+bank-repair:    $(BANK)/3_4_place_repair.odb
+bank-cts:       $(BANK)/4_1_cts.odb
+bank-grt:       $(BANK)/5_1_grt.odb
+bank-route:     $(BANK)/5_2_route.odb
+bank-fill:      $(BANK)/5_3_fill.odb
+bank-eco:       $(BANK)/5_4_eco.odb
+bank-gds:       $(BANK)/final.gds
+bank-views:     $(BANK_VIEWS) $(BANK)/rx_bank.v
 bank-abstract:  $(BANK)/rx_bank.lef
 bank-picture:   $(BANK)/layout.png
 bank-check:     check-rx_bank
@@ -178,9 +291,17 @@ top-floorplan:  $(TOP)/2_1_floorplan.odb
 top-pdn:        $(TOP)/2_2_pdn.odb
 top-scan:       $(TOP)/3_1_scan_stitch.odb
 top-place:      $(TOP)/3_3_place_detail.odb
+top-repair:     $(TOP)/3_4_place_repair.odb
+top-cts:        $(TOP)/4_1_cts.odb
+top-grt:        $(TOP)/5_1_grt.odb
+top-route:      $(TOP)/5_2_route.odb
+top-fill:       $(TOP)/5_3_fill.odb
+top-gds:        $(TOP)/final.gds
 top-picture:    $(TOP)/layout.png
 top-congestion: $(TOP)/congestion.png
 top-check:      check-rx_steer
+
+pictures:       doc/images/rx_bank_layout.png doc/images/rx_steer_layout.png doc/images/rx_steer_congestion.png
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -190,3 +311,8 @@ clean-bank:
 
 clean-top:
 	rm -rf $(TOP)
+
+# ================================================================ checks
+include tests/checks.mk
+include tools/eq.mk
+include model/model.mk

@@ -27,11 +27,14 @@ create_clock -name clk_link -period $link_period [get_ports clk_link]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 if {$mode eq "shift"} {
-    set_clock_uncertainty -setup 150.0 [all_clocks]
+    set link_uncertainty 150.0
+    set core_uncertainty 150.0
 } else {
-    set_clock_uncertainty -setup 30.0 [get_clocks clk_link]
-    set_clock_uncertainty -setup 22.3 [get_clocks clk_core]
+    set link_uncertainty 30.0
+    set core_uncertainty 22.3
 }
+set_clock_uncertainty -setup $link_uncertainty [get_clocks clk_link]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # ================================================================ derates
@@ -66,27 +69,47 @@ source /opt/signoff/sdc.tcl
 # ================================================================ budgets
 # Derived in the budget notes of the floorplan. The bank is placed four times
 # under one set of budgets, so each port takes its worst placement.
-set msg_arrival     260.0
-set msg_pass        140.0
+set msg_arrival     290.0
+set msg_pass        160.0
 set return_arrival  110.0
-set return_pass     130.0
-set return_required 190.0
+set return_pass     160.0
 set channel_delay   565.0
+
+# The broadcast and the returns cross the bank without a register, so their
+# outputs are due at the arrival plus the pass-through budget, counted from
+# the mean clock arrival like the inputs. A set_max_delay would not serve
+# once the tree is built, since it leaves the output's reference latency out
+# of the required time. The setup uncertainty is given back in each output
+# delay, because the register that captures these outputs takes its own.
+proc due_delay {period uncertainty due} {
+    return [expr {$period - $uncertainty - $due}]
+}
+set msg_due    [expr {$msg_arrival + $msg_pass}]
+set return_due [expr {$return_arrival + $return_pass}]
+
+# The broadcast and the returns come from a register of the top or of the
+# next bank through an output buffer, 47 ps at the fast corner at the least,
+# so they change no earlier than 40 ps after the mean clock arrival. With 0
+# ps, hold repair padded every capture register and pass-through.
+set early_arrival 40.0
 
 # ================================================================ clk_link
 set link [at_mean_arrival clk_link]
 
 # broadcast, link fields
-set msg_link [get_ports {msg_in_hdr_* msg_in_chunk_* msg_in_quiet}]
-set_input_delay {*}$link -max $msg_arrival $msg_link
-set_input_delay {*}$link -min 0.0          $msg_link
+set msg_link     [get_ports {msg_in_hdr_* msg_in_chunk_* msg_in_quiet}]
+set msg_link_out [get_ports {msg_out_hdr_* msg_out_chunk_* msg_out_quiet}]
+set_input_delay  {*}$link -max $msg_arrival $msg_link
+set_input_delay  {*}$link -min $early_arrival $msg_link
+set_output_delay {*}$link -max [due_delay $link_period $link_uncertainty $msg_due] $msg_link_out
+set_output_delay {*}$link -min 0.0          $msg_link_out
 
 # returns, link fields
 set free_in  [get_ports ret_in_free_*]
 set free_out [get_ports ret_out_free_*]
 set_input_delay  {*}$link -max $return_arrival  $free_in
-set_input_delay  {*}$link -min 0.0              $free_in
-set_output_delay {*}$link -max $return_required $free_out
+set_input_delay  {*}$link -min $early_arrival   $free_in
+set_output_delay {*}$link -max [due_delay $link_period $link_uncertainty $return_due] $free_out
 set_output_delay {*}$link -min 0.0              $free_out
 
 # scan chains 0 and 1
@@ -101,16 +124,19 @@ set_output_delay {*}$link -min 0.0                         $scan_link_out
 set core [at_mean_arrival clk_core]
 
 # broadcast, io ordering fields
-set msg_core [get_ports msg_in_io_*]
-set_input_delay {*}$core -max $msg_arrival $msg_core
-set_input_delay {*}$core -min 0.0          $msg_core
+set msg_core     [get_ports msg_in_io_*]
+set msg_core_out [get_ports msg_out_io_*]
+set_input_delay  {*}$core -max $msg_arrival $msg_core
+set_input_delay  {*}$core -min $early_arrival $msg_core
+set_output_delay {*}$core -max [due_delay $core_period $core_uncertainty $msg_due] $msg_core_out
+set_output_delay {*}$core -min 0.0          $msg_core_out
 
 # returns, core fields
 set order_in  [get_ports {ret_in_delivered* ret_in_dispatched* ret_in_head_* ret_in_ready* ret_in_corr* ret_in_uncorr*}]
 set order_out [get_ports {ret_out_delivered* ret_out_dispatched* ret_out_head_* ret_out_ready* ret_out_corr* ret_out_uncorr*}]
 set_input_delay  {*}$core -max $return_arrival  $order_in
-set_input_delay  {*}$core -min 0.0              $order_in
-set_output_delay {*}$core -max $return_required $order_out
+set_input_delay  {*}$core -min $early_arrival   $order_in
+set_output_delay {*}$core -max [due_delay $core_period $core_uncertainty $return_due] $order_out
 set_output_delay {*}$core -min 0.0              $order_out
 
 # channel port
@@ -128,30 +154,25 @@ set_input_delay  {*}$core -min 0.0                         $scan_core_in
 set_output_delay {*}$core -max [expr {0.2 * $core_period}] $scan_core_out
 set_output_delay {*}$core -min 0.0                         $scan_core_out
 
-# ================================================================ pass-through
-# The broadcast and the returns cross the bank without a register. Each bound
-# counts from the port's declared arrival, so it is that arrival plus the
-# wire and buffers allowed across the bank.
-set_max_delay [expr {$msg_arrival + $msg_pass}] \
-    -from [get_ports msg_in_*] -to [get_ports msg_out_*]
-# The returns' bound also takes in the output delay of ret_out.
-set_max_delay [expr {$return_arrival + $return_pass + $return_required}] \
-    -from [get_ports ret_in_*] -to [get_ports ret_out_*]
-
 # ================================================================ crossings
 # Link and core are asynchronous. Every crossing is a Gray-coded FIFO pointer
 # or a synchronizer, so it needs only a bound that keeps the bits of one
 # pointer within one core period of each other.
 set_max_delay 740.74 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_max_delay 740.74 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+# The two clocks have no phase relation, so a crossing has no hold check.
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 
 # ================================================================ asynchronous inputs
-# Resets assert asynchronously and are released by a synchronizer in their
-# own domain, so they need a bound of one period and no hold check.
-set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_link_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set reset_share [expr {0.5 * $core_period}]
+
+# Resets assert asynchronously and are held low for four cycles of the
+# slowest clock they reach, and each release passes a two-stage synchronizer.
+# Both reach clk_core, so the route from the top's port to every synchronizer
+# is bounded to two core periods. The bank takes half a core period of that
+# from its pins, and the top the rest.
+set_max_delay $reset_share -ignore_clock_latency -from [get_ports {rst_link_n rst_core_n}]
 set_false_path -hold -from [get_ports {rst_link_n rst_core_n}]
 
 # The injection controls come from the register block on clk_axi, which the

@@ -69,9 +69,22 @@ if {$mode eq "func"} {
 }
 
 # ================================================================ drivers and loads
+# Each mode's budgeted ports take the weaker driver of the specification;
+# the ports that a mode does not budget take the default driver. Layout
+# takes the weaker one everywhere.
+set functional_inputs [get_ports {flit_* credit_* io_* ch* axi_*} -filter "direction == input"]
+set scan_inputs       [get_ports scan_* -filter "direction == input"]
 if {![info exists ::env(NO_PORT_DRIVERS)]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
-        [get_ports {flit_* credit_* io_* ch* axi_* scan_*} -filter "direction == input"]
+    if {$mode eq "func"} {
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $functional_inputs
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+    } elseif {$mode eq "shift"} {
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $functional_inputs
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
+    } else {
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $functional_inputs
+        set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
+    }
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
         [get_ports {clk_link clk_core clk_axi rst_* test_mode}]
 }
@@ -160,17 +173,23 @@ if {$mode eq "shift"} {
 # one pointer within one period of the faster clock.
 set_max_delay 740.74 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_max_delay 740.74 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+# Between link and axi the faster clock is link.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_axi]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk_axi]  -to [get_clocks clk_link]
+# Link has no phase relation to core or axi, so a crossing has no hold check.
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks {clk_core clk_axi}]
 set_false_path -hold -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_link]
 
 # ================================================================ asynchronous inputs
-# Resets assert asynchronously and are released by a synchronizer in their
-# own domain, so they need a bound of one period and no hold check.
-set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_link_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay $axi_period  -ignore_clock_latency -from [get_ports rst_axi_n]
+# Resets assert asynchronously and are held low for four cycles of the
+# slowest clock they reach, and each release passes a two-stage synchronizer.
+# A reset is therefore bounded to two periods of the fastest clock it reaches
+# (clk_core for the link and core resets, clk_axi for the axi reset), which a
+# route across the die can meet. The banks keep half a core period of the
+# link and core bounds for their own synchronizers behind their pins.
+set_max_delay [expr {1.5 * $core_period}] -ignore_clock_latency -from [get_ports {rst_link_n rst_core_n}]
+set_max_delay [expr {2.0 * $axi_period}]  -ignore_clock_latency -from [get_ports rst_axi_n]
+# An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_link_n rst_core_n rst_axi_n}]
 
 if {$mode eq "flow"} {

@@ -9,11 +9,31 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
 # ================================================================ libraries
+# A stage names its corners before it sources this file: slow alone up to
+# placement, slow and fast from the clock tree on, and one corner a session
+# for the timing views.
+if {![info exists corners]} {
+    set corners slow
+}
+set corner_libs [dict create \
+    slow    [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] \
+    fast    [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIB_FILES)] \
+    typical [concat $::env(TYPICAL_LIB_FILES) $::env(TYPICAL_MACRO_LIB_FILES)]]
+
 foreach file $::env(LEF_FILES) {
     read_lef $file
 }
-foreach file [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty $file
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [dict get $corner_libs $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+} else {
+    foreach file [dict get $corner_libs $corners] {
+        read_liberty $file
+    }
 }
 
 source flow/$level.tcl
@@ -26,6 +46,9 @@ proc set_layout_rules {} {
     # analysis; these are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4E-03
     set_layer_rc -layer M9 -resistance 8.9E-03
+    # The platform's clock wire (51 ohm/um) is far above M5's, where the
+    # tree's trunks run.
+    set_wire_rc -clock -layer M5
     set_dont_use $::env(DONT_USE)
     set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 }
@@ -37,11 +60,38 @@ proc open_netlist {netlist} {
     read_sdc $::env(SDC_FILE)
 }
 
-proc open_stage {name} {
+# Parasitics come before the constraints, because the port budgets take the
+# mean clock arrival of the registers once the tree is built.
+proc open_stage {name {parasitics placement}} {
     global build
     read_db $build/$name.odb
-    read_sdc $::env(SDC_FILE)
     set_layout_rules
+    load_parasitics $parasitics
+    read_constraints
+}
+
+# Leaves the constraints out, for stages that change the layout first.
+proc open_layout {name} {
+    global build
+    read_db $build/$name.odb
+    set_layout_rules
+}
+
+proc load_parasitics {parasitics} {
+    global platform
+    switch $parasitics {
+        placement      { estimate_parasitics -placement }
+        global_routing { estimate_parasitics -global_routing }
+        extracted      { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+        none           { }
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {name} {
@@ -129,13 +179,40 @@ proc ports_in_order {patterns} {
     return [dict keys $names]
 }
 
+# Setup and hold at each corner, the worst paths, limits, skew and area.
+# The first lines are the summary that the run records quote.
 proc report_stage {name} {
-    global build
+    global build corners
     file mkdir $build/reports
-    estimate_parasitics -placement
-    report_worst_slack -max -digits 1 > $build/reports/$name.slack.txt
-    report_tns -digits 1 >> $build/reports/$name.slack.txt
-    report_checks -path_delay max -digits 1 >> $build/reports/$name.slack.txt
-    report_checks -path_delay max -group_path_count 1 -format end -digits 1 >> $build/reports/$name.slack.txt
-    report_design_area >> $build/reports/$name.slack.txt
+    set file $build/reports/$name.slack.txt
+    set summary {}
+    foreach {label options} {setup_wns {-max} setup_tns {-max} hold_wns {-min} hold_tns {-min}} {
+        set command [expr {[string match *wns $label] ? "report_worst_slack" : "report_tns"}]
+        with_output_to_variable text [list $command {*}$options -digits 1]
+        set value ?
+        regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value
+        append summary [format "%-10s %10s\n" $label $value]
+    }
+    set report [open $file w]
+    puts -nonewline $report $summary
+    close $report
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+        set report [open $file a]
+        puts $report "\n==== $corner"
+        close $report
+        report_checks -path_delay max {*}$scene -group_path_count 1 -format end -digits 1 >> $file
+        report_checks -path_delay min {*}$scene -group_path_count 1 -format end -digits 1 >> $file
+    }
+    report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $file
+    report_checks -path_delay min -digits 1 -fields {slew cap fanout} >> $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        report_clock_skew -digits 1 >> $file
+        report_clock_skew -hold -digits 1 >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+    report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0 \
+        -format end -digits 1 > $build/reports/$name.endpoints.txt
+    puts $summary
 }

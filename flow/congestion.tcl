@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set build $::env(BUILD_DIR)
-set def   [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : "$build/3_3_place_detail.def"}]
+set def   [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : "$build/5_1_grt.def"}]
 set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build/congestion.png"}]
 
 foreach file $::env(LEF_FILES) {
@@ -11,9 +11,14 @@ foreach file $::env(LEF_FILES) {
 }
 read_def $def
 
-set_routing_layers -signal M2-M7 -clock M2-M7
-# Clock nets are not built yet; their thousand-pin stars would only slow
-# the router down.
+# The viewer cannot show the layout tool's own routes, so it routes the
+# same placement again with the flow's layers and adjustment. The overflow
+# figures come from the flow's own route, counted below.
+source flow/$::env(LEVEL).tcl
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+foreach {layer share} $grt_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
 global_route -allow_congestion -skip_large_fanout_nets 500 -congestion_iterations 10 \
     -congestion_report_file $build/reports/congestion.rpt
 
@@ -31,6 +36,31 @@ if {![llength $corner]} {
 }
 lassign $corner x y
 set span 80.0
+
+# Gcell edges over capacity in the window, from the flow's global route
+# before and after its repair, and from the viewer's own route.
+proc window_overflow {file x y span} {
+    set report [open $file]
+    set text [read $report]
+    close $report
+    set count 0
+    foreach {all x0 y0} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\)} $text] {
+        if {abs($x0 - $x) <= $span && abs($y0 - $y) <= $span} {
+            incr count
+        }
+    }
+    return [list $count [regexp -all {violation type:} $text]]
+}
+set summary [open $build/reports/notch_overflow.txt w]
+puts $summary [format "notch corner at %.1f, %.1f um; window of %.0f um either way" $x $y $span]
+foreach {label file} [list \
+        "flow, before repair" $build/reports/5_1_grt.before_repair.congestion.rpt \
+        "flow, final"         $build/reports/5_1_grt.congestion.rpt \
+        "viewer's own route"  $build/reports/congestion.rpt] {
+    lassign [window_overflow $file $x $y $span] near total
+    puts $summary [format "%-22s %6d gcell edges over capacity in the window, %6d on the die" $label $near $total]
+}
+close $summary
 save_image -area [list [expr {$x - $span}] [expr {$y - $span}] [expr {$x + $span}] [expr {$y + $span}]] \
     -width 1200 \
     -display_option [list "Heat Maps/Routing Congestion" true] \

@@ -39,6 +39,25 @@ set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_width  [ord::dbu_to_microns [$macro_master getWidth]]
 set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 
+# Where an M5 track ran through the pins or just inside them, the router
+# reached the pins by vias whose M4 patches touched the macros' supply bars.
+# Each pair is moved by under half a pitch, so that the west edge of its R0
+# column's pins lies at macro_pin_phase of the M5 pitch east of a track; its
+# MY column abuts it, with its pins 0.83 of a pitch further on.
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [ord::dbu_to_microns $m5_origin]
+set m5_step   [ord::dbu_to_microns $m5_step]
+
+proc pin_phase {x orientation} {
+    global m5_origin m5_step macro_width macro_pin_phase
+    set pin [expr {$orientation eq "R0" ? $x : $x + $macro_width - 0.024}]
+    set phase [expr {($pin - $m5_origin) / $m5_step - floor(($pin - $m5_origin) / $m5_step)}]
+    set shift [expr {$macro_pin_phase - $phase}]
+    set shift [expr {$shift - round($shift)}]
+    return [expr {round(($x + $shift * $m5_step) * 1000) / 1000.0}]
+}
+
 # Channels of equal width between the column pairs and at both sides.
 set pairs   [expr {[llength $macro_columns] / 2}]
 set channel [expr {($core_x1 - $core_x0 - 2 * $pairs * $macro_width) / ($pairs + 1)}]
@@ -49,7 +68,12 @@ foreach entry $macro_columns {
     lassign $entry orientation pattern count
     set pair [expr {$column / 2}]
     set pair_x [expr {$core_x0 + ($pair + 1) * $channel + $pair * 2 * $macro_width}]
-    set x [expr {round($pair_x / 0.054) * 0.054 + ($column % 2) * $macro_width}]
+    if {$column % 2} {
+        set x $previous_right
+    } else {
+        set x [pin_phase $pair_x $orientation]
+    }
+    set previous_right [expr {$x + $macro_width}]
     set taken 0
     foreach name $macros {
         if {$taken == $count} {
@@ -73,6 +97,18 @@ if {[llength $placed] != [llength $macros]} {
 }
 foreach name $placed {
     [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Mouths of the channels between the pairs, where their wires turn into the
+# band above the columns: global placement keeps out of them, and only
+# legalizing and repair put cells there. A density limit would serve better,
+# but the check counts the taps under it as faults.
+set column_top [expr {$core_y0 + $macro_base + 3 * $macro_height}]
+lassign $mouth_reach below above
+for {set pair 1} {$pair < $pairs} {incr pair} {
+    set x1 [expr {$core_x0 + $pair * ($channel + 2 * $macro_width)}]
+    create_blockage -region [list $x1 [expr {$column_top - $below}] [expr {$x1 + $channel}] [expr {$column_top + $above}]] \
+        -soft
 }
 
 # ================================================================ pins

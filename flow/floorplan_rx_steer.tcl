@@ -105,12 +105,24 @@ set io_macros [lsort -dictionary $io_macros]
 set macro_master [$db findMaster fakeregfile_128x64]
 set macro_width  [ord::dbu_to_microns [$macro_master getWidth]]
 
+# Each pair is moved by under half an M5 pitch so that the west edge of its
+# R0 column's pins lies at macro_pin_phase of the pitch east of a track, as
+# in the bank, where other places left the router's vias to the pins touching
+# the macros' supply bars; the MY column abuts it.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [ord::dbu_to_microns $m5_origin]
+set m5_step   [ord::dbu_to_microns $m5_step]
+
 set units   [expr {([llength $io_macros] + 1) / 2}]
 set channel [expr {($notch_x - $core_margin - [llength $io_macros] * $macro_width) / ($units + 1)}]
 set index 0
 foreach name $io_macros {
     set unit [expr {$index / 2}]
-    set unit_x [expr {round(($core_margin + ($unit + 1) * $channel + 2 * $unit * $macro_width) / 0.054) * 0.054}]
+    set unit_x [expr {$core_margin + ($unit + 1) * $channel + 2 * $unit * $macro_width}]
+    set phase [expr {($unit_x - $m5_origin) / $m5_step - floor(($unit_x - $m5_origin) / $m5_step)}]
+    set shift [expr {$macro_pin_phase - $phase}]
+    set unit_x [expr {round(($unit_x + ($shift - round($shift)) * $m5_step) * 1000) / 1000.0}]
     set x [expr {$unit_x + ($index % 2) * $macro_width}]
     set orientation [expr {$index % 2 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x [expr {$core_margin + $io_macro_base}]] \

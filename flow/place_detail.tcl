@@ -9,6 +9,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+estimate_parasitics -placement
 report_stage 3_3_place_detail
 
 save_stage 3_3_place_detail

@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # ================================================================ floorplan
-# Outline in um, from the synthesized area at the starting utilization and
-# the aspect that the top's outline needs (budget notes, section 2). Width
-# and height are multiples of 0.432 and 0.192 um, so that every copy, the
+# Outline in um, from the placed area at the starting utilization and the
+# aspect that the top's outline needs (budget notes, section 2). Width and
+# height are multiples of 0.432 and 0.192 um, so that every copy, the
 # mirrored ones too, has its pins on the top's tracks.
-set die_size        {121.392 148.032}
+set die_size        {132.192 159.936}
 set core_margin     1.08
 set utilization     0.63
 set routing_layers  {M2 M6}
@@ -16,8 +16,13 @@ set routing_layers  {M2 M6}
 # MY on the east edge, so each pair stands back to back and faces the logic
 # channels on either side. Each column takes the next macros, in name order,
 # of those matching its pattern, stacked upwards from macro_base.
-set macro_base      18.36
+set macro_base      5.4
 set macro_halo      1.08
+
+# Place of the west edge of the pins within the M5 pitch, east of the
+# nearest track (run record 05): 0.21 to 0.42 routed clean, 0.5 to 0.92 and
+# 0.08 did not. At 0.38 for R0, the abutting MY column comes to 0.21.
+set macro_pin_phase 0.38
 set macro_columns {
     {R0 {g_chunk_lane\[0\]} 3}
     {MY {g_chunk_lane\[0\]} 3}
@@ -29,12 +34,18 @@ set macro_columns {
     {MY {g_chunk_lane\[1\]} 3}
 }
 
+# Channel mouths: depth below and above the tops of the tall columns (um)
+set mouth_reach     {6.0 4.0}
+
 # Pins by edge: the span as shares of the edge, south to north or west to
 # east, and the layers taken in turn. The east edge repeats the west edge pin
 # by pin, so msg_out and ret_in line up with msg_in and ret_out of the
-# neighbouring bank.
+# neighbouring bank. The broadcast and the returns (1,566 wires) cross the
+# bank above the register file columns, which leave them M6 alone: the
+# columns stand low and the pins take the band over them, as tight as the
+# M6 pitch allows with every other pin on M4.
 set west_pins       {msg_in_* ret_out_*}
-set west_span       {0.5 1.0}
+set west_span       {0.678 1.0}
 set side_layers     {M4 M6}
 set south_pins      {ch_*}
 set south_span      {0.02 0.98}
@@ -59,3 +70,27 @@ set scan_async_inputs {cfg_inj_*}
 
 # ================================================================ placement
 set place_density   0.70
+
+# ================================================================ clock tree
+# Skew is bounded to what the port budgets allow (registers on port paths
+# within 30 ps of the mean); LVT buffers keep the insertion delay short.
+set cts_max_skew    30.0
+set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+
+# Hold is repaired to this margin at every corner, for the 4 to 6 ps that
+# flat timing at the top reads worse than the bank alone.
+set hold_margin     10.0
+set macro_clock_spread 50.0
+
+# ================================================================ routing
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. M2 and M3 lose tracks to the cells' pins; M4 to M6 carry the
+# broadcast's long wires, whose band over the register files first closed
+# 110 gcell edges short at 0.10.
+set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05}
+
+# Edges that may end one track into that share, with no edge short of
+# tracks: the last 20 to 30, scattered, stayed through every rerun (run
+# record 04).
+set grt_reserve_edges 30

@@ -35,6 +35,7 @@ set bank_grid       {0.432 0.192}
 # of the hub, pins facing the channels between the pairs.
 set io_macro_base   2.16
 set macro_halo      1.08
+set macro_pin_phase 0.38
 
 # Pins. The notch's bottom edge lies inside the die box, so its pins stand
 # just below the notch.
@@ -62,3 +63,22 @@ set scan_async_inputs {}
 
 # ================================================================ placement
 set place_density   0.60
+
+# ================================================================ clock tree
+# The banks' clock pins are sinks with the insertion delay of their views,
+# so the tree is balanced against the registers inside them.
+set cts_max_skew    30.0
+set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set hold_margin     10.0
+set macro_clock_spread 50.0
+
+# ================================================================ routing
+# Share of each layer's tracks that global routing leaves to the detailed
+# router; the lower layers lose more to the cells' pins.
+set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+set grt_reserve_edges 0
+
+# Upper row channel routes: one repeater each in the row channel
+set channel_repeaters    {u_bank2 u_bank3}
+set channel_repeater     BUFx8_ASAP7_75t_L

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# place_repair.tcl : design and setup repair on the placement
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+open_stage 3_3_place_detail
+
+if {[info exists channel_repeaters]} {
+    source flow/channel_repeaters.tcl
+}
+
+repair_design
+repair_timing -setup
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_4_place_repair
+
+save_stage 3_4_place_repair

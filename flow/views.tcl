@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# views.tcl : abstract, netlist and one corner's timing view
+# ----------------------------------------------------------------------------
+
+set view $::env(VIEW)
+set corners [dict get {abstract slow netlist slow ss slow tt typical ff fast} $view]
+source flow/common.tcl
+read_db $build/$::env(VIEW_STAGE).odb
+
+switch $view {
+    abstract {
+        # Every layer that the bank uses is obstructed whole, so the top
+        # routes over it on M7 only.
+        write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    }
+    netlist {
+        write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $build/$level.v
+    }
+    default {
+        # One corner in the session, so the view gets that corner's
+        # clock-to-output; the constraints leave the ports' driving cells
+        # out, which would count into every arc. Early views from an unrouted
+        # stage take estimated wires.
+        set_layout_rules
+        load_parasitics [expr {$::env(VIEW_STAGE) eq "final" ? "extracted" : "placement"}]
+        set ::clock_tree_built 1
+        read_constraints
+        write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+    }
+}
