@@ -35,3 +35,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ================================================================ port budgets
+# The specification budgets scan ports in shift mode and the functional
+# ports in func mode. The constraints give every port a delay in both modes,
+# so the other mode's entries below state those, no easier than the
+# specification's: scan ports in func mode take a fifth of the period of
+# their clock, and functional ports in shift mode keep their func budgets.
+# Their drivers are the default entry's.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1481]
+output_ns = [0.0, 0.1481]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "flit_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "credit_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "io_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "ch*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.815]
+output_ns = [0.0, 0.815]
+load_ff   = 8.0

@@ -31,6 +31,41 @@ step() {
     fi
 }
 
+# A step in the background, collected by wait_steps; its output goes to its
+# log alone.
+background=()
+step_background() {
+    local name=$1
+    shift
+    echo "== $name (in the background)"
+    ( start=$(date +%s)
+      if "$@" > "$logs/$name.log" 2>&1; then
+          echo "pass $(( $(date +%s) - start ))" > "$logs/$name.result"
+      else
+          echo "FAIL $(( $(date +%s) - start ))" > "$logs/$name.result"
+      fi ) &
+    background+=("$name:$!")
+}
+
+wait_steps() {
+    local entry name pid verdict
+    for entry in "${background[@]}"; do
+        name=${entry%%:*}
+        pid=${entry##*:}
+        wait "$pid"
+        verdict=$(cat "$logs/$name.result" 2>/dev/null || echo "FAIL no result")
+        echo "== $name: $verdict s"
+        if [[ $verdict == pass* ]]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            tail -25 "$logs/$name.log"
+        fi
+    done
+    background=()
+}
+
 # A sign-off run passes here on SIGNOFF PARTIAL or OPEN; the exit code says so.
 signoff_step() {
     signoff run "$@"
@@ -60,11 +95,13 @@ PY
 step lock           signoff lock
 step bank_bench     signoff_step signoff/rx_bank.toml  --only lock,design,bench --out build/signoff/ci_bank_bench -j 4
 step top_bench      signoff_step signoff/rx_steer.toml --only lock,design,bench --out build/signoff/ci_top_bench  -j 4
-step bank_mutants   signoff_step signoff/rx_bank.toml  --only mutants --out build/signoff/ci_bank_mutants -j 8
-step top_mutants    signoff_step signoff/rx_steer.toml --only mutants --out build/signoff/ci_top_mutants  -j 8
+step_background bank_mutants signoff_step signoff/rx_bank.toml  --only mutants --out build/signoff/ci_bank_mutants -j 3
+step_background top_mutants  signoff_step signoff/rx_steer.toml --only mutants --out build/signoff/ci_top_mutants  -j 4
 
 # ================================================================ flow
-step bank_place     make bank-place bank-abstract
+# The top is placed against views of the placed bank.
+export BANK_VIEW_STAGE=3_3_place_detail
+step bank_place     make bank-place bank-views
 step top_place      make top-place
 step bank_check     make bank-check
 step top_check      make top-check
@@ -73,6 +110,8 @@ step bad_floorplan  bad_floorplan
 # ================================================================ early sign-off
 step bank_early     signoff_step signoff/rx_bank.toml  --early build/flow/rx_bank/3_3_place_detail.def  --out build/signoff/ci_bank_early -j 4
 step top_early      signoff_step signoff/rx_steer.toml --early build/flow/rx_steer/3_3_place_detail.def --out build/signoff/ci_top_early  -j 4
+
+wait_steps
 
 # ================================================================ summary
 if (( failed > 0 )); then
