@@ -15,3 +15,4 @@ ASAP7.
    specification
    interface
    design_review
+   budgets

@@ -437,22 +437,21 @@ other ports                         BUFx4_ASAP7_75t_R  3 fF
 --------
 
 The bank has one constraint set for all four placements, and each boundary
-path takes its worst placement, as below. Entries marked "derived in flow
-budgets" are not yet known and will be filled from the first placement of the
-top.
+path takes its worst placement, as below. The budgets are derived from timed
+segments of cells and wires in the budget notes, section 1.
 
 ============================= ================= =============================
 Path                          Worst placement   Budget
 ============================= ================= =============================
-``msg_in_*`` input            east bank         derived in flow budgets
-``msg_in_*`` to ``msg_out_*`` west bank         derived in flow budgets
-``msg_out_*`` output          west bank         derived in flow budgets
-``ret_in_*`` input            west bank         derived in flow budgets
-``ret_in_*`` to ``ret_out_*`` west bank         derived in flow budgets
-``ret_out_*`` output          east bank         derived in flow budgets
-``ch_*`` and ``ch_ready``     upper row         ``ch*`` budget of 9.1 plus M7
-                                                route, derived in flow budgets
-``cfg_inj_*`` input           any               derived in flow budgets
+``msg_in_*`` input            east bank         290 ps
+``msg_in_*`` to ``msg_out_*`` west bank         160 ps across the bank
+``msg_out_*`` output          west bank         due at 450 ps
+``ret_in_*`` input            west bank         110 ps
+``ret_in_*`` to ``ret_out_*`` west bank         160 ps across the bank
+``ret_out_*`` output          east bank         due at 270 ps
+``ch_*`` and ``ch_ready``     upper row         565 ps (the top's 335 ps
+                                                and 230 ps of M7 route)
+``cfg_inj_*`` input           any               one core period
 ============================= ================= =============================
 
 An east bank sees the broadcast after the west bank's pass-through, and its

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. BUDGETS.txt : bank port budgets and floorplan sizes, derivation
+.. budgets.rst : bank port budgets and floorplan sizes, derivation
 .. ---------------------------------------------------------------------------
 
-=========================================
-Bank budgets and floorplan sizes
-=========================================
+==========================================================
+Budget notes: bank port budgets and floorplan sizes
+==========================================================
 
 1 Bank port budgets
 ===================
