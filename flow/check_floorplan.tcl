@@ -410,7 +410,8 @@ set status [catch {
         }
 
         # The net behind a pin once the buffers and inverter pairs that
-        # repair put in are passed over; an odd count of inverters shows.
+        # repair put in are passed over (repair also uses clock inverters on
+        # the scan enable tree); an odd count of inverters shows.
         proc net_name {term} {
             set net [$term getNet]
             set inverted 0
@@ -418,9 +419,9 @@ set status [catch {
                 set next "NULL"
                 foreach driver [$net getITerms] {
                     set master [[[$driver getInst] getMaster] getName]
-                    if {[$driver isOutputSignal] && [regexp {^(BUF|INV)} $master]} {
+                    if {[$driver isOutputSignal] && [regexp {^(BUF|INV|CKINV)} $master]} {
                         set next [[[$driver getInst] findITerm A] getNet]
-                        set inverted [expr {$inverted ^ [string match INV* $master]}]
+                        set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
                     }
                 }
                 if {$next eq "NULL"} {
