@@ -203,5 +203,31 @@ The findings are listed below.
 ========
 
 A row is closed when its covering test or run has passed on the design as it
-stands. The README of the repository gives the status of each row with the
-run that settled it.
+stands. The status of each row is listed below; testbench runs passed at
+commit ``6472fbb`` and later, and the models in the runs that ``make model``
+records.
+
+======= ========= ============================================================
+Row     Status    Remaining
+======= ========= ============================================================
+DR1     open      credit return latency on the routed netlist
+DR2     closed
+DR3     closed
+DR4     closed
+DR5     closed
+DR6     closed
+DR7     open      the top's global route overflows at the notch corner
+                  (14,570 gcell edges over capacity)
+DR8     closed    floorplan check in CI; strips and outline placed
+DR9     closed
+R1      closed
+R2      closed
+R3      closed
+R4      closed
+R5      closed
+R6      closed
+P1      closed
+P2      closed
+P3      closed
+P4      open      discard in link order; no testbench run yet
+======= ========= ============================================================

@@ -31,20 +31,20 @@ in stages keyed on content. The RTL has not changed since commit `ce28458`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | at most 2.0 link cycles per flit | 2.000 | testbench `test=workload`, CI of `077647a` |
-| Testbench | every run passes | 12 of 12 | CI of `077647a` |
+| Testbench | every run passes | 12 of 12 at each level's bench check | CI of `077647a` |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | sign-off mutation check, RTL `589e8bb`, bench `6472fbb` |
 | Mutants, bank | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | same |
-| Cells, bank | about 55,000 | 34,168 (11,213 registers) | bank synthesis, flow of `1b5dcc3` |
-| Cells, top | about 38,000 | 37,862 (12,074 registers) | top synthesis, flow of `1b5dcc3` |
-| Cells, all levels | about 258,000 | 174,534 | 4 x bank + top |
-| SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | same |
-| SLVT share | at most 35% a level | bank 4.7%, top 1.8% | same |
+| Cells, bank | about 55,000 | 34,168 (11,213 registers) | bank synthesis, CI of `077647a` |
+| Cells, top | about 38,000 | 37,879 (12,074 registers) | top synthesis, CI of `077647a` |
+| Cells, all levels | about 258,000 | 174,551 | 4 x bank + top, same run |
+| SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | same run |
+| SLVT share | at most 35% a level | bank 4.7%, top 4.5% | same run |
 | Bank starting utilization | 63% | 55.0% of the synthesized area; the outline (132.2 x 159.9 um) is 63% of the placed area, since 63% of the synthesized area did not route (run record 04) | bank floorplan, flow of `1b5dcc3` |
-| Outline | L, 1.5:1 box, notch 40% x 50% | see the budget notes, section 2 | top floorplan, flow of `1b5dcc3` |
+| Outline | L, 1.5:1 box, notch 40% x 50% | 522.1 x 348.0 um, notch held by the floorplan check; bank 132.2 x 159.9 um | top and bank floorplans, CI of `077647a` |
 | Column at the notch | at least 45 um | at least 45 um, held by the floorplan check | CI of `077647a` |
 | Row channel, strips | at most 12 um; 5 to 8 um | held by the floorplan check | CI of `077647a` |
-| Setup at placement, bank | within about 5% (-37 ps) | -108.8 ps after repair | bank stage 3_4, flow of `1b5dcc3` |
-| Setup at placement, top | within about 5% | -272.0 ps after repair | top stage 3_4, flow of `1b5dcc3` |
+| Setup at placement, bank | within about 5% (-37 ps) | -140.6 ps before repair (CI of `077647a`); -108.8 ps after repair (stage 3_4, flow of `1b5dcc3`) | as named |
+| Setup at placement, top | within about 5% (-37 ps) | -1,319.9 ps before repair, hold -327 ps (CI of `077647a`, bank views from the placed bank); -272.0 ps after repair (stage 3_4, flow of `1b5dcc3`) | as named |
 | Bank route | no violations, slack met | 0 router violations; setup -65.6 ps, hold -25.6 ps (routed); setup -139.3 ps, hold +1.3 ps after the ECO stage | bank stages 5_2 and 5_4, flow of `1b5dcc3` |
 | Top global route | no overflow | 14,570 gcell edges over capacity, worst near the notch corner; setup -894.8 ps | top stage 5_1, flow of `1b5dcc3` |
 | Equivalence | last netlist equal to the RTL | bank placed and top clock-tree netlists proved equal | `make bank-eq top-eq`, RTL `cd23906` |
