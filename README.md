@@ -44,9 +44,9 @@ in stages keyed on content. The RTL has not changed since commit `ce28458`.
 | Column at the notch | at least 45 um | at least 45 um, held by the floorplan check | CI of `077647a` |
 | Row channel, strips | at most 12 um; 5 to 8 um | held by the floorplan check | CI of `077647a` |
 | Setup at placement, bank | within about 5% (-37 ps) | -140.6 ps before repair (CI of `077647a`); -108.8 ps after repair (stage 3_4, flow of `1b5dcc3`) | as named |
-| Setup at placement, top | within about 5% (-37 ps) | -1,319.9 ps before repair, hold -327 ps (CI of `077647a`, bank views from the placed bank); -272.0 ps after repair (stage 3_4, flow of `1b5dcc3`) | as named |
+| Setup at placement, top | within about 5% (-37 ps) | -1,319.9 ps before repair, hold -327 ps (CI of `077647a`, bank views from the placed bank); after repair -272.0 to -871.7 ps in flow runs, depending on the bank views (runs/runs.rst) | as named |
 | Bank route | no violations, slack met | 0 router violations; setup -65.6 ps, hold -25.6 ps (routed); setup -139.3 ps, hold +1.3 ps after the ECO stage | bank stages 5_2 and 5_4, flow of `1b5dcc3` |
-| Top global route | no overflow | 14,570 gcell edges over capacity, worst near the notch corner; setup -894.8 ps | top stage 5_1, flow of `1b5dcc3` |
+| Top global route | no overflow | 14,570 gcell edges over capacity, worst near the notch corner; setup -894.8 ps | top stage 5_1, flow run on the scripts of `1b5dcc3` (runs/runs.rst) |
 | Equivalence | last netlist equal to the RTL | bank placed and top clock-tree netlists proved equal | `make bank-eq top-eq`, RTL `cd23906` |
 | Scan chains | every chain shifts | 4 bank chains and 20 top chains shift; the top's clk_axi chain is empty | `make scan-sim`, placed netlists of `cd23906` |
 | Reset, four states | no control output unknown | 0 misses, RTL and synthesized netlist | `make reset-sim`, `cd23906` |
