@@ -13,8 +13,9 @@ The plan was reviewed before design work by reading concrete cases through
 it. Each row below gives the failing case, its severity, the fix taken or the
 reason for none, and the test or run that covers it. Testbench runs are named
 by their plusargs (rx_steer testbench, section 2). Rows R1 to R6 come from a
-second review of the plan, and rows P1 onwards from the project's own work
-(the protocol models).
+second review of the plan, rows P1 onwards from the project's own work
+(the protocol models), and rows RV1 to RV3 from the review of the plan's
+revision after the first full pass.
 
 The findings are listed below.
 
@@ -204,6 +205,45 @@ The findings are listed below.
        synchronizers show both lanes' write pointers together, so the
        hazard cannot be reached from the ports.
 
+   * - RV1
+     - Moving clk_core to the bottom edge and the banks' clock pins to their
+       south edges shortens only the top's trunk. A bank's edge pin still
+       leaves about 208 um to its farthest register, so the farthest clk_core
+       path is about 600 um (about 430 ps of insertion, 43 ps of OCV at every
+       port hold check), and clk_link to the lower row grows from 443 to
+       599 um, which costs the flit and credit ports about 11 ps of hold.
+     - serious
+     - All three clocks enter at the east end of the notch's bottom edge.
+       Trunks run along the row channel and drop from M7 to each bank's clock
+       area pins near its centre, so the farthest path of any clock is about
+       450 um. Each clock has an insertion-delay target at each level, stated
+       with the OCV it costs at the port hold checks (budget notes).
+     - Clock tree stage of both levels: insertion delay and skew at the port
+       registers (clock report script), hold buffers before and after, in a
+       run record.
+   * - RV2
+     - Alternating output stage under a link reset alone. Register A presents
+       the last transfer of write W0, register B holds all of W1, and ready
+       is low. The reset discards B as a whole message, the select moves to B
+       when A transfers, the next message loads A, and the port presents the
+       empty B for ever. The io port stalls the same way with a whole flit in
+       the hidden register.
+     - minor
+     - When a reset discards the hidden register, the select points at the
+       register that loads next.
+     - Testbench: a link reset alone and a core reset alone with a whole
+       message in the hidden register and ready low, then traffic, which
+       must resume on every port.
+   * - RV3
+     - A scan multiplexer ahead of each synchronizer's first stage puts a
+       combinational cell in every crossing, which the crossing check reports
+       unless the scan controls are known to be constant.
+     - minor
+     - The functional mode holds ``scan_en`` and ``test_mode`` at 0 by case
+       analysis in the constraints that the crossing check reads, and the
+       crossing entries give that reason.
+     - Sign-off crossings group at both levels after the scan change.
+
 2 Status
 ========
 
@@ -235,4 +275,7 @@ P1      closed
 P2      closed
 P3      closed
 P4      closed    on the pipeline model; no port-level test can reach it
+RV1     open      clock report on the revised floorplan
+RV2     open      testbench runs on the revised output stages
+RV3     open      crossings group after the scan change
 ======= ========= ============================================================
