@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// rx_bank_out.sv : channel port output stage with skid buffer
+// rx_bank_out.sv : channel port output stage, two alternating registers
 // ----------------------------------------------------------------------------
 
 module rx_bank_out #(
@@ -28,133 +28,129 @@ module rx_bank_out #(
   output logic [1:0]       next_marks
 );
 
-  logic [3:0]       skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic [1:0]       skid_marks;
-  logic             skid_busy;
-  logic [1:0]       out_marks;
+  localparam int GATES   = (WIDTH + 127) / 128;
+  localparam int SELECTS = (WIDTH + 15) / 16;
+
+  logic [3:0]       hidden_valid;
+  logic             hidden_busy;
+  logic             select;
+  logic             load_target;
+  logic [1:0]       load;
+  logic [1:0]       marks [2];
+  logic [WIDTH-1:0] data [2];
 
   // ==========================================================================
   // Handshake
   // ==========================================================================
 
-  // The builder sees only the registered skid state. Every next state is
-  // worked out without ready, which then only selects. The values on either
-  // side of such a select carry keep, so that synthesis does not fold ready
-  // back into their logic, where it would arrive too late.
-  assign busy      = |out_valid;
-  assign skid_busy = |skid_valid;
-  assign space     = !skid_busy;
+  // Beats alternate between data registers 0 and 1, and select names the one
+  // on the port. The valids of the presented beat and of the hidden beat are
+  // registers of their own, so ready reaches the valids and the selects only.
+  // Either data register loads from the builder alone, without ready.
+  assign busy        = |out_valid;
+  assign hidden_busy = |hidden_valid;
+  assign space       = !hidden_busy;
 
-  // next beat on a load
+  // A load goes to the selected register while the port is empty, so a reset
+  // that discards the hidden beat leaves no stale register to present.
+  assign load_target = busy ? !select : select;
+  assign load[0]     = push && !load_target;
+  assign load[1]     = push && load_target;
+
+  // next beat on a transfer
   (* keep *) logic [3:0] fill_valid;
-  (* keep *) logic [1:0] fill_marks;
-
-  assign fill_valid = skid_busy ? skid_valid : (push ? beat_valid : '0);
-  assign fill_marks = skid_busy ? skid_marks : (push ? beat_marks : '0);
-
-  // both registers without ready
   (* keep *) logic [3:0] held_valid;
-  (* keep *) logic [1:0] held_marks;
   (* keep *) logic [3:0] kept_valid;
-  (* keep *) logic [1:0] kept_marks;
 
+  assign fill_valid = hidden_busy ? hidden_valid : (push ? beat_valid : '0);
   assign held_valid = busy ? out_valid : fill_valid;
-  assign held_marks = busy ? out_marks : fill_marks;
   assign kept_valid = busy ? fill_valid : '0;
-  assign kept_marks = busy ? fill_marks : '0;
 
-  assign next_marks = fill_marks;
-
-  // ==========================================================================
-  // Skid register
-  // ==========================================================================
-
-  // Discarded by either reset: its beat has not been presented yet.
-  always_ff @(posedge clk or negedge rst_skid_n) begin
-    if (!rst_skid_n) begin
-      skid_valid <= '0;
-      skid_marks <= '0;
-    end else begin
-      skid_valid <= ready ? '0 : kept_valid;
-      skid_marks <= ready ? '0 : kept_marks;
-    end
-  end
-
-  // Both data registers are gated in slices of about 128 bits, by enables
-  // that do not depend on ready.
-  localparam int GATES = (WIDTH + 127) / 128;
-
-  for (genvar g = 0; g < GATES; g++) begin : g_skid_gate
-    localparam int LO = g * WIDTH / GATES;
-    localparam int HI = (g + 1) * WIDTH / GATES;
-
-    logic             gated_clock;
-    logic [HI-LO-1:0] slice;
-
-    rx_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (push && !skid_busy),
-      .scan_en (scan_en),
-      .gclk    (gated_clock)
-    );
-
-    always_ff @(posedge gated_clock) begin
-      slice <= beat_data[HI-1:LO];
-    end
-
-    assign skid_data[HI-1:LO] = slice;
-  end
+  assign next_marks = hidden_busy ? marks[!select] : beat_marks;
 
   // ==========================================================================
-  // Output register
+  // Valids and select
   // ==========================================================================
 
   // Cleared only by the core reset, so a presented beat survives a link reset.
   always_ff @(posedge clk or negedge rst_out_n) begin
     if (!rst_out_n) begin
       out_valid <= '0;
-      out_marks <= '0;
     end else begin
       out_valid <= ready ? fill_valid : held_valid;
-      out_marks <= ready ? fill_marks : held_marks;
     end
   end
 
-  // The data is selected between skid and builder ahead of ready. The slices
-  // load without a hold select, and ready reaches them only through the gate
-  // enables. A hold select on every slice put ready behind a buffer tree of
-  // more than a thousand loads, too slow for its late arrival at the port.
-  (* keep *) logic             fill_any;
-  (* keep *) logic             fill_idle;
-  (* keep *) logic [WIDTH-1:0] fill_data;
+  // Discarded by either reset: its beat has not been presented yet.
+  always_ff @(posedge clk or negedge rst_skid_n) begin
+    if (!rst_skid_n) begin
+      hidden_valid <= '0;
+    end else begin
+      hidden_valid <= ready ? '0 : kept_valid;
+    end
+  end
 
-  assign fill_any  = skid_busy || push;
-  assign fill_idle = fill_any && !busy;
-  assign fill_data = skid_busy ? skid_data : beat_data;
+  // The port data is a select between the two registers, with little time
+  // left after it, so every 16 bits read their own copy of the select.
+  (* keep *) logic [SELECTS-1:0] select_copy;
 
-  for (genvar g = 0; g < GATES; g++) begin : g_out_gate
+  always_ff @(posedge clk or negedge rst_out_n) begin
+    if (!rst_out_n) begin
+      select      <= 1'b0;
+      select_copy <= '0;
+    end else if (ready && busy) begin
+      select      <= !select;
+      select_copy <= {SELECTS{!select}};
+    end
+  end
+
+  // ==========================================================================
+  // Data registers
+  // ==========================================================================
+
+  // marks travel with the data and count only behind a valid
+  for (genvar r = 0; r < 2; r++) begin : g_marks
+    always_ff @(posedge clk or negedge rst_out_n) begin
+      if (!rst_out_n) begin
+        marks[r] <= '0;
+      end else if (load[r]) begin
+        marks[r] <= beat_marks;
+      end
+    end
+  end
+
+  // gated in slices of about 128 bits
+  for (genvar g = 0; g < GATES; g++) begin : g_slice
     localparam int LO = g * WIDTH / GATES;
     localparam int HI = (g + 1) * WIDTH / GATES;
 
-    logic             gated_clock;
-    logic [HI-LO-1:0] slice;
+    for (genvar r = 0; r < 2; r++) begin : g_register
+      logic             gated_clock;
+      logic [HI-LO-1:0] slice;
 
-    rx_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (fill_idle || (fill_any && ready)),
-      .scan_en (scan_en),
-      .gclk    (gated_clock)
-    );
+      rx_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load[r]),
+        .scan_en (scan_en),
+        .gclk    (gated_clock)
+      );
 
-    always_ff @(posedge gated_clock) begin
-      slice <= fill_data[HI-1:LO];
+      always_ff @(posedge gated_clock) begin
+        slice <= beat_data[HI-1:LO];
+      end
+
+      assign data[r][HI-1:LO] = slice;
     end
-
-    assign out_data[HI-1:LO] = slice;
   end
 
-  // a marked header not yet transferred, in either register
-  assign marked = (|out_marks) || (|skid_marks);
+  for (genvar c = 0; c < SELECTS; c++) begin : g_select
+    localparam int LO = c * WIDTH / SELECTS;
+    localparam int HI = (c + 1) * WIDTH / SELECTS;
+
+    assign out_data[HI-1:LO] = select_copy[c] ? data[1][HI-1:LO] : data[0][HI-1:LO];
+  end
+
+  // a marked header not yet transferred, on the port or hidden
+  assign marked = (busy && |marks[select]) || (hidden_busy && |marks[!select]);
 
 endmodule
