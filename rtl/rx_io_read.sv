@@ -162,12 +162,14 @@ module rx_io_read (
   // Arriving word
   // ==========================================================================
 
-  logic          inflight;
-  logic          inflight_first;
-  logic          inflight_mark;
-  logic          arrive;
-  logic [1023:0] arrive_data;
-  logic [63:0]   arrive_side;
+  logic              inflight;
+  logic              inflight_mark;
+  logic              arrive;
+  logic [1023:0]     arrive_data;
+  logic [63:0]       arrive_side;
+  logic [GROUPS-1:0] arrive_group_error;
+  logic              arrive_side_error;
+  logic              arrive_error;
 
   assign arrive      = inflight && !link_in_reset;
   assign arrive_data = read_data[1023:0];
@@ -175,117 +177,15 @@ module rx_io_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inflight       <= 1'b0;
-      inflight_first <= 1'b0;
-      inflight_mark  <= 1'b0;
+      inflight      <= 1'b0;
+      inflight_mark <= 1'b0;
     end else begin
-      inflight       <= issue;
-      inflight_first <= !read_pointer[0];
-      inflight_mark  <= mark_memory[read_pointer[6:1]];
+      inflight      <= issue;
+      inflight_mark <= mark_memory[read_pointer[6:1]];
     end
   end
 
-  // ==========================================================================
-  // Output stage control
-  // ==========================================================================
-
-  // Three words wait behind the io port register, the oldest in entry 0. A
-  // flit moves to the port only with both words in entries 0 and 1, where
-  // their parity is checked from registers. The third entry keeps the port
-  // busy every cycle.
-  localparam int ENTRIES = 3;
-
-  logic [ENTRIES-1:0] q_valid;
-  logic [ENTRIES-1:0] q_first;
-  logic [ENTRIES-1:0] q_mark;
-  logic [ENTRIES-1:0] q_side_error;
-  logic [GROUPS-1:0]  q_group_error [ENTRIES];
-  logic               front_met;
-  logic [1:0]         met_now;
-  logic [1:0]         met_seen;
-  logic               shifted;
-  logic [63:0]        q_side [ENTRIES];
-  logic [1023:0]      q_data [ENTRIES];
-
-  logic       out_mark;
-  logic       out_stale;
-  logic       out_first_beat;
-  logic       load_second;
-  logic       load_first;
-  logic       pop;
-  logic       release_head;
-  logic       head_at_front;
-  logic       lead_stop;
-  logic       head_aged;
-  logic [1:0] held;
-  logic [2:0] occupancy;
-  logic [1:0] landing;
-  logic       pop_idle;
-  logic       pop_on_take;
-  logic       issue_base;
-  logic [ENTRIES-1:0] entry_load_pop;
-  logic [ENTRIES-1:0] entry_load_stay;
-  logic [ENTRIES-1:0] entry_load;
-  logic               flit_error;
-  logic               arrive_side_error;
-
-  (* keep *) logic               pop_ready;
-  (* keep *) logic [ENTRIES-1:0] entry_load_ready;
-  (* keep *) logic [ENTRIES-1:0] entry_load_idle;
-
-  assign out_first_beat = io_valid && !io_last;
-  assign load_second    = out_first_beat && io_ready;
-  assign head_at_front  = q_valid[0] && q_first[0];
-  // The hold is judged a cycle ahead, from registers only: a count that has
-  // reached a snapshot stays there.
-  assign release_head   = head_at_front && q_valid[1] && running && !link_in_reset
-                          && front_met && (!q_side_error[0] || head_aged)
-                          && !(q_mark[0] && lead_stop);
-  assign load_first     = (!io_valid || io_ready) && !out_first_beat && release_head;
-  assign pop            = load_first || load_second;
-
-  // A read is issued only when its word will find room. io_ready arrives
-  // late, so it enters last.
-  assign held        = 2'(q_valid[0]) + 2'(q_valid[1]) + 2'(q_valid[2]);
-  assign occupancy   = 3'(held) + 3'(inflight);
-  assign pop_idle    = !io_valid && release_head;
-  assign pop_on_take = io_valid && (!io_last || release_head);
-  assign issue_base  = running && !link_in_reset && !empty;
-  assign issue       = issue_base
-                       && (occupancy < 3'd3 || pop_idle || (io_ready && pop_on_take));
-
-  // The macros read whenever a word could be taken. A read whose word finds
-  // no room is simply not counted, so io_ready reaches only the pointer.
-  assign read_enable = issue_base && (occupancy < 3'd3 || pop_idle || pop_on_take);
-
-  // Entries move up by one on a pop; the arriving word lands behind the
-  // last held one.
-  assign landing = held - 2'(pop);
-
-  // The gate enables are worked out for either value of io_ready, which
-  // then only selects. The gates see the clock well ahead of the registers
-  // behind them, and io_ready arrives late in the cycle.
-  assign pop_ready = out_first_beat || release_head;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_load_pop[e]   = ((e < ENTRIES - 1) && q_valid[(e + 1) % ENTRIES])
-                            || (arrive && held == 2'(e + 1));
-      entry_load_stay[e]  = arrive && held == 2'(e);
-      entry_load_ready[e] = pop_ready ? entry_load_pop[e] : entry_load_stay[e];
-      entry_load_idle[e]  = pop_idle ? entry_load_pop[e] : entry_load_stay[e];
-      entry_load[e]       = io_ready ? entry_load_ready[e] : entry_load_idle[e];
-    end
-  end
-
-  // ==========================================================================
-  // Parity
-  // ==========================================================================
-
-  // The arriving word is checked on its way in and carries its group
-  // results along the queue.
-  logic [GROUPS-1:0] arrive_group_error;
-
+  // parity on the way in
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       arrive_group_error[g] = ^{arrive_data[64*g +: 64], arrive_side[g]};
@@ -293,165 +193,237 @@ module rx_io_read (
   end
 
   assign arrive_side_error = ^arrive_side;
-  assign flit_error        = (|q_group_error[0]) || (|q_group_error[1])
-                             || q_side_error[0] || q_side_error[1];
+  assign arrive_error      = (|arrive_group_error) || arrive_side_error;
 
   // ==========================================================================
-  // Waiting words
+  // Output stage control
   // ==========================================================================
+
+  // Two flit registers alternate on the port, each of two word slots; slot s
+  // is word s[0] of register s[1]. Words land from the macros in slot order
+  // at land_slot, and the port shows the slot at port_slot, whose high bit
+  // selects the register and whose low bit is io_last. Every load and every
+  // read is decided from registers, so io_ready reaches only the slot valids,
+  // the release flags, io_valid, port_slot and the delivered count and age.
+  localparam int SLOTS = 4;
+
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_kept;
+  logic [1:0]       port_slot;
+  logic [1:0]       land_slot;
+  logic             port_pair;
+  logic             take;
+  logic [1:0]       released;
+  logic [1:0]       released_kept;
+  logic [1:0]       released_hold;
+  logic [1:0]       presented;
+  logic [1:0]       first_mark;
+  logic [1:0]       first_error;
+  logic [1:0]       snap_error;
+  logic [1:0]       flit_mark;
+  logic [1:0]       flit_error;
+  logic [1:0]       flit_stale;
+
+  logic       head_pair;
+  logic       head_now;
+  logic       second_ready;
+  logic       release_head;
+  logic       lead_stop;
+  logic       head_met;
+  logic       head_aged;
+  logic [2:0] occupancy;
+  logic       issue_base;
+
+  assign port_pair = port_slot[1];
+  assign io_last   = port_slot[0];
+  assign take      = io_valid && io_ready;
+
+  for (genvar p = 0; p < 2; p++) begin : g_presented
+    assign presented[p] = io_valid && port_pair == 1'(p);
+  end
+
+  // The head is the oldest flit not yet released. Its second word may land
+  // in the cycle of the release. A flit released behind the one on the port
+  // stays the reported head, with the snapshot it was released on, so that
+  // the banks' lead stop still holds while the port is not ready.
+  assign head_pair    = released[port_pair] ? !port_pair : port_pair;
+  assign head_now     = slot_valid[{head_pair, 1'b0}] && !released[head_pair];
+  assign second_ready = slot_valid[{head_pair, 1'b1}] || slot_load[{head_pair, 1'b1}];
+  assign release_head = head_now && second_ready && running && !link_in_reset
+                        && head_met && (!snap_error[head_pair] || head_aged)
+                        && !(first_mark[head_pair] && lead_stop);
+
+  // A read is issued only when its word finds a free slot without counting
+  // on a transfer in this cycle. A first word may land while the second word
+  // of the flit before it in that register is still on the port.
+  assign occupancy  = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2])
+                      + 3'(slot_valid[3]) + 3'(inflight);
+  assign issue_base = running && !link_in_reset && !empty;
+  assign issue      = issue_base && occupancy < 3'd4;
+
+  assign read_enable = issue;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_load
+    assign slot_load[s] = arrive && land_slot == 2'(s);
+  end
+
+  // A link reset keeps only what is left of the flit on the port and drops
+  // every other word, released or not.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_kept
+    assign slot_kept[s] = presented[s / 2] && (s % 2 == 1 || !io_last);
+  end
+
+  assign released_kept = released & ~({2{link_in_reset}} & ~presented);
+
+  for (genvar p = 0; p < 2; p++) begin : g_released_hold
+    assign released_hold[p] = released_kept[p] || (release_head && head_pair == 1'(p));
+  end
+
+  // next io_valid either way, io_ready only selecting
+  (* keep *) logic valid_on_take;
+  (* keep *) logic valid_on_hold;
+
+  assign valid_on_take = io_last ? released_hold[!port_pair] : 1'b1;
+  assign valid_on_hold = released_hold[port_pair];
+
+  // ==========================================================================
+  // Valids and pointers
+  // ==========================================================================
+
+  localparam int DATA_GROUPS = 8;
+
+  (* keep *) logic [1:0] port_slot_copy [DATA_GROUPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_valid  <= '0;
-      met_seen <= '0;
-      shifted  <= 1'b0;
-    end else if (link_in_reset) begin
-      // Only the second word of a flit already on the port is kept.
-      q_valid <= {2'b00, q_valid[0] && out_first_beat && !load_second};
+      io_valid   <= 1'b0;
+      slot_valid <= '0;
+      released   <= '0;
+      port_slot  <= '0;
+      for (int g = 0; g < DATA_GROUPS; g++) begin
+        port_slot_copy[g] <= '0;
+      end
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        q_valid[e] <= 3'(e) < 3'(landing) + 3'(arrive);
+      io_valid <= (io_ready && io_valid) ? valid_on_take : valid_on_hold;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_valid[s] <= slot_load[s]
+                         || (slot_valid[s] && !(take && port_slot == 2'(s))
+                             && !(link_in_reset && !slot_kept[s]));
       end
-      // Both front entries are judged every cycle and the pop picks the
-      // result a cycle later, so the compares never wait for io_ready. A
-      // word is judged in the cycle after it lands.
-      met_seen <= q_valid[1:0] & met_now;
-      shifted  <= pop;
+      for (int p = 0; p < 2; p++) begin
+        released[p] <= released_hold[p] && !(take && port_slot == {1'(p), 1'b1});
+      end
+      if (take) begin
+        port_slot <= port_slot + 2'd1;
+        for (int g = 0; g < DATA_GROUPS; g++) begin
+          port_slot_copy[g] <= port_slot + 2'd1;
+        end
+      end
     end
   end
 
-  assign front_met = shifted ? met_seen[1] : met_seen[0];
-
-  // Held entries are contiguous, so a loading entry whose successor is held
-  // takes the successor. The data select stays clear of io_ready.
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic              entry_clock;
-    logic              entry_first;
-    logic              entry_mark;
-    logic              entry_side_error;
-    logic [GROUPS-1:0] entry_group_error;
-    logic [63:0]       entry_side;
-    logic [1023:0]     entry_data;
-
-    rx_clock_gate u_entry_gate (
-      .clk     (clk),
-      .enable  (entry_load[e]),
-      .scan_en (scan_en),
-      .gclk    (entry_clock)
-    );
-
-    if (e < ENTRIES - 1) begin : g_shift
-      logic from_next;
-
-      assign from_next = q_valid[e + 1];
-
-      always_ff @(posedge entry_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          entry_first       <= 1'b0;
-          entry_mark        <= 1'b0;
-          entry_side_error  <= 1'b0;
-          entry_group_error <= '0;
-          entry_side        <= '0;
-        end else if (from_next) begin
-          entry_first       <= q_first[e + 1];
-          entry_mark        <= q_mark[e + 1];
-          entry_side_error  <= q_side_error[e + 1];
-          entry_group_error <= q_group_error[e + 1];
-          entry_side        <= q_side[e + 1];
-        end else begin
-          entry_first       <= inflight_first;
-          entry_mark        <= inflight_mark;
-          entry_side_error  <= arrive_side_error;
-          entry_group_error <= arrive_group_error;
-          entry_side        <= arrive_side;
-        end
-      end
-
-      always_ff @(posedge entry_clock) begin
-        entry_data <= from_next ? q_data[e + 1] : arrive_data;
-      end
-    end else begin : g_last
-      always_ff @(posedge entry_clock or negedge rst_n) begin
-        if (!rst_n) begin
-          entry_first       <= 1'b0;
-          entry_mark        <= 1'b0;
-          entry_side_error  <= 1'b0;
-          entry_group_error <= '0;
-          entry_side        <= '0;
-        end else begin
-          entry_first       <= inflight_first;
-          entry_mark        <= inflight_mark;
-          entry_side_error  <= arrive_side_error;
-          entry_group_error <= arrive_group_error;
-          entry_side        <= arrive_side;
-        end
-      end
-
-      always_ff @(posedge entry_clock) begin
-        entry_data <= arrive_data;
-      end
-    end
-
-    assign q_first[e]       = entry_first;
-    assign q_mark[e]        = entry_mark;
-    assign q_side_error[e]  = entry_side_error;
-    assign q_group_error[e] = entry_group_error;
-    assign q_side[e]        = entry_side;
-    assign q_data[e]        = entry_data;
-  end
-
-  // ==========================================================================
-  // io port register
-  // ==========================================================================
-
-  logic out_clock;
-
+  // After a link reset the next word lands where the port goes next, so the
+  // port never turns to a register that the reset emptied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      io_valid     <= 1'b0;
-      io_last      <= 1'b0;
-      io_token     <= '0;
-      io_err       <= 1'b0;
-      out_mark     <= 1'b0;
-      out_stale    <= 1'b0;
-      out_marked   <= 1'b0;
+      land_slot <= '0;
+    end else if (link_in_reset) begin
+      land_slot <= io_valid ? {!port_pair, 1'b0} : port_slot;
+    end else if (arrive) begin
+      land_slot <= land_slot + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Flit registers
+  // ==========================================================================
+
+  // The head is judged on what came with the first word. The flit on the
+  // port reads what came with the second word, because the next first word
+  // may already have taken the first slot. A flit that a link reset catches
+  // on the port is finished but not counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_mark   <= '0;
+      first_error  <= '0;
+      snap_error   <= '0;
+      flit_mark    <= '0;
+      flit_error   <= '0;
+      flit_stale   <= '0;
       parity_event <= 1'b0;
     end else begin
-      io_valid     <= pop || (io_valid && !io_ready);
-      parity_event <= load_first && flit_error;
-      if (pop) begin
-        io_last <= load_second;
+      for (int p = 0; p < 2; p++) begin
+        if (slot_load[2*p]) begin
+          first_mark[p]  <= inflight_mark;
+          first_error[p] <= arrive_error;
+          snap_error[p]  <= arrive_side_error;
+        end
+        if (slot_load[2*p+1]) begin
+          flit_mark[p]  <= inflight_mark;
+          flit_error[p] <= first_error[p] || arrive_error;
+          flit_stale[p] <= 1'b0;
+        end else if (link_in_reset && presented[p]) begin
+          flit_stale[p] <= 1'b1;
+        end
       end
-      if (load_first) begin
-        io_token <= q_side[1][29:16];
-        io_err   <= flit_error;
-        out_mark <= q_mark[0];
+      parity_event <= release_head
+                      && (slot_valid[{head_pair, 1'b1}] ? flit_error[head_pair]
+                                                       : first_error[head_pair] || arrive_error);
+    end
+  end
+
+  logic [1023:0]        slot_data [SLOTS];
+  logic [SIDE_BITS-1:0] flit_snap [2];
+  logic [13:0]          flit_token [2];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clock;
+
+    rx_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (slot_load[s]),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data[s] <= arrive_data;
+    end
+
+    // the snapshot comes with the first word, the token with the second
+    if (s % 2 == 0) begin : g_first
+      always_ff @(posedge slot_clock) begin
+        flit_snap[s / 2] <= arrive_side[SIDE_LSB +: SIDE_BITS];
       end
-      // A flit that a link reset catches on the port is finished but not
-      // counted.
-      if (load_first) begin
-        out_stale <= 1'b0;
-      end else if (link_in_reset && io_valid) begin
-        out_stale <= 1'b1;
-      end
-      // marked flit on the port, to be counted when its last beat leaves
-      if (load_first) begin
-        out_marked <= q_mark[0];
-      end else if (link_in_reset || (io_valid && io_last && io_ready)) begin
-        out_marked <= 1'b0;
+    end else begin : g_second
+      always_ff @(posedge slot_clock) begin
+        flit_token[s / 2] <= arrive_side[29:16];
       end
     end
   end
 
-  rx_clock_gate u_out_gate (
-    .clk     (clk),
-    .enable  (io_ready ? pop_ready : pop_idle),
-    .scan_en (scan_en),
-    .gclk    (out_clock)
-  );
+  // ==========================================================================
+  // io port
+  // ==========================================================================
 
-  always_ff @(posedge out_clock) begin
-    io_data <= q_data[0];
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_port_data
+    assign io_data[128*g +: 128] = slot_data[port_slot_copy[g]][128*g +: 128];
+  end
+
+  assign io_token = flit_token[port_pair];
+  assign io_err   = flit_error[port_pair];
+
+  // Marked flits released and not yet delivered, for the banks. The flag
+  // falls a cycle after the last beat leaves, which only holds a bank longer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_marked <= 1'b0;
+    end else begin
+      out_marked <= !link_in_reset
+                    && ((|(released & flit_mark & ~flit_stale))
+                        || (release_head && first_mark[head_pair]));
+    end
   end
 
   // ==========================================================================
@@ -459,7 +431,6 @@ module rx_io_read (
   // ==========================================================================
 
   logic                 deliver_on_take;
-  logic                 head_now;
   logic [SIDE_BITS-1:0] head_side;
   logic                 head_bad;
   logic [2:0]           head_age;
@@ -468,11 +439,9 @@ module rx_io_read (
   logic [SIDE_BITS-1:0] head_effective;
   logic [3:0]           bank_lead;
 
-  assign deliver_on_take = io_valid && io_last && out_mark && !out_stale;
-  assign head_now  = head_at_front || (q_valid[1] && q_first[1]);
-  assign head_side = head_at_front ? q_side[0][SIDE_LSB +: SIDE_BITS]
-                                   : q_side[1][SIDE_LSB +: SIDE_BITS];
-  assign head_bad  = head_now && (head_at_front ? q_side_error[0] : q_side_error[1]);
+  assign deliver_on_take = io_valid && io_last && flit_mark[port_pair] && !flit_stale[port_pair];
+  assign head_side = flit_snap[head_pair];
+  assign head_bad  = head_now && snap_error[head_pair];
   assign capturing = head_age < 3'd4;
   assign head_aged = head_age == 3'd5;
 
@@ -484,7 +453,7 @@ module rx_io_read (
       head_age      <= '0;
       captured_snap <= '0;
     end else begin
-      if (!head_now || load_first) begin
+      if (!head_now || release_head) begin
         head_age <= '0;
       end else if (head_bad && !head_aged) begin
         head_age <= head_age + 3'd1;
@@ -495,12 +464,12 @@ module rx_io_read (
     end
   end
 
-  assign head_effective = head_bad ? captured_snap : head_side;
+  assign head_effective = snap_error[head_pair] ? captured_snap : head_side;
 
   // A bank's head_wait comes back some cycles after this path's delivered
   // count moves, so it may still show a wait that a marked flit just ended.
-  // The release on it is therefore taken only with no marked flit on the port
-  // and none delivered in the last six cycles.
+  // The release on it is therefore taken only with no marked flit in the
+  // output stage and none delivered in the last six cycles.
   logic [2:0] marked_age;
   logic       wait_usable;
 
@@ -516,22 +485,18 @@ module rx_io_read (
 
   assign wait_usable = !out_marked && marked_age >= 3'd6;
 
-  for (genvar e = 0; e < 2; e++) begin : g_hold
-    logic [SIDE_BITS-1:0] snap;
-    logic [3:0]           bank_met;
+  // head judged against the returned counts
+  logic [3:0] bank_met;
 
-    assign snap = q_side_error[e] ? captured_snap : q_side[e][SIDE_LSB +: SIDE_BITS];
-
-    always_comb begin
-      for (int b = 0; b < 4; b++) begin
-        bank_met[b] = count_reached(16'(returned_delivered[10*b +: 10]),
-                                    16'(snap[10*b +: 10]), BANK_COUNT_WIDTH)
-                      || (q_side_error[e] && wait_usable && returned_head_wait[b]);
-      end
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_met[b] = count_reached(16'(returned_delivered[10*b +: 10]),
+                                  16'(head_effective[10*b +: 10]), BANK_COUNT_WIDTH)
+                    || (snap_error[head_pair] && wait_usable && returned_head_wait[b]);
     end
-
-    assign met_now[e] = &bank_met;
   end
+
+  assign head_met = &bank_met;
 
   // Lead stop: marked flits stop while this path leads a waiting bank head's
   // snapshot by 48 or more. The lead and the flits this path can hold (64 in
@@ -556,9 +521,11 @@ module rx_io_read (
       head_untrusted <= 1'b0;
     end else begin
       lead_stop      <= |bank_lead;
-      head_valid     <= head_now;
-      head_snap      <= head_effective;
+      head_valid     <= slot_valid[{head_pair, 1'b0}];
       head_untrusted <= head_bad;
+      if (!released[head_pair]) begin
+        head_snap <= head_effective;
+      end
     end
   end
 
@@ -571,7 +538,7 @@ module rx_io_read (
 
   assign delivered_next  = delivered + 8'd1;
   assign settle  = core_up && !running && !link_in_reset && quiet_core && empty
-                   && !io_valid && q_valid == '0 && !inflight;
+                   && !io_valid && slot_valid == '0 && !inflight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
