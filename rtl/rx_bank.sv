@@ -98,18 +98,21 @@ module rx_bank (
   rx_reset_sync u_link_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
     .rst_out_n (link_rst_n)
   );
 
   rx_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
 
   rx_reset_sync u_link_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
     .rst_out_n (link_core_rst_n)
   );
 
@@ -139,7 +142,7 @@ module rx_bank (
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = ^{scan_in, test_mode};
+  assign unused_scan = ^scan_in;
 
   // ==========================================================================
   // Write side

@@ -9,6 +9,7 @@ module rx_regs (
   input  logic        rst_core_n,
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        test_mode,
 
   // AXI4-Lite
   input  logic        axi_awvalid,
@@ -179,6 +180,7 @@ module rx_regs (
   rx_reset_sync u_link_axi_reset (
     .clk       (clk_axi),
     .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
     .rst_out_n (link_axi_rst_n)
   );
 

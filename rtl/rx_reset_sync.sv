@@ -5,6 +5,7 @@
 module rx_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -21,6 +22,8 @@ module rx_reset_sync (
     end
   end
 
-  assign rst_out_n = stage2;
+  // In test mode the reset port drives the resets directly, so that the
+  // tester controls them while the scan flops shift.
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

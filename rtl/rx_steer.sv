@@ -110,30 +110,35 @@ module rx_steer (
   rx_reset_sync u_link_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
     .rst_out_n (link_rst_n)
   );
 
   rx_reset_sync u_core_link_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
     .rst_out_n (core_link_rst_n)
   );
 
   rx_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
 
   rx_reset_sync u_link_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
     .rst_out_n (link_core_rst_n)
   );
 
   rx_reset_sync u_axi_reset (
     .clk       (clk_axi),
     .rst_in_n  (rst_axi_n),
+    .test_mode (test_mode),
     .rst_out_n (axi_rst_n)
   );
 
@@ -804,6 +809,7 @@ module rx_steer (
     .rst_core_n    (core_rst_n),
     .clk_link      (clk_link),
     .rst_link_n    (link_rst_n),
+    .test_mode     (test_mode),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
