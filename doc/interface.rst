@@ -94,7 +94,9 @@ axi              Registers return to their defaults and the AXI4-Lite port is
 -------------
 
 The ports of ``rx_steer`` are listed below. Directions are seen from the
-block. Every output is driven by a register, except ``scan_out``.
+block. Every output is driven by a register, except ``scan_out``. The channel ports'
+slots and the io port's data, token and error are taken by a registered
+select from one of two output registers.
 
 ======================== ===== ========= ===================================
 Port                     Dir   Clock     Meaning
@@ -159,8 +161,11 @@ Slot 0 of a two-slot field is in the low bits (``chN_hdr[95:0]``,
 Chains 0 to 15 belong to the banks, four to each (bank N uses chains 4N to
 4N+3: two on clk_link, then two on clk_core). Chains 16 and 17 are the top's
 clk_link chains, 18 and 19 its clk_core chains and 20 its clk_axi chain. No
-chain mixes clock domains. In functional mode ``scan_en`` and ``test_mode``
-are 0.
+chain mixes clock domains. Every flop is in a chain, those with an
+asynchronous reset through a scan multiplexer ahead of their data input. In
+functional mode ``scan_en`` and ``test_mode`` are 0. In test mode each reset
+synchronizer passes its reset port through, so the tester controls every
+reset.
 
 4 Flit format
 =============

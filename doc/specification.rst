@@ -153,13 +153,16 @@ read register     captures the macro outputs
 SEC-DED decode    corrects single-bit errors, flags uncorrectable words
 prefetch queue    small flop FIFO per lane, filled ahead of the port
 pairing and hold  two headers and two chunks, writes paired, ordering hold
-skid and output   output register held until ``ch_ready``, skid register
+output stage      two output registers presented in turn by a registered select
 ================= ===========================================================
 
 Reads are issued while a lane's prefetch queue has room, so the port does not
-wait for the SRAM. The skid register lets the pairing logic work from a
-registered copy of ``ch_ready``, because the port's ready arrives late in the
-cycle. Entries between the SRAM read and the port are freed but not yet
+wait for the SRAM. The output stage holds two beats: one presented and one
+hidden. Both load from the pairing logic's registered state only, so
+``ch_ready`` reaches just the valid bits, the select and the delivered
+counts, because the port's ready arrives late in the cycle. When a reset
+discards the hidden beat, the next beat loads into the register that the
+select points at. Entries between the SRAM read and the port are freed but not yet
 delivered, and they count toward the ordering window (section 6.2).
 
 4.4 Credit return
