@@ -70,9 +70,9 @@
    "+test=workload",
    "+test=order_channel",
    "+test=order_io",
-   "+test=backpressure",
-   "+test=link_reset",
-   "+test=core_reset",
+   "+test=backpressure +then=ready_extremes",
+   "+test=link_reset +then=stall_link_reset",
+   "+test=core_reset +then=stall_core_reset",
    "+test=axi_reset",
    "+test=errors",
    "+test=malformed",

@@ -51,11 +51,13 @@ module rx_steer_tb;
   localparam int OP_AHEAD_CHECK   = 15;
   localparam int OP_DELIVERED     = 16;
   localparam int OP_DISCARD_RESET = 17;
+  localparam int OP_RESUME        = 18;
 
   localparam int READY_LOW      = 0;
   localparam int READY_HIGH     = 1;
   localparam int READY_RANDOM   = 2;
   localparam int READY_ONE_BEAT = 3;
+  localparam int READY_TOGGLE   = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h5258_0001;
 
@@ -339,12 +341,25 @@ module rx_steer_tb;
   int    low_run    [PORTS];
   int    low_longest[PORTS];
 
+  // Messages up to these indices must be delivered, not discarded: those
+  // of the beat each port presented at a link reset (must_io is a flit)
+  int    must_bank  [4];
+  int    must_io;
+  int    discarded_at_reset [PORTS];
+  int    finished   [PORTS];
+
+  // Bad inputs
+  string fault;
+  int    fault_port;
+
   // AXI
   bit    axi_busy;
   bit    axi_checks_on;
 
   bit    failed;
   bit    ended;
+  real     watchdog_us;
+  realtime deadline;
 
   task automatic fail(input string message);
     if (!failed) begin
@@ -382,8 +397,9 @@ module rx_steer_tb;
       end
       lfsr = xorshift(lfsr);
       case (ready_mode[p])
-        READY_LOW:      next[p] = 1'b0;
+        READY_LOW:      next[p] = fault == "ready_high";
         READY_RANDOM:   next[p] = int'(lfsr[7:0]) < ready_prob[p];
+        READY_TOGGLE:   next[p] = p == PORT_IO ? !io_ready : !ch_ready[p];
         READY_ONE_BEAT: begin
           next[p] = 1'b1;
           if (taken[p]) begin
@@ -393,6 +409,9 @@ module rx_steer_tb;
         end
         default:        next[p] = 1'b1;
       endcase
+      if (fault == "no_resume" && p == fault_port && resets_begun > 1
+          && (p == PORT_IO ? io_next > must_io : bank_next[p] >= must_bank[p]))
+        next[p] = 1'b0;
     end
     for (int p = 0; p < PORTS; p++) begin
       low_run[p] = next[p] ? 0 : low_run[p] + 1;
@@ -608,8 +627,11 @@ module rx_steer_tb;
         r = exp_bank[bank_rec[b][k]];
         if (!bank_matches(b, r, slot, writes) && discardable(rec_flit(r))) begin
           while (k < bank_count[b] && discardable(rec_flit(exp_bank[bank_rec[b][k]]))) begin
+            if (k < must_bank[b])
+              fail($sformatf("ch%0d token %h, presented at the link reset, was discarded", b,
+                             rec_token(exp_bank[bank_rec[b][k]])));
             k++;
-            discarded[b]++;
+            if (fault != "uncounted_discards") discarded[b]++;
           end
           if (k >= bank_count[b])
             fail($sformatf("ch%0d unexpected header after a reset, token %h", b,
@@ -618,7 +640,10 @@ module rx_steer_tb;
         end
         if (!bank_matches(b, r, slot, writes))
           fail({"message differs: ", bank_mismatch(b, r, slot, writes)});
-        check_discard(rec_flit(r), beat_since[b], $sformatf("ch%0d token %h", b, rec_token(r)));
+        if (k >= must_bank[b])
+          check_discard(rec_flit(r), beat_since[b], $sformatf("ch%0d token %h", b, rec_token(r)));
+        else if (discardable(rec_flit(r)))
+          finished[b]++;
         bank_next[b] = k + 1;
         delivered[b]++;
         if (rec_write(r)) writes++;
@@ -649,8 +674,11 @@ module rx_steer_tb;
       if ((io_data !== r[1023:0] || io_token !== r[2061:2048] || io_err !== r[2062])
           && discardable(io_flit(r))) begin
         while (k < io_count && discardable(io_flit(exp_io[k + 1]))) begin
+          if (k <= must_io)
+            fail($sformatf("io token %h, presented at the link reset, was discarded",
+                           exp_io[k + 1][2061:2048]));
           k++;
-          discarded[PORT_IO]++;
+          if (fault != "uncounted_discards") discarded[PORT_IO]++;
         end
         if (k >= io_count) fail($sformatf("unexpected io flit after a reset, token %h", io_token));
         r = exp_io[k + 1];
@@ -658,7 +686,10 @@ module rx_steer_tb;
       if (io_data !== r[1023:0] || io_token !== r[2061:2048] || io_err !== r[2062])
         fail($sformatf("io first beat differs: got token %h err %b data[63:0] %h, expected token %h err %b data[63:0] %h",
                        io_token, io_err, io_data[63:0], r[2061:2048], r[2062], r[63:0]));
-      check_discard(io_flit(r), beat_since[PORT_IO], $sformatf("io token %h", io_token));
+      if (k > must_io)
+        check_discard(io_flit(r), beat_since[PORT_IO], $sformatf("io token %h", io_token));
+      else if (discardable(io_flit(r)))
+        finished[PORT_IO]++;
       io_cur        = k;
       io_mid        = 1'b1;
       io_mid_resets = core_resets;
@@ -1151,6 +1182,7 @@ module rx_steer_tb;
   // Every message up to a flit delivered, or left behind by a reset
   function automatic bit bank_done_through(input int b, input int flit);
     logic [BANK_BITS-1:0] r;
+    if (bank_next[b] < must_bank[b]) return 1'b0;
     for (int k = bank_next[b]; k < bank_count[b]; k++) begin
       r = exp_bank[bank_rec[b][k]];
       if (rec_flit(r) > flit) return 1'b1;
@@ -1162,6 +1194,7 @@ module rx_steer_tb;
   function automatic bit io_done_through(input int flit);
     logic [IO_BITS-1:0] r;
     if (io_mid && io_mid_resets == core_resets) return 1'b0;
+    if (io_next <= must_io) return 1'b0;
     for (int k = io_next; k < io_count; k++) begin
       r = exp_io[k + 1];
       if (io_flit(r) > flit) return 1'b1;
@@ -1234,6 +1267,14 @@ module rx_steer_tb;
       bank_count[b]++;
     end
     io_next = 0;
+
+    // One expected message of the middle of a channel's list left out
+    if (fault == "drop_message" && fault_port < 4 && bank_count[fault_port] > 1) begin
+      b = fault_port;
+      for (int k = bank_count[b] / 2; k < bank_count[b] - 1; k++)
+        bank_rec[b][k] = bank_rec[b][k + 1];
+      bank_count[b]--;
+    end
   endtask
 
   task automatic power_up();
@@ -1261,7 +1302,50 @@ module rx_steer_tb;
     join_none
   endtask
 
+  // Ports that a case names must present a beat with ready low as the reset
+  // is asserted, else the case does not test what it claims
+  task automatic check_presenting(input logic [4:0] ports, input string reset);
+    for (int b = 0; b < 4; b++)
+      if (ports[b] && (ch_hdr_valid[b] == 2'b00 || ch_ready[b] !== 1'b0))
+        fail($sformatf("ch%0d presents no beat held at the %s reset", b, reset));
+    if (ports[PORT_IO] && (io_valid !== 1'b1 || io_ready !== 1'b0))
+      fail($sformatf("io port presents no beat held at the %s reset", reset));
+    for (int p = 0; p < PORTS; p++) discarded_at_reset[p] = discarded[p];
+  endtask
+
+  // The beat each port presents when a link reset is asserted is either
+  // transferred before the core side sees the reset or finished after it
+  // (7.1), and an io flit whose first beat is presented finishes whole (5.3).
+  // With +fault=keep_hidden the message behind that beat is expected too.
+  task automatic record_presented();
+    int extra;
+    int k;
+    extra = fault == "keep_hidden" ? 1 : 0;
+    for (int b = 0; b < 4; b++) begin
+      if (ch_hdr_valid[b] == 2'b00) continue;
+      for (k = bank_next[b]; k < bank_count[b]; k++)
+        if (rec_token(exp_bank[bank_rec[b][k]]) == ch_hdr_token[b][13:0]
+            && rec_header(exp_bank[bank_rec[b][k]]) == ch_hdr[b][95:0])
+          break;
+      if (k < bank_count[b]) begin
+        k = k + (ch_hdr_valid[b] == 2'b11 ? 2 : 1) + extra;
+        if (k > must_bank[b]) must_bank[b] = k;
+      end
+    end
+    if (io_valid === 1'b1) begin
+      if (io_mid && io_mid_resets == core_resets) begin
+        k = io_cur;
+      end else begin
+        for (k = io_next; k < io_count; k++)
+          if (exp_io[k + 1][2061:2048] == io_token && exp_io[k + 1][1023:0] == io_data) break;
+      end
+      if (k < io_count && k + extra > must_io) must_io = k + extra;
+    end
+  endtask
+
   task automatic core_reset_pulse(input int pulse_ps);
+    for (int b = 0; b < 4; b++) must_bank[b] = 0;
+    must_io            = -1;
     rst_core_n         = 1'b0;
     resets_begun       = resets_begun + 1;
     core_resets        = core_resets + 1;
@@ -1285,6 +1369,7 @@ module rx_steer_tb;
     int          outstanding;
     int          returned;
     int          offset_ps;
+    string       pending;
     case (int'(command[7:0]))
       OP_HALF: send_half(command, data);
 
@@ -1328,6 +1413,8 @@ module rx_steer_tb;
       end
 
       OP_LINK_RESET: begin
+        check_presenting(data[36:32], "link");
+        record_presented();
         flit_valid   = 1'b0;
         rst_link_n   = 1'b0;
         resets_begun = resets_begun + 1;
@@ -1343,7 +1430,10 @@ module rx_steer_tb;
         rst_link_n = 1'b1;
       end
 
-      OP_CORE_RESET: core_reset_pulse(int'(data[31:0]));
+      OP_CORE_RESET: begin
+        check_presenting(data[36:32], "core");
+        core_reset_pulse(int'(data[31:0]));
+      end
 
       // A core reset once the last one has returned a number of header
       // credits, at an offset in ps after the next link edge. The offset must
@@ -1431,6 +1521,31 @@ module rx_steer_tb;
                          exp_io[io_next + 1][2061:2048], flit));
       end
 
+      // Ports resume after a reset: a time-out is a failure, never a pass
+      OP_RESUME: begin
+        flit_valid = 1'b0;
+        flit   = int'(data[47:32]);
+        cycles = 0;
+        while (1) begin
+          pending = "";
+          for (int b = 0; b < 4; b++)
+            if (data[b] && !bank_done_through(b, flit)) pending = {pending, $sformatf(" ch%0d", b)};
+          if (data[PORT_IO] && !io_done_through(flit)) pending = {pending, " io"};
+          if (pending == "") break;
+          if (cycles >= int'(data[95:64]))
+            fail($sformatf("no resume: flit %0d or earlier still owed on%s %0d link cycles after the reset",
+                           flit, pending, cycles));
+          link_edge();
+          cycles++;
+        end
+        if (data[48]) begin
+          for (int p = 0; p < PORTS; p++)
+            if (data[p] && discarded[p] == discarded_at_reset[p])
+              fail($sformatf("%s left no message undelivered at the reset",
+                             p == PORT_IO ? "io port" : $sformatf("ch%0d", p)));
+        end
+      end
+
       OP_FIGURE_START: begin
         figure_on     = 1'b1;
         figure_halves = 0;
@@ -1456,28 +1571,28 @@ module rx_steer_tb;
                    low_longest[p]);
         end
         if (cut_flits > 0) $display("io flits cut by a core reset: %0d", cut_flits);
+        if (finished.sum() > 0)
+          $display("finished after a link reset: %0d, %0d, %0d and %0d headers, %0d io flits",
+                   finished[0], finished[1], finished[2], finished[3], finished[PORT_IO]);
         if (ahead_flits > 0)
           $display("data flits sent ahead of a flit waiting for a credit: %0d", ahead_flits);
         if (discard_resets > 0)
           $display("core resets during a discard: %0d, with %0d to %0d header entries out",
                    discard_resets, discard_fewest, discard_most);
         ended = 1'b1;
-        if (!failed) begin
+        if (!failed)
           $display("%s: %0d commands, %0d bank and %0d io messages checked", test_name,
                    stim_count, bank_total, io_count);
-          $display("BENCH PASS");
-        end
-        $finish;
       end
 
       default: fail($sformatf("unknown command %0d", command[7:0]));
     endcase
   endtask
 
-  initial begin : main
-    real watchdog_us;
-
-    // Quiet inputs and bench state
+  // --------------------------------------------------------------------------
+  // Bench state at each power-up
+  // --------------------------------------------------------------------------
+  task automatic bench_init();
     flit_valid  = 1'b0;
     flit_data   = '0;
     flit_half   = 1'b0;
@@ -1542,8 +1657,12 @@ module rx_steer_tb;
     io_cur          = 0;
     io_mid_resets   = 0;
     done_count      = 0;
+    for (int b = 0; b < 4; b++) must_bank[b] = 0;
+    must_io = -1;
     for (int p = 0; p < PORTS; p++) begin
       ready_mode[p] = READY_HIGH;
+      discarded_at_reset[p] = 0;
+      finished[p]   = 0;
       ready_prob[p] = 255;
       ready_left[p] = 0;
       hold[p]       = 1'b0;
@@ -1565,23 +1684,45 @@ module rx_steer_tb;
       int seed;
       if ($value$plusargs("seed=%d", seed)) lfsr = lfsr ^ seed;
     end
+  endtask
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+  // Each case runs from a power-up of its own, so that +then can add a
+  // case to a run without adding a run
+  task automatic run_case(input string name);
+    test_name = name;
+    bench_init();
     load_case();
-
-    watchdog_us = 50.0;
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    fork
-      begin
-        #(watchdog_us * 1000.0);
-        fail("watchdog");
-      end
-    join_none
-
+    deadline = $realtime + watchdog_us * 1000.0;
     power_up();
     for (stim_pc = 1; stim_pc <= stim_count && !ended && !failed; stim_pc++)
       run_command(stim[stim_pc][STIM_BITS-1:1024], stim[stim_pc][1023:0]);
     if (!ended) fail("case ended without END");
+  endtask
+
+  initial begin : main
+    string then_name;
+
+    if (!$value$plusargs("fault=%s", fault)) fault = "";
+    if (!$value$plusargs("fault_port=%d", fault_port)) fault_port = 0;
+    watchdog_us = 50.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    deadline = watchdog_us * 1000.0;
+    fork
+      forever begin
+        #1000.0;
+        if ($realtime > deadline) fail($sformatf("watchdog at command %0d", stim_pc));
+      end
+    join_none
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
+    run_case(test_name);
+    if (then_name != "" && !failed) begin
+      repeat (8) link_edge();
+      run_case(then_name);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
