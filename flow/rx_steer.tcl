@@ -68,7 +68,7 @@ set strap_m9        {-width 1.6   -spacing 1.04  -pitch 21.6 -offset 2.0}
 # ================================================================ scan
 # The top's own chains; chains 0 to 15 pass through the banks in the RTL.
 set scan_chains     {clk_link {16 17} clk_core {18 19} clk_axi {20}}
-set scan_async_inputs {}
+set scan_async_inputs {u_bank*/ret_out_ready*}
 
 # ================================================================ placement
 set place_density   0.60

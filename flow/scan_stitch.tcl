@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
 # scan_stitch.tcl : first placement and scan chains by location
 # ----------------------------------------------------------------------------
-# Every chain holds the scan flops of one clock port. A synchronizer's stages
-# stay together in chain order, so no chain ends on a first stage and a first
-# stage feeds nothing but the next stage of its own synchronizer.
+# Every chain holds the scan flops of one clock port: the SDF flops and the
+# flops with a set or reset, which take the chain through their scan mux. A
+# synchronizer's stages stay together in chain order, so no chain ends on a
+# first stage and a first stage feeds nothing but the next stage of its own
+# synchronizer.
 
 source flow/common.tcl
 open_stage 2_3_scan_swap
@@ -52,21 +54,22 @@ proc clock_port {iterm} {
     return ""
 }
 
-# The register or port behind a data pin, through buffers and inverters.
+# The register, port or block pin behind a data pin, through buffers and
+# inverters.
 proc data_source {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
         lassign [driver_of $net] kind source
         if {$kind ne "cell"} {
-            return [list $kind $source]
+            return [list $kind $source {}]
         }
         set inst [$source getInst]
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            return [list cell $inst]
+            return [list cell $inst [[$source getMTerm] getName]]
         }
         set net [[$inst findITerm A] getNet]
     }
-    return {none {}}
+    return {none {} {}}
 }
 
 # The one flop that a flop's output feeds, through single-reader buffers and
@@ -89,6 +92,9 @@ proc only_reader {inst} {
         if {[regexp {^SDF} $master] && [[$reader getMTerm] getName] eq "D"} {
             return $next
         }
+        if {[dict exists $::mux_flop $next] && [[$reader getMTerm] getName] eq "A1"} {
+            return [dict get $::mux_flop $next]
+        }
         if {![regexp {^(BUF|INV)} $master]} {
             return ""
         }
@@ -97,11 +103,31 @@ proc only_reader {inst} {
     return ""
 }
 
-set domain [dict create]
-set flops {}
-set unclocked {}
+# Scan input and functional input of each chain flop: the flop's own pins,
+# or those of the scan mux that drives D.
+set scan_pin   [dict create]
+set data_pin   [dict create]
+set mux_flop   [dict create]
+set domain     [dict create]
+set flops      {}
+set unclocked  {}
+set unchained  {}
 foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+        dict set scan_pin $inst [$inst findITerm SI]
+        dict set data_pin $inst [$inst findITerm D]
+    } elseif {[regexp {^(DFF|ASYNC)} $master]} {
+        lassign [driver_of [[$inst findITerm D] getNet]] kind mux_output
+        set mux [expr {$kind eq "cell" ? [$mux_output getInst] : "NULL"}]
+        if {$mux eq "NULL" || ![string match scan_mux_* [$mux getName]]} {
+            lappend unchained [$inst getName]
+            continue
+        }
+        dict set scan_pin $inst [$mux findITerm B1]
+        dict set data_pin $inst [$mux findITerm A1]
+        dict set mux_flop $mux $inst
+    } else {
         continue
     }
     set port [clock_port [$inst findITerm CLK]]
@@ -115,25 +141,57 @@ foreach inst [$block getInsts] {
 if {[llength $unclocked]} {
     error "scan flops without a clock port: [llength $unclocked], first [lrange $unclocked 0 4]"
 }
+if {[llength $unchained]} {
+    error "flops without a scan input: [llength $unchained], first [lrange $unchained 0 4]"
+}
 
 # ================================================================ synchronizers
-# A first stage takes its data from a flop of another clock port, or from an
-# asynchronous input; the stages after it follow it in the chain.
+# A first stage takes its data from a flop of another clock port, from an
+# asynchronous input or block output (scan_async_inputs, as PORT or
+# INSTANCE/PIN), or, in a reset synchronizer, a constant that it passes to a
+# next stage on the same reset; the stages after it follow it in the chain.
+proc listed_async {name} {
+    foreach pattern $::scan_async_inputs {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A reset synchronizer's stages share their set and reset nets.
+proc same_resets {inst next} {
+    if {$next eq ""} {
+        return 0
+    }
+    foreach pin {RESETN SETN} {
+        set own [$inst findITerm $pin]
+        set other [$next findITerm $pin]
+        if {$own eq "NULL" || $other eq "NULL" || [$own getNet] ne [$other getNet]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set follows [dict create]
 set leads   [dict create]
 set first   [dict create]
 foreach inst $flops {
-    lassign [data_source [$inst findITerm D]] kind source
+    lassign [data_source [dict get $data_pin $inst]] kind source pin
     set foreign 0
     if {$kind eq "port"} {
-        foreach pattern $scan_async_inputs {
-            if {[string match $pattern $source]} {
-                set foreign 1
-            }
+        set foreign [listed_async $source]
+    } elseif {$kind eq "cell"} {
+        set master [$source getMaster]
+        if {[regexp {^(SDF|DFF|ASYNC)} [$master getName]]} {
+            set source_clock [clock_port [$source findITerm CLK]]
+            set foreign [expr {$source_clock ne [dict get $domain $inst]}]
+        } elseif {[regexp {^TIE} [$master getName]]} {
+            set foreign [same_resets $inst [only_reader $inst]]
+        } elseif {[$master isBlock]} {
+            set foreign [listed_async "[$source getName]/$pin"]
         }
-    } elseif {$kind eq "cell" && [regexp {^(SDF|DFF|ASYNC)} [[$source getMaster] getName]]} {
-        set source_clock [clock_port [$source findITerm CLK]]
-        set foreign [expr {$source_clock ne [dict get $domain $inst]}]
     }
     if {!$foreign} {
         continue
@@ -168,8 +226,9 @@ foreach inst $flops {
 
 # ================================================================ order
 # Each clock port's segments are cut into as many slices across x as it has
-# chains, with equal flop counts, and each slice is walked in rows of
-# row_height, alternating direction.
+# chains, of equal flop counts within one flop, and each slice is walked in
+# rows of row_height, alternating direction. A segment that would overfill
+# its slice waits for the next one, and single flops fill the gap.
 set row_height 5.0
 
 proc location {inst} {
@@ -179,9 +238,8 @@ proc location {inst} {
 
 set chains {}
 dict for {port numbers} $scan_chains {
+    set count [llength $numbers]
     if {![dict exists $segments $port]} {
-        # Every flop on this port has an asynchronous reset: its chains stay
-        # empty and their scan outputs keep the RTL's tie-off.
         puts "Warning: no scan flops on clock port $port, chains $numbers left empty"
         foreach number $numbers {
             lappend chains [list $number $port {}]
@@ -195,14 +253,46 @@ dict for {port numbers} $scan_chains {
     foreach item $ordered {
         incr total [llength [lindex $item 0]]
     }
-    set slice_size [expr {double($total) / [llength $numbers]}]
-    set taken 0
-    set slices [lrepeat [llength $numbers] {}]
-    foreach item $ordered {
-        set slice [expr {min(int($taken / $slice_size), [llength $numbers] - 1)}]
-        lset slices $slice [concat [lindex $slices $slice] [list [lindex $item 0]]]
-        incr taken [llength [lindex $item 0]]
+    set sizes {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend sizes [expr {$total / $count + ($index < $total % $count)}]
     }
+
+    set slices [lrepeat $count {}]
+    set slice 0
+    set room [lindex $sizes 0]
+    set waiting {}
+    foreach item $ordered {
+        set segment [lindex $item 0]
+        if {[llength $segment] > $room && $slice < $count - 1} {
+            lappend waiting $segment
+            continue
+        }
+        lset slices $slice [concat [lindex $slices $slice] [list $segment]]
+        incr room -[llength $segment]
+        while {$room <= 0 && $slice < $count - 1} {
+            incr slice
+            set room [lindex $sizes $slice]
+            set still {}
+            foreach segment $waiting {
+                if {[llength $segment] <= $room || $slice == $count - 1} {
+                    lset slices $slice [concat [lindex $slices $slice] [list $segment]]
+                    incr room -[llength $segment]
+                } else {
+                    lappend still $segment
+                }
+            }
+            set waiting $still
+        }
+    }
+    foreach segment $waiting {
+        lset slices end [concat [lindex $slices end] [list $segment]]
+    }
+    set lengths [lmap slice $slices {llength [concat {*}$slice]}]
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        error "chains $numbers on $port not balanced: $lengths flops"
+    }
+
     foreach number $numbers slice $slices {
         set keyed [lmap segment $slice {
             lassign [location [lindex $segment 0]] x y
@@ -280,25 +370,37 @@ proc output_net {inst} {
 
 set scan_enable [port_net scan_en]
 foreach inst $flops {
-    [$inst findITerm SE] connect $scan_enable
+    set enable [$inst findITerm SE]
+    if {$enable ne "NULL"} {
+        $enable connect $scan_enable
+    }
 }
 
 file mkdir $build/reports
 set listing [open $build/scan_chains.txt w]
+set ends_on_first 0
 set summary [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
     lassign $chain number port order
     if {![llength $order]} {
-        puts $summary [format "chain %2d  %-9s %6d flops" $number $port 0]
+        puts $summary [format "chain %2d  %-9s %6d flops %6d behind a scan mux" $number $port 0 0]
         continue
     }
     set previous [port_net "scan_in\[$number\]"]
     set position 0
+    set muxed 0
     foreach inst $order {
-        [$inst findITerm SI] connect $previous
+        set input [dict get $scan_pin $inst]
+        $input connect $previous
+        if {[[$input getMTerm] getName] ne "SI"} {
+            incr muxed
+        }
         set previous [output_net $inst]
         puts $listing [list $number $port $position [$inst getName]]
         incr position
+    }
+    if {[dict exists $first [lindex $order end]]} {
+        incr ends_on_first
     }
 
     # The scan output leaves its tie-off for the last flop's output.
@@ -309,10 +411,23 @@ foreach chain $chains {
     if {$tied ne "NULL"} {
         remove_tie_off $tied
     }
-    puts $summary [format "chain %2d  %-9s %6d flops" $number $port [llength $order]]
+    puts $summary [format "chain %2d  %-9s %6d flops %6d behind a scan mux" $number $port [llength $order] $muxed]
 }
-puts $summary [format "first stages of synchronizers: %d" [dict size $first]]
+set led 0
+dict for {inst flag} $first {
+    if {[dict exists $leads $inst]} {
+        incr led
+    } else {
+        puts "first stage without a next stage in its domain: [$inst getName]"
+    }
+}
+puts $summary [format "first stages of synchronizers: %d, %d of them with their next stage after them" \
+                   [dict size $first] $led]
+puts $summary [format "chains ending on a first stage: %d" $ends_on_first]
 close $listing
 close $summary
+if {$ends_on_first} {
+    error "$ends_on_first chains end on a synchronizer's first stage"
+}
 
 save_stage 3_1_scan_stitch

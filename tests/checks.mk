@@ -93,9 +93,10 @@ scan-sim: sim-models
 	$(call scan_run,$(SCAN_TOP),$(SCAN_BANK)/netlist.v $(SCAN_TOP)/netlist.v)
 	$(call verdict,$(SCAN_TOP),scan-shift)
 
-# The bench must fail on the bank with one flop bypassed in the netlist, and
-# with two neighbours swapped in the chain list. Reads the bank snapshot of
-# the last scan-sim.
+# The bench must fail on the bank with one flop bypassed in the netlist, once
+# at a scan flop and once at a flop behind a scan mux, and with two
+# neighbours swapped in the chain list. Reads the bank snapshot of the last
+# scan-sim.
 SCAN_BAD       := $(SCAN)/bad
 BAD_CHAIN      := 1
 BAD_POSITION   := 800
@@ -110,6 +111,13 @@ scan-sim-bad: sim-models
 	    --chains $(SCAN_BANK)/scan_chains.txt --summary $(SCAN_BANK)/scan_summary.txt --out $(SCAN_BAD)/bypass
 	$(call scan_run,$(SCAN_BAD)/bypass,$(SCAN_BAD)/bypass/netlist.v)
 	$(call expect_failure,$(SCAN_BAD)/bypass,scan-shift,chain $(BAD_CHAIN) scan_out)
+	python3 tests/scan/break_chain.py bypass --behind-mux --netlist $(SCAN_BANK)/netlist.v \
+	    --chains $(SCAN_BANK)/scan_chains.txt --chain $(BAD_CHAIN) --position $(BAD_POSITION) \
+	    --out $(SCAN_BAD)/mux/netlist.v
+	python3 tests/scan/scan_bench.py --module rx_bank --netlist $(SCAN_BAD)/mux/netlist.v \
+	    --chains $(SCAN_BANK)/scan_chains.txt --summary $(SCAN_BANK)/scan_summary.txt --out $(SCAN_BAD)/mux
+	$(call scan_run,$(SCAN_BAD)/mux,$(SCAN_BAD)/mux/netlist.v)
+	$(call expect_failure,$(SCAN_BAD)/mux,scan-shift,chain $(BAD_CHAIN) scan_out)
 	python3 tests/scan/break_chain.py swap --chains $(SCAN_BANK)/scan_chains.txt \
 	    --chain $(BAD_CHAIN) --position $(BAD_POSITION) --out $(SCAN_BAD)/swap/scan_chains.txt
 	python3 tests/scan/scan_bench.py --module rx_bank --netlist $(SCAN_BANK)/netlist.v \

@@ -5,7 +5,9 @@
 """Write a copy of a netlist or chain list with one scan link broken.
 
 bypass: the flop at POSITION of CHAIN takes its scan input from the net that
-feeds the flop before it, so that flop drops out of the chain.
+feeds the flop before it, so that flop drops out of the chain. A flop with a
+set or reset has its scan input on the scan mux ahead of D; with
+--behind-mux the first such flop from POSITION on is taken.
 swap: the entries at POSITION and POSITION + 1 of CHAIN trade places in the
 chain list, while the netlist stays as it is.
 """
@@ -29,20 +31,45 @@ def instance_text(netlist, name):
     return match.end(), end
 
 
+def connection(text, pin):
+    match = re.search(r"\." + pin + r"\(([^()]+)\)", text)
+    return match.group(1).strip() if match else None
+
+
+def scan_input(netlist, name):
+    """Offsets of the connection list that holds the flop's scan input, and
+    the input's pin: SI of a scan flop, or B1 of the scan mux ahead of D."""
+    start, end = instance_text(netlist, name)
+    if connection(netlist[start:end], "SI") is not None:
+        return start, end, "SI"
+    data = connection(netlist[start:end], "D")
+    match = re.search(r"\s(scan_mux_\d+)\s*\([^;]*?\.Y\(" + re.escape(data) + r"\s*\)", netlist)
+    if data is None or not match:
+        sys.exit(f"{name}: no scan input and no scan mux ahead of D")
+    start, end = instance_text(netlist, match.group(1))
+    return start, end, "B1"
+
+
 def bypass(args):
     netlist = pathlib.Path(args.netlist).read_text()
     _, names = read_chains(args.chains)[args.chain]
     if not 0 < args.position < len(names):
         sys.exit(f"position {args.position} outside chain {args.chain}")
-    start, end = instance_text(netlist, names[args.position - 1])
-    feed = re.search(r"\.SI\(([^)]+)\)", netlist[start:end]).group(1)
-    start, end = instance_text(netlist, names[args.position])
-    connections, count = re.subn(r"\.SI\(([^)]+)\)", f".SI({feed})", netlist[start:end])
+    position = args.position
+    if args.behind_mux:
+        while position < len(names) and scan_input(netlist, names[position])[2] == "SI":
+            position += 1
+        if position == len(names):
+            sys.exit(f"chain {args.chain}: no flop behind a scan mux from position {args.position} on")
+    start, end, pin = scan_input(netlist, names[position - 1])
+    feed = connection(netlist[start:end], pin)
+    start, end, pin = scan_input(netlist, names[position])
+    connections, count = re.subn(r"\." + pin + r"\(([^()]+)\)", f".{pin}({feed})", netlist[start:end])
     if count != 1:
-        sys.exit(f"{names[args.position]}: {count} SI pins")
+        sys.exit(f"{names[position]}: {count} {pin} pins")
     pathlib.Path(args.out).write_text(netlist[:start] + connections + netlist[end:])
-    print(f"chain {args.chain}: {names[args.position]} now fed by {feed}, "
-          f"bypassing {names[args.position - 1]}")
+    print(f"chain {args.chain} position {position}: {names[position]} now fed by {feed} at {pin}, "
+          f"bypassing {names[position - 1]}")
 
 
 def swap(args):
@@ -68,6 +95,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--chain", type=int, required=True)
     parser.add_argument("--position", type=int, required=True)
+    parser.add_argument("--behind-mux", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     pathlib.Path(args.out).parent.mkdir(parents=True, exist_ok=True)

@@ -19,6 +19,10 @@ import re
 import sys
 
 THRESHOLDS = ("R", "L", "SL")
+# Cells of the scan netlists beyond synthesis's own: the scan flops, the
+# flop with set and reset that sits behind a scan mux, the mux (AO22) and
+# the gates of the reset bypass.
+SCAN_CELLS = ("SDFHx1", "SDFLx1", "DFFASRHQNx1", "AO22x1", "INVx2", "NAND2xp5", "AND2x2", "OR2x2")
 SOURCES = (
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -58,6 +62,14 @@ def main():
             target = out / f"{pathlib.Path(name).stem}_{vt}.v"
             target.write_text(copy)
             written.append(target)
+
+    defined = set()
+    for path in written:
+        defined.update(re.findall(r"^module (\w+)", path.read_text(), re.MULTILINE))
+    missing = [f"{cell}_ASAP7_75t_{vt}" for cell in SCAN_CELLS for vt in THRESHOLDS
+               if f"{cell}_ASAP7_75t_{vt}" not in defined]
+    if missing:
+        sys.exit(f"cell models missing: {', '.join(missing)}")
 
     (out / "files.f").write_text("".join(f"{path.resolve()}\n" for path in written))
     print(f"cell models: {len(written)} files in {out}")

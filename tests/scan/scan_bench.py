@@ -5,9 +5,11 @@
 """Write the level's part of the scan shift testbench from its chain lists.
 
 The include file holds the design instance, the chain table and a task that
-samples the QN pin of every scan flop in chain order, for comparison with
-the bench's shift model. A partition's chains are added under its instance
-name and numbered by the level's scan ports that they use.
+samples the QN pin of every chain flop in chain order, for comparison with
+the bench's shift model. Every flop of the netlist must be in a chain: the
+scan flops and the flops with a set or reset behind their scan mux. A
+partition's chains are added under its instance name and numbered by the
+level's scan ports that they use.
 """
 
 import argparse
@@ -15,7 +17,7 @@ import pathlib
 import re
 import sys
 
-SCAN_MASTER = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
+FLOP_MASTER = re.compile(r"^(SDF|DFF|ASYNC)\w*_ASAP7_75t_(R|L|SL)$")
 CHAIN_LINE = re.compile(r"^(\d+) (\S+) (\d+) (.+)$")
 
 
@@ -61,7 +63,7 @@ def read_summary(path):
 
 # ================================================================ netlists
 def read_netlist(path, module):
-    """Ports (name -> (direction, width)) and scan flop names of a module."""
+    """Ports (name -> (direction, width)) and flop names of a module."""
     text = pathlib.Path(path).read_text()
     start = re.search(rf"^module {re.escape(module)}\b", text, re.MULTILINE)
     if not start:
@@ -75,7 +77,7 @@ def read_netlist(path, module):
         ports[name] = (direction, width)
     flops = set()
     for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.MULTILINE):
-        if SCAN_MASTER.match(master):
+        if FLOP_MASTER.match(master):
             flops.add(name[1:] if name.startswith("\\") else name)
     return ports, flops
 
@@ -138,7 +140,7 @@ def main():
         sys.exit(f"chains {sorted(extra)} listed but not reported")
     missing = set(level_flops) - {name for _, names in own.values() for name in names}
     if missing:
-        sys.exit(f"{len(missing)} scan flops of {args.module} in no chain, e.g. {sorted(missing)[:3]}")
+        sys.exit(f"{len(missing)} flops of {args.module} in no chain, e.g. {sorted(missing)[:3]}")
     for number, (port, names) in own.items():
         unknown = [name for name in names if name not in level_flops]
         if unknown:
@@ -151,7 +153,7 @@ def main():
         block_chains = read_chains(chain_list)
         missing = set(block_flops) - {name for _, names in block_chains.values() for name in names}
         if missing:
-            sys.exit(f"{len(missing)} scan flops of {module} in no chain, e.g. {sorted(missing)[:3]}")
+            sys.exit(f"{len(missing)} flops of {module} in no chain, e.g. {sorted(missing)[:3]}")
         for number, (port, names) in block_chains.items():
             if number >= int(per_block):
                 sys.exit(f"{chain_list}: chain {number} beyond the block's {per_block} ports")

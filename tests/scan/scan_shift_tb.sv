@@ -109,8 +109,10 @@ module scan_shift_tb;
       if (LENGTH[chain] > 0) head_mask[FIRST[chain]] = 1'b1;
     end
 
-    // Shift mode; the resets hold the flops that are not in any chain.
-    reset_n   = 1'b0;
+    // Shift mode with the resets released. Every flop is in a chain, those
+    // with a set or reset too, and test_mode keeps the synchronized resets
+    // at their ports, so no shifted bit of a reset synchronizer reaches them.
+    reset_n   = 1'b1;
     scan_en   = 1'b1;
     test_mode = 1'b1;
     scan_in   = '0;
