@@ -102,11 +102,12 @@ The first lines of each report follow.
 4 Not covered
 =============
 
-Flops with an asynchronous set or reset have no scan twin and are in no
-chain: 469 in each bank and 1,407 at the top. Every clk_axi register has a
-reset, so chain 20 is empty and its ``scan_out`` stays tied low, which the
-run checks. The top's database predates the bank database it was run with
-by an hour. The bank's ports did not change between them. Shift was
+In the runs of sections 1 to 3, flops with an asynchronous set or reset
+have no scan twin and are in no chain: 469 in each bank and 1,407 at the
+top. Every clk_axi register has a reset, so chain 20 is empty and its
+``scan_out`` stays tied low, which the run checks. Section 6 puts those
+flops into the chains. The top's database predates the bank database it was
+run with by an hour. The bank's ports did not change between them. Shift was
 simulated without delays, so hold on the shift paths is left to timing
 analysis, and capture was not simulated.
 
@@ -120,3 +121,139 @@ chains shifted whole through the top's ports, chains 16 to 19 (3,284 and
 2,048 flops) and the empty chain 20, 3,765 cycles with 53,592 flops compared.
 ``make scan-sim-bad`` fails on the bypassed flop and the swapped links as
 before.
+
+6 Flops with a set or reset
+===========================
+
+6.1 Scan logic
+--------------
+
+The kit has no scan flop with an asynchronous set or reset. The scan stage
+keeps each such flop (DFFASRHQNx1) and puts an AO22x1 of the flop's
+threshold ahead of its D input, named ``scan_mux_N``. Input A1 takes the
+functional data, B1 the chain, B2 ``scan_en`` and A2 its complement from one
+shared INVx2 (``scan_mux_select``). The kit's libraries have no 2:1 mux
+cell, and AO22x1 is the smallest non-inverting AND-OR cell that forms one
+and that the flow's dont-use list leaves. The mux keeps the polarity, so a
+chain inverts at these flops as it does at the SDF flops, which show QN
+alone, and the bench's shift model holds for both.
+
+Shift also needs every set and reset released, while the reset
+synchronizers' own stages carry chain data. With ``test_mode`` and
+``scan_en`` at 1 and the reset ports released, the scan stage evaluates
+every set and reset pin. Where a pin depends on a flop, the flop is a reset
+synchronizer's last stage, and its output gets a bypass (``scan_reset_N``,
+a NAND2xp5 and an AND2x2), so that with ``test_mode`` at 1 the output
+follows the synchronizer's reset pin. This is the behaviour of the
+``test_mode`` bypass planned for the RTL's reset synchronizer. On a netlist
+that already has it, every pin passes the test and no bypass is added. With
+``scan_en`` and ``test_mode`` at 0 both additions pass the functional values.
+
+The stitch takes each chain through B1 of the mux. A reset synchronizer's
+stages are kept together like those of a data synchronizer. Its first
+stage is recognised by a constant D that it passes to a next stage on the
+same reset. At the top the banks' ``ret_out_ready`` pins count as
+asynchronous inputs, so the first stages of ``u_ready_sync`` are found.
+Each clock port's chains are cut to within one flop of each other. The
+stitch fails if a chain ends on a first stage.
+
+6.2 Runs
+--------
+
+The flow of ``9c1b3bb`` was run up to the scan stitch at both levels
+(``make bank-scan``, ``make top-scan`` with ``THREADS=4``), on the
+synthesized netlists of the RTL before the planned bypass. The top took
+the bank's existing views. The chains were then shifted in the stitched
+netlists (``make scan-sim SCAN_STAGE=3_1_scan_stitch``), followed by
+``make scan-sim-bad`` and both reset simulations. The placement stages
+after the stitch were not run.
+
+The flops in each chain are listed below, before the change (the flow of
+``1ff8274`` on the same netlists) and after it.
+
+========= ===== ========= ====== ====== ========================
+Level     Chain Domain    Before After  After, behind a scan mux
+========= ===== ========= ====== ====== ========================
+rx_bank   0     clk_link  1,665  1,773  20
+rx_bank   1     clk_link  1,665  1,773  196
+rx_bank   2     clk_core  3,701  3,834  16
+rx_bank   3     clk_core  3,701  3,833  249
+rx_steer  16    clk_link  3,284  3,609  170
+rx_steer  17    clk_link  3,284  3,609  480
+rx_steer  18    clk_core  2,048  2,378  32
+rx_steer  19    clk_core  2,048  2,377  627
+rx_steer  20    clk_axi   0      101    101
+========= ===== ========= ====== ====== ========================
+
+Before the change 481 flops of the bank and 1,410 of the top were in no
+chain. After it every flop is in a chain: 11,213 in the bank and 12,074 in
+the top's own chains. The stitch found 94 first stages in the bank, each
+with its next stage after it, and 59 at the top, 58 of them with their next
+stage. The exception (``u_regs.axi_phase_core``) has no single next stage
+in its domain. No chain ends on a first stage at either level.
+
+The cells added are listed below.
+
+========= =========================== ========= ==========================
+Level     Scan muxes (AO22x1 R/L/SL)  Inverter  Reset bypasses
+========= =========================== ========= ==========================
+rx_bank   481 (419/19/43)             1         3 (6 gates)
+rx_steer  1,410 (1,382/28/0)          1         4 (8 gates)
+========= =========================== ========= ==========================
+
+In the bank they add 63.6 um2 to 6,085 um2 of standard cells (1.05%), and at
+the top 185.7 um2 to 6,943 um2 (2.7%), without the banks. The bypasses sit
+behind the link, core and link-to-core reset synchronizers in the bank, and
+at the top also behind the AXI one.
+
+6.3 Results
+-----------
+
+Every chain shifted at both levels, chain 20 too, with ``scan_out`` known
+from exactly the chain's length. Some lines of the report follow.
+
+::
+
+    rx_bank: 4 chains, 11213 flops, longest 3834, 3898 cycles
+    rx_steer: 21 chains, 56926 flops, longest 3834, 3898 cycles
+       20  clk_axi      101  cycle 101            pass
+    3898 cycles shifted, 56926 flops compared at 82 cycles
+    scan-shift: PASS
+
+The bench now shifts with the resets released and ``test_mode`` at 1, and
+fails a netlist with a flop in no chain. Two runs outside the make targets
+showed what the reset logic does. The same bank netlist failed on all four
+chains with ``test_mode`` at 0, and failed again with the resets held
+asserted.
+
+``make scan-sim-bad`` fails on all three faulty inputs. The new one is a
+bank netlist in which the flop at position 813 of chain 1
+(``u_lane.write_gray[1]`` of header lane 0), the first behind a scan mux
+from position 800 on, takes its mux's B1 from the net that feeds the flop
+before it. Its run reported chain 1 ``scan_out`` known from cycle 1,772 and
+1,102 cycles or chains in error. The bypassed scan flop and the swapped
+links fail as before.
+
+``make reset-sim`` passed with no misses on the RTL and on the synthesized
+netlists, which the scan stage does not change. ``make reset-sim-bad``
+failed as it should (10,882 misses).
+
+The bank was also synthesized from a copy of the RTL whose reset
+synchronizer has the planned bypass (``rst_out_n`` follows ``rst_in_n``
+while ``test_mode`` is 1), in a scratch folder. The scan stage added no
+bypass, the chains came out at the same lengths, and the bank's shift run
+passed.
+
+6.4 Not checked
+---------------
+
+Timing of the new paths, the buffering of the shared inverter's net (481 and
+1,410 loads) and hold on the shift paths wait for the placement and repair
+stages. Functional equivalence with ``scan_en`` and ``test_mode`` at 0 was
+not run. The sign-off crossings check was not run on these netlists. In
+``shift`` the bypasses take the reset ports straight to the flops, which the
+sign-off configuration's reset crossings, listed for ``func`` alone, do not
+cover. The floorplan check of the layout (``make bank-check``) stopped in
+its chain section on the first flop without an SI pin. ``make scan-sim``
+with the default ``SCAN_STAGE`` refuses the final databases until the flow
+is run to its end again, because they predate the new stitch.
