@@ -433,6 +433,35 @@ set status [catch {
             return [expr {$inverted ? "$name inverted" : $name}]
         }
 
+        # A flop with a set or reset takes the chain through the scan
+        # multiplexer ahead of its D pin (B1 the chain, B2 scan_en); a scan
+        # flop through its own SI and SE pins.
+        proc scan_terms {inst} {
+            if {[$inst findITerm SI] ne "NULL"} {
+                return [list [$inst findITerm SI] [$inst findITerm SE]]
+            }
+            set net [[$inst findITerm D] getNet]
+            for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+                set driver "NULL"
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL"} {
+                    break
+                }
+                if {[string match scan_mux_* [$driver getName]]} {
+                    return [list [$driver findITerm B1] [$driver findITerm B2]]
+                }
+                if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            return {}
+        }
+
         set listing [open $build/scan_chains.txt]
         set chains [dict create]
         while {[gets $listing line] >= 0} {
@@ -464,7 +493,10 @@ set status [catch {
                 if {[clock_port [$inst findITerm CLK]] ne $want} {
                     lappend mixed "chain $number: $name"
                 }
-                if {[net_name [$inst findITerm SI]] ne $previous || [net_name [$inst findITerm SE]] ne $scan_en} {
+                set terms [scan_terms $inst]
+                if {![llength $terms]} {
+                    lappend broken "chain $number at $name: no scan input"
+                } elseif {[net_name [lindex $terms 0]] ne $previous || [net_name [lindex $terms 1]] ne $scan_en} {
                     lappend broken "chain $number at $name"
                 }
                 set previous [net_name [$inst findITerm QN]]
@@ -486,13 +518,13 @@ set status [catch {
         }
         set loose 0
         foreach inst [$block getInsts] {
-            if {[regexp {^SDF} [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
                 incr loose
             }
         }
         check chain_domains [expr {![llength $mixed]}] "[llength $mixed] flops on another clock: [lrange $mixed 0 2]"
         check chain_links [expr {![llength $broken]}] "[llength $broken]: [lrange $broken 0 2]"
-        check chain_cover [expr {$loose == 0}] "$loose scan flops in no chain"
+        check chain_cover [expr {$loose == 0}] "$loose flops in no chain"
     }
 } message]
 

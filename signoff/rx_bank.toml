@@ -30,11 +30,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the bank's scan flops and clock gates take scan_en alone; test_mode stays among the bank's scan ports, which the top wires alike to all four banks"
-
 # ================================================================ port budgets
 # The bank's own budgets, derived in the budget notes of the floorplan. Each
 # entry is the floor that the constraints must meet at every placement.
