@@ -365,3 +365,4 @@ include tests/measure.mk
 include tests/final_checks.mk
 include tools/eq.mk
 include model/model.mk
+include flow/handoff.mk
