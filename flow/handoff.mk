@@ -35,25 +35,25 @@ $(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final.odb
 $(VIEWS)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/handoff_views.tcl flow/common.tcl
 	$$(call timed,$(VIEWS)/$(1)/logs/lef.log, \
 	    $$(call pnr_env,$(1)) DB_FILE=$(BUILD)/$(1)/final.odb VIEW_DIR=$(VIEWS)/$(1) VIEW=lef \
-	    POWER_PIN_LAYERS="$(POWER_PIN_LAYERS_$(1))" $(PNR_RUN) flow/handoff_views.tcl)
+	    POWER_PIN_LAYERS="$(POWER_PIN_LAYERS_$(1))" $$(PNR_RUN) flow/handoff_views.tcl)
 
 $(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb flow/handoff_views.tcl flow/common.tcl
 	$$(call timed,$(VIEWS)/$(1)/logs/netlist.log, \
 	    $$(call pnr_env,$(1)) DB_FILE=$(BUILD)/$(1)/final.odb VIEW_DIR=$(VIEWS)/$(1) VIEW=netlist \
-	    $(PNR_RUN) flow/handoff_views.tcl)
+	    $$(PNR_RUN) flow/handoff_views.tcl)
 
 # Liberty and parasitics of one corner, one session each
 $(VIEWS)/$(1)/$(1)_%.lib $(VIEWS)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.odb constraints/$(1).sdc \
         flow/handoff_views.tcl flow/common.tcl
 	$$(call timed,$(VIEWS)/$(1)/logs/timing_$$*.log, \
 	    $$(call pnr_env,$(1)) DB_FILE=$(BUILD)/$(1)/final.odb VIEW_DIR=$(VIEWS)/$(1) VIEW=$$* \
-	    NO_PORT_DRIVERS=1 $(PNR_RUN) flow/handoff_views.tcl)
+	    NO_PORT_DRIVERS=1 $$(PNR_RUN) flow/handoff_views.tcl)
 
 # Constraints of one mode as the timer reads them, drivers included
 $(VIEWS)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1).sdc flow/handoff_views.tcl flow/common.tcl
 	$$(call timed,$(VIEWS)/$(1)/logs/sdc_$$*.log, \
 	    $$(call pnr_env,$(1)) DB_FILE=$(BUILD)/$(1)/final.odb VIEW_DIR=$(VIEWS)/$(1) VIEW=$$* \
-	    $(PNR_RUN) flow/handoff_views.tcl)
+	    $$(PNR_RUN) flow/handoff_views.tcl)
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))

@@ -3,14 +3,15 @@
 # check_bad.sh : each view check on faulty copies of one level's views
 # ----------------------------------------------------------------------------
 # The environment is that of check_views.sh for the level, with VIEW_DIR and
-# CHECK_DIR naming the good views and their last check, BAD_DIR and CASES.
+# CHECK_DIR naming the good views and their last check, PIN_LIST, BAD_DIR
+# and CASES.
 # Every case must fail its own part and print its finding.
 
 set -uo pipefail
 level=$LEVEL
 good_views=$VIEW_DIR
 good_checks=$CHECK_DIR
-for file in "$good_checks/pins.txt" "$good_checks/slack/database_func_ss.txt"; do
+for file in "$PIN_LIST" "$good_checks/slack/database_func_ss.txt"; do
     [ -f "$file" ] || { echo "missing $file: run make views-check first"; exit 1; }
 done
 caught=0
@@ -21,7 +22,7 @@ expect() {
     local case=$1 part=$2 pattern=$3
     local checks=$BAD_DIR/$case/check
     echo "-- $case: $(cat "$BAD_DIR/$case/fault.txt")"
-    if env VIEW_DIR="$BAD_DIR/$case/views" CHECK_DIR="$checks" PARTS="$part" PIN_LIST="$good_checks/pins.txt" \
+    if env VIEW_DIR="$BAD_DIR/$case/views" CHECK_DIR="$checks" PARTS="$part" PIN_LIST="$PIN_LIST" \
            DATABASE_RESULTS="$good_checks/slack" CORNERS=ss MODES=func WRITTEN_CORNER=none \
            tests/views/check_views.sh > "$BAD_DIR/$case/run.log" 2>&1; then
         echo "   FAIL: the check passed"
@@ -56,7 +57,7 @@ for case in $CASES; do
     case $case in
         lef-drop | lef-move | lef-garble | lef-fill)
             prepare "$case" "$lef"
-            bad "$case" "$good_views/$lef" "$BAD_DIR/$case/views/$lef" --pins "$good_checks/pins.txt" ;;
+            bad "$case" "$good_views/$lef" "$BAD_DIR/$case/views/$lef" --pins "$PIN_LIST" ;;
         lib-arcs | lib-garble)
             prepare "$case" "$lib"
             bad "$case" "$good_views/$lib" "$BAD_DIR/$case/views/$lib" --cell "$level" ;;
