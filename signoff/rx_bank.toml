@@ -99,26 +99,32 @@ load_ff = 3.0
 scheme = "synchroniser"
 from   = ["cfg_inj_bank", "cfg_inj_double", "cfg_inj_target", "cfg_inj_toggle"]
 to     = ["u_write.u_inject_sync.stage1"]
-reason = "injection controls from the register block on clk_axi, taken in by a toggle synchronizer on clk_link"
+reason = "injection controls from the register block on clk_axi, taken in by a toggle synchronizer on clk_link; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["g_chunk_lane[*].u_lane.read_gray", "g_chunk_lane[*].u_lane.write_gray", "g_hdr_lane[*].u_lane.read_gray", "g_hdr_lane[*].u_lane.write_gray", "u_write.g_mark_count[*].count_gray", "u_write.quiet_delay[3]"]
-reason = "Gray-coded lane pointers and mark counts, and the one-bit quiet signal, each into a two-stage synchronizer"
+reason = "Gray-coded lane pointers and mark counts, and the one-bit quiet signal, each into a two-stage synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_link_n", "rst_core_n"]
+reason = "in shift each reset synchronizer passes its reset port through, so the tester drives every asynchronous reset directly and holds it released while the chains shift"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_link_n"]
 to     = ["u_link_core_reset.stage1", "u_link_core_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
-reason = "the link reset is released through a synchronizer in each domain it reaches"
+reason = "the link reset is released through a synchronizer in each domain it reaches; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
 to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset is released through its synchronizer"
+reason = "the core reset is released through its synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "qualified"

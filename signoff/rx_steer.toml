@@ -38,13 +38,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 [[allow]]
 what   = "unread_input"
-names  = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wstrb[1]", "axi_wstrb[2]", "scan_in[20]"]
-reason = "write data and strobe bits that no register field takes (the interface specification's register map), and the scan input of the empty clk_axi chain"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out[20]"]
-reason = "the clk_axi chain holds no flop: every clk_axi register has an asynchronous reset, which no scan flop of the kit has"
+names  = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wstrb[1]", "axi_wstrb[2]"]
+reason = "write data and strobe bits that no register field takes (the interface specification's register map)"
 
 # ================================================================ port budgets
 # The specification budgets scan ports in shift mode and the functional
@@ -106,7 +101,7 @@ load_ff   = 8.0
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_ctl.quiet", "u_dispatch.io_dispatched_gray", "u_io_path.u_read.read_gray", "u_io_path.u_read.running", "u_io_path.u_write.write_gray", "u_regs.ctrl_interleave", "u_regs.inj_request", "u_regs.malformed_events_gray", "u_regs.malformed_gray", "u_regs.u_inject_sync.stage2"]
-reason = "Gray-coded pointers and counts, one-bit levels and the injection toggle, each into a two-stage synchronizer"
+reason = "Gray-coded pointers and counts, one-bit levels and the injection toggle, each into a two-stage synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "other"
@@ -115,32 +110,38 @@ to     = ["u_ready_sync.stage1"]
 reason = "each bank's ready is a register in the bank on clk_core; the west bank of a row passes the east bank's bit through a mux that its constant bank_id strap sets, so each first stage on clk_link takes one register, which the timing views cannot show"
 
 [[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_link_n", "rst_core_n", "rst_axi_n", "u_link_reset.stage2"]
+reason = "in shift each reset synchronizer passes its reset port through, so the tester drives every asynchronous reset directly and holds it released while the chains shift"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_link_n"]
 to     = ["u_link_core_reset.stage1", "u_link_core_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
-reason = "the link reset is released through a synchronizer in each domain it reaches"
+reason = "the link reset is released through a synchronizer in each domain it reaches; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
 to     = ["u_core_link_reset.stage1", "u_core_link_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset is released through a synchronizer in each domain it reaches"
+reason = "the core reset is released through a synchronizer in each domain it reaches; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_axi_n"]
 to     = ["u_axi_reset.stage1", "u_axi_reset.stage2"]
-reason = "the AXI reset is released through its synchronizer"
+reason = "the AXI reset is released through its synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["u_link_reset.stage2"]
 to     = ["u_regs.u_link_axi_reset.stage1", "u_regs.u_link_axi_reset.stage2"]
-reason = "the link domain's reset clears the register block's link counters through a synchronizer on clk_axi"
+reason = "the link domain's reset clears the register block's link counters through a synchronizer on clk_axi; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "qualified"
