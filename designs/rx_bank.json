@@ -74,8 +74,8 @@
    "+test=link_reset +then=stall_link_reset",
    "+test=core_reset +then=stall_core_reset",
    "+test=axi_reset",
-   "+test=errors",
-   "+test=malformed",
+   "+test=errors +then=held_parity",
+   "+test=malformed +then=discard_rate",
    "+test=wrap",
    "+test=error_latched",
    "+test=write_data_first"

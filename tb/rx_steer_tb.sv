@@ -52,6 +52,7 @@ module rx_steer_tb;
   localparam int OP_DELIVERED     = 16;
   localparam int OP_DISCARD_RESET = 17;
   localparam int OP_RESUME        = 18;
+  localparam int OP_RECOVERY      = 19;
 
   localparam int READY_LOW      = 0;
   localparam int READY_HIGH     = 1;
@@ -1369,6 +1370,7 @@ module rx_steer_tb;
     int          outstanding;
     int          returned;
     int          offset_ps;
+    int          limit;
     string       pending;
     case (int'(command[7:0]))
       OP_HALF: send_half(command, data);
@@ -1544,6 +1546,23 @@ module rx_steer_tb;
               fail($sformatf("%s left no message undelivered at the reset",
                              p == PORT_IO ? "io port" : $sformatf("ch%0d", p)));
         end
+      end
+
+      // flit_ready high again within a bound after the core reset ends. With
+      // +fault=tight_recovery the bound is halved.
+      OP_RECOVERY: begin
+        flit_valid = 1'b0;
+        limit      = fault == "tight_recovery" ? int'(data[31:0]) / 2 : int'(data[31:0]);
+        while (!rst_core_n) link_edge();
+        cycles = 0;
+        while (period_open || seen_begun != resets_begun) begin
+          if (cycles >= limit)
+            fail($sformatf("flit_ready not back %0d link cycles after the core reset", cycles));
+          link_edge();
+          cycles++;
+        end
+        $display("flit_ready back %0d link cycles after the core reset (bound %0d)", cycles,
+                 limit);
       end
 
       OP_FIGURE_START: begin

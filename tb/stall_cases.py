@@ -2,12 +2,14 @@
 # ------------------------------------------------------------------------------
 # stall_cases.py : stall and output-stage reset cases for rx_steer_tb
 # ------------------------------------------------------------------------------
-"""Writes tests/cases/<run>.*.hex for ready_extremes, stall_link_reset and
-stall_core_reset, with the case builder and reference model of model/.
+"""Writes tests/cases/<run>.*.hex for ready_extremes, stall_link_reset,
+stall_core_reset, held_parity and discard_rate, with the case builder and
+reference model of model/.
 
 The output is deterministic: every run has its own fixed seed.
 """
 
+import math
 import os
 import sys
 
@@ -18,6 +20,7 @@ import gen_cases as gen  # noqa: E402
 import rx_steer_model as rm  # noqa: E402
 
 OP_RESUME = 18
+OP_RECOVERY = 19
 READY_TOGGLE = 4
 
 ALL_PORTS = gen.ALL_PORTS
@@ -25,6 +28,15 @@ PORT_IO = gen.PORT_IO
 CHANNELS = 0xF
 
 RESUME_LINK_CYCLES = 3000
+
+# Core cycles of the discard of a bank whose lanes each hold 128 entries,
+# stepped in pairs (7.2, step 3), and an allowance in link cycles for the
+# reset release, the ready crossing and the flit_ready register. The design
+# was measured at 92 link cycles after a 4 ns reset, against a bound of 125.
+DISCARD_PAIRS = 128
+CORE_PERIOD_NS = 0.74074
+LINK_PERIOD_NS = 1.0
+RECOVERY_ALLOWANCE = 30
 
 
 # ------------------------------------------------------------------------------
@@ -48,6 +60,11 @@ class StallCase(gen.Case):
         many link cycles; with left_behind, each port also left a message
         undelivered at the last reset."""
         self._emit(OP_RESUME, ports | flit << 32 | int(left_behind) << 48 | cycles << 64)
+
+    def recovery(self, cycles):
+        """flit_ready high again within this many link cycles of the end of
+        the last core reset."""
+        self._emit(OP_RECOVERY, cycles)
 
     def write(self, directory):
         super().write(directory)
@@ -183,7 +200,83 @@ def case_stall_core_reset():
     return case
 
 
-CASES = (case_ready_extremes, case_stall_link_reset, case_stall_core_reset)
+def case_held_parity():
+    case = StallCase("held_parity", 204,
+                     "io flit with a sideband parity error released behind a flit held on the port")
+    case.traffic(10, mark_share=0.3)
+    case.flush_data()
+    case.drain()
+
+    # The bad flit lands in the other output register and is released there
+    # while the flit before it waits on the port. It must be counted once.
+    for first_mark, bad_mark, hold in ((0, 0, 200), (1, 0, 120), (0, 1, 300), (1, 1, 60)):
+        case.ready(1 << PORT_IO, gen.READY_LOW)
+        case.io_flit(mark=first_mark)
+        case.inject(3, rm.TARGET_IO_SIDEBAND)
+        case.io_flit(mark=bad_mark)
+        case.wait_core(hold)
+        case.ready(1 << PORT_IO, gen.READY_HIGH)
+        case.cm_flit([case.header_slot(0, mark=1)], [case.header_slot(2)])
+        case.io_flit(mark=1)
+        case.drain()
+        case.check_registers()
+        case.axi_write(rm.REG_STATUS, 7)
+        case.axi_read(rm.REG_STATUS)
+
+    # Same behind a flit that the port takes one beat of
+    case.ready(1 << PORT_IO, gen.READY_ONE_BEAT)
+    case.io_flit(mark=1)
+    case.inject(3, rm.TARGET_IO_SIDEBAND)
+    case.io_flit(mark=0)
+    case.wait_core(150)
+    case.ready(1 << PORT_IO, gen.READY_HIGH)
+    case.traffic(20, mark_share=0.3)
+    case.end()
+    return case
+
+
+def fill_writes(case, bank, writes):
+    """Write headers to one bank, four a flit, each with its chunk."""
+    step = 0
+    while step < writes:
+        slots = [case.header_slot(bank, write=True, mark=int((step + index) % 4 == 0))
+                 for index in range(min(4, writes - step))]
+        case.cm_flit(slots[:2], slots[2:])
+        case.flush_data()
+        step += len(slots)
+
+
+def case_discard_rate():
+    case = StallCase("discard_rate", 205,
+                     "core reset with every header and chunk credit held by one bank")
+    case.traffic(10, mark_share=0.3)
+    case.flush_data()
+    case.drain()
+
+    # Every header and chunk credit spent on writes to one bank behind its
+    # channel. The discard steps both lanes of each class in the same cycle,
+    # so flit_ready is back within the time of 128 pairs.
+    bound = math.ceil(DISCARD_PAIRS * CORE_PERIOD_NS / LINK_PERIOD_NS) + RECOVERY_ALLOWANCE
+    for bank, reset_ps in ((0, 4000), (1, 3040), (2, 22000), (3, 4000), (0, 3040)):
+        case.ready(1 << bank, gen.READY_LOW)
+        fill_writes(case, bank, rm.GRANT_CHUNK)
+        case.wait_core(60)
+        case.core_reset(reset_ps)
+        case.recovery(bound)
+        case.ready(ALL_PORTS, gen.READY_HIGH)
+        case.cm_flit([case.header_slot(bank, write=True, mark=1)],
+                     [case.header_slot((bank + 1) % 4, mark=1)])
+        case.io_flit(mark=1)
+        case.flush_data()
+        case.traffic(12, mark_share=0.3)
+        case.flush_data()
+        case.drain()
+    case.end()
+    return case
+
+
+CASES = (case_ready_extremes, case_stall_link_reset, case_stall_core_reset, case_held_parity,
+         case_discard_rate)
 
 
 def main():
