@@ -20,6 +20,9 @@ set target(channel_most) 12.0
 set target(strip)        {5.0 8.0}
 set target(column_least) 45.0
 set target(mirror_grid)  {0.432 0.192}
+set target(band_least)   40.0
+set target(clock_reach)  0.1
+set target(clock_layer)  M6
 set target(top_layer)    [dict create rx_bank M6 rx_steer M7]
 set target(supply_layer) [dict create rx_bank M6 rx_steer M9]
 set target(chains)       [dict create \
@@ -222,19 +225,71 @@ set status [catch {
                         && abs($height / $grid_y - round($height / $grid_y)) < 1e-6}]
         check mirror_grid $on_grid "die $width x $height is off the $grid_x x $grid_y grid"
 
+        # Register files hang from the north edge of the core, over a logic
+        # band along the south edge.
+        set lowest [um [$core yMax]]
+        set hanging {}
+        foreach inst $register_files {
+            set box [$inst getBBox]
+            set lowest [expr {min($lowest, [um [$box yMin]])}]
+            set held [expr {[um [$core yMax]] - [um [$box yMax]] < 0.1}]
+            foreach other $register_files {
+                set above [$other getBBox]
+                if {[$above xMin] == [$box xMin] && [$above yMin] == [$box yMax]} {
+                    set held 1
+                }
+            }
+            if {!$held} {
+                lappend hanging [$inst getName]
+            }
+        }
+        check macros_north [expr {![llength $hanging]}] "[llength $hanging] register files off the north edge: [lrange $hanging 0 2]"
+        set band [expr {$lowest - [um [$core yMin]]}]
+        check logic_band [expr {$band >= $target(band_least)}] [format "logic band %.2f um under the register files" $band]
+
+        # M6 supply straps, for the clock pins that the top reaches between them
+        set straps {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq $target(clock_layer)} {
+                        lappend straps [corners $wire]
+                    }
+                }
+            }
+        }
+
         foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} {
                 continue
             }
             set name [$bterm getName]
             set edge [edge_of $bterm $width $height]
-            set y [um [[pin_box $bterm] yMin]]
+            set box [pin_box $bterm]
+            set y [um [$box yMax]]
             if {[string match msg_in_* $name] || [string match ret_out_* $name]} {
-                set ok [expr {$edge eq "west" && $y >= $height / 2}]
+                set ok [expr {$edge eq "west" && $y <= $height / 2}]
             } elseif {[string match msg_out_* $name] || [string match ret_in_* $name]} {
-                set ok [expr {$edge eq "east" && $y >= $height / 2}]
+                set ok [expr {$edge eq "east" && $y <= $height / 2}]
             } elseif {[string match ch_* $name]} {
                 set ok [expr {$edge eq "south"}]
+            } elseif {$name in {clk_link clk_core}} {
+                set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+                set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+                set ok [expr {$edge eq "inside" && [[$box getTechLayer] getName] eq $target(clock_layer)
+                              && abs($centre_x - $width / 2) <= $target(clock_reach) * $width
+                              && abs($centre_y - $height / 2) <= $target(clock_reach) * $height}]
+                set spacing [[$box getTechLayer] getSpacing]
+                set reach [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                               [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+                foreach other [concat [lmap inst $register_files { corners [$inst getBBox] }] $straps] {
+                    if {[overlap $reach $other]} {
+                        set ok 0
+                    }
+                }
             } else {
                 set ok [expr {$edge eq "north"}]
             }

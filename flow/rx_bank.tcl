@@ -3,11 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # ================================================================ floorplan
-# Outline in um, from the placed area at the starting utilization and the
-# aspect that the top's outline needs (budget notes, section 2). Width and
-# height are multiples of 0.432 and 0.192 um, so that every copy, the
-# mirrored ones too, has its pins on the top's tracks.
-set die_size        {132.192 159.936}
+# Outline in um, at 63% starting utilization of the synthesized cells and
+# register files (6,180 um2 of the 17,900 um2 core). Width and height are
+# multiples of 0.432 and 0.192 um, so that every copy has its pins on the
+# top's tracks.
+set die_size        {123.120 150.144}
 set core_margin     1.08
 set utilization     0.63
 set routing_layers  {M2 M6}
@@ -15,9 +15,17 @@ set routing_layers  {M2 M6}
 # Register file columns, west to east. R0 has its pins on the west edge and
 # MY on the east edge, so each pair stands back to back and faces the logic
 # channels on either side. Each column takes the next macros, in name order,
-# of those matching its pattern, stacked upwards from macro_base.
-set macro_base      5.4
+# of those matching its pattern, stacked down from the core's north edge, so
+# that the logic band runs along the south edge under all of them. The short
+# header columns stand third and sixth: in the middle pair they walled in the
+# ground under them, whose wires to the lanes then crossed the tall columns.
 set macro_halo      1.08
+
+# Channel widths, west to east, in shares of the width the columns leave.
+# Equal channels routed best: wider inner channels, which six chunk register
+# files face, took the width from the middle or the outer channels and
+# crowded those instead.
+set channel_weights {1 1 1 1 1}
 
 # Place of the west edge of the pins within the M5 pitch, east of the
 # nearest track (run record 05): 0.21 to 0.42 routed clean, 0.5 to 0.92 and
@@ -26,33 +34,42 @@ set macro_pin_phase 0.38
 set macro_columns {
     {R0 {g_chunk_lane\[0\]} 3}
     {MY {g_chunk_lane\[0\]} 3}
-    {R0 {g_chunk_lane\[0\]} 3}
-    {MY {g_hdr_lane\[0\]}   2}
-    {R0 {g_hdr_lane\[1\]}   2}
-    {MY {g_chunk_lane\[1\]} 3}
+    {R0 {g_hdr_lane\[0\]}   2}
+    {MY {g_chunk_lane\[0\]} 3}
+    {R0 {g_chunk_lane\[1\]} 3}
+    {MY {g_hdr_lane\[1\]}   2}
     {R0 {g_chunk_lane\[1\]} 3}
     {MY {g_chunk_lane\[1\]} 3}
 }
 
-# Channel mouths: depth below and above the tops of the tall columns (um)
-set mouth_reach     {6.0 4.0}
-
-# Pins by edge: the span as shares of the edge, south to north or west to
-# east, and the layers taken in turn. The east edge repeats the west edge pin
-# by pin, so msg_out and ret_in line up with msg_in and ret_out of the
-# neighbouring bank. The broadcast and the returns (1,566 wires) cross the
-# bank above the register file columns, which leave them M6 alone: the
-# columns stand low and the pins take the band over them, as tight as the
-# M6 pitch allows with every other pin on M4.
+# Pins by edge, spans in um along the edge. West and east: the broadcast
+# and the returns (1,566 pins a side) in the south half, on M4 and M6 tracks
+# in proportion to their pitches and never on an M6 strap's track. Beside the
+# register file columns they take M6 alone, which crosses the columns. The
+# east edge repeats the west edge pin by pin, so msg_out and ret_in line up
+# with msg_in and ret_out of the neighbouring bank.
 set west_pins       {msg_in_* ret_out_*}
-set west_span       {0.678 1.0}
-set side_layers     {M4 M6}
+set west_segments   {{1.536 43.968 {M4 M6}} {43.970 74.112 M6}}
+
+# South: bit i of both beats of the chunk bus side by side, since both
+# select between the same two lane bits, and the header and control bits
+# amid them, halfway between the two header columns.
 set south_pins      {ch_*}
-set south_span      {0.02 0.98}
+set south_beats     {ch_chunk 512}
+set south_middle    {ch_hdr* ch_chunk_* ch_ready}
+set south_span      {2.592 120.528}
 set south_layers    {M5 M3}
-set north_pins      {clk_link clk_core rst_link_n rst_core_n scan_* test_mode cfg_* bank_id*}
-set north_span      {0.3 0.7}
+set north_pins      {rst_link_n rst_core_n scan_* test_mode cfg_* bank_id*}
+set north_span      {44.064 62.208}
 set north_layers    {M5}
+
+# Clock area pins on M6 near the centre, in the middle channel under the
+# columns and midway between two strap pairs, for the top's M7 to drop onto:
+# name, centre and size in um.
+set clock_pins {
+    clk_link {59.400 74.656} {1.728 0.256}
+    clk_core {63.720 74.656} {1.728 0.256}
+}
 
 # ================================================================ power grid
 # M1 and M2 follow the rows; M5 and M6 straps, the M6 ones made the bank's
