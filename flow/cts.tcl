@@ -65,4 +65,59 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_1_cts
 
+# ================================================================ clock report
+# Insertion delay and spread of the registers on port paths, which the top's
+# budgets take, the other registers and the register files, and the hold
+# buffers. The bank only: the top's registers are not grouped so.
+if {$level eq "rx_bank"} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![string match clk_* [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set on_ports [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                         [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set on_ports [get_full_name $cell] 1
+    }
+
+    set report [open $build/reports/4_1_cts.clock.txt w]
+    puts $report [format "%-9s %-14s %6s %9s %9s %9s %9s" clock registers count "mean" "least" "most" "spread"]
+    foreach clock {clk_link clk_core} {
+        foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+            set groups [dict create ports {} others {} "register files" {}]
+            foreach pin [all_registers -clock_pins -clock $clock] {
+                set group [expr {[dict exists $on_ports [get_full_name [get_cells -of_objects $pin]]] ? "ports" : "others"}]
+                dict lappend groups $group [get_property $pin $property]
+            }
+            foreach macro [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+                set pin [get_pins [get_full_name $macro]/[dict get {clk_link wclk clk_core rclk} $clock]]
+                dict lappend groups "register files" [get_property $pin $property]
+            }
+            dict for {group latencies} $groups {
+                if {![llength $latencies]} {
+                    continue
+                }
+                set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+                set least [tcl::mathfunc::min {*}$latencies]
+                set most [tcl::mathfunc::max {*}$latencies]
+                puts $report [format "%-9s %-14s %6d %9.1f %9.1f %9.1f %9.1f  %s" $clock $group [llength $latencies] \
+                                  $mean $least $most [expr {$most - $least}] $corner]
+            }
+        }
+    }
+    set hold_buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr hold_buffers
+        }
+    }
+    puts $report "hold buffers $hold_buffers"
+    close $report
+    set report [open $build/reports/4_1_cts.clock.txt]
+    puts [read $report]
+    close $report
+}
+
 save_stage 4_1_cts
