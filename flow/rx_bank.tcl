@@ -44,12 +44,12 @@ set macro_columns {
 
 # Pins by edge, spans in um along the edge. West and east: the broadcast
 # and the returns (1,566 pins a side) in the south half, on M4 and M6 tracks
-# in proportion to their pitches and never on an M6 strap's track. Beside the
-# register file columns they take M6 alone, which crosses the columns. The
+# in proportion to their pitches and never on an M6 strap's track. Above the
+# logic band they take M6 alone, which crosses the register files. The
 # east edge repeats the west edge pin by pin, so msg_out and ret_in line up
 # with msg_in and ret_out of the neighbouring bank.
 set west_pins       {msg_in_* ret_out_*}
-set west_segments   {{1.536 43.968 {M4 M6}} {43.970 74.112 M6}}
+set west_segments   {{1.536 47.040 {M4 M6}} {47.042 74.112 M6}}
 
 # South: bit i of both beats of the chunk bus side by side, since both
 # select between the same two lane bits, and the header and control bits

@@ -29,7 +29,7 @@ starting utilization     63.0% (17,897 um2 of rows)
 register file columns    y 48.204 to 149.004 um; header columns 81.804 to
                          149.004 um, third and sixth from the west
 logic channels           five of 10.82 um
-``msg_in_*``, ``ret_out_*`` west, y 1.548 to 74.096 um, M4 and M6 below 44 um,
+``msg_in_*``, ``ret_out_*`` west, y 1.548 to 74.096 um, M4 and M6 below 47 um,
                          M6 above
 ``msg_out_*``, ``ret_in_*`` east, the same heights and layers pin for pin
 ``ch_*``                 south, x 2.664 to 120.438 um, M3 and M5
@@ -42,7 +42,7 @@ supply pins              M6 straps, 0.288 um wide, pitch 5.4 um
 The chunk bus leaves in beat pairs: ``ch_chunk[i]`` and ``ch_chunk[i+512]``
 stand side by side, because both select between the same bit of the two
 chunk lanes. The header and control bits stand in the middle of the edge.
-Side pins never sit on an M6 strap's track. The placed bank of run 13 is
+Side pins never sit on an M6 strap's track. The placed bank of run 16 is
 shown in ``doc/images/rx_bank_placed.png``.
 
 2 Routability at global route
@@ -72,6 +72,7 @@ Run Change                                         Edges         Overflow Setup 
 10  as 4, inner channels 12.2 um, middle 8.1 um    2,553/3,557   3,210    -165.7 ps / -43.9 ns       2.9
 11  as 4, outer channels 12.3 um, middle 8.0 um    1,739/1,816   2,109    -182.3 ps / -68.8 ns       0.5
 13  as 8, header columns third and sixth           443/470       456      -194.7 ps / -61.2 ns       1.6
+16  as 13, M4 and M6 up to 47 um                   564/430       602      -153.4 ps / -39.2 ns       1.2
 === ============================================== ============= ======== ========================== =======
 
 2.1 Attempt 1, the plan (run 1)
@@ -104,44 +105,46 @@ the top of the band beside the first pair, where side pins climb past the
 column bottoms, and over the third column, whose wires from the ground
 under the two short header columns cross it to the lanes.
 
-2.3 Attempt 3, header columns and side pins (run 13)
-----------------------------------------------------
+2.3 Attempt 3, header columns and side pins (runs 13 and 16)
+------------------------------------------------------------
 
 The short header columns moved from the middle pair to the third and
 sixth places, so that no pocket is walled in by tall columns, and the side
 pins beside the columns moved to M6, which crosses them, with the band up
 to 74 um (the south half). Either change alone made run 4 worse (runs 6
-and 8), and together they gave the best figure, 443 edges before the
-repair and 470 after, with no edge short of free tracks
+and 8), and together they gave 443 edges before the repair and 470 after
+(run 13). With M4 and M6 up to the top of the band and M6 alone above it
+(run 16), the repair left 430 edges and setup improved to -153 ps, the best
+figures, with no edge short of free tracks
 (``doc/images/rx_bank_congestion.png``):
 
 ::
 
     [WARNING GRT-9012] 62% of the die asks for more than detailed routing
-    can fill, up to 135% near (39.9, 82.1) um. With 11054 tracks over 115%
-    and 0 gcell edges short of free tracks (0.3 tracks a crowded gcell),
+    can fill, up to 139% near (67.3, 74.1) um. With 13641 tracks over 115%
+    and 0 gcell edges short of free tracks (0.4 tracks a crowded gcell),
     most such dies close.
 
-The timing of run 13 at each stage is listed below (setup at SS, hold at FF).
+The timing of run 16 at each stage is listed below (setup at SS, hold at FF).
 
 =============================== ============ ============ ============
 Stage                           Setup WNS    Setup TNS    Hold WNS
 =============================== ============ ============ ============
-detailed placement              -25.2 ps     -0.24 ns     16.0 ps
-placement repair                2.3 ps       0.00 ns      19.0 ps
-clock tree and its repair       -91.0 ps     -1.32 ns     0.9 ps
-global route, before repair     -563.6 ps    -38.8 ns     -4.6 ps
-global route, after repair      -194.7 ps    -61.2 ns     1.6 ps
+detailed placement              -41.6 ps     -0.42 ns     17.5 ps
+placement repair                -4.8 ps      -0.02 ns     21.1 ps
+clock tree and its repair       -94.5 ps     -2.09 ns     1.0 ps
+global route, before repair     -365.9 ps    -31.6 ns     -34.9 ps
+global route, after repair      -153.4 ps    -39.2 ns     1.2 ps
 =============================== ============ ============ ============
 
 After the tree the worst path is ``ch_ready`` into the output clock gate
 enables (run record 04). On the global routes the pass-through outputs miss
-by up to 195 ps (``msg_out_io_delivered[7]``, ``ret_out_free_chunk[5]``),
+by up to 153 ps (``ret_out_free_chunk[5]``, ``msg_out_io_head_snap[32]``),
 where the congested routes take lower layers and detours.
 
-The last edges lie over the tall columns from 50 to 82 um, where the side
-pins' M6 wires cross them beside the lanes' own, and along two pairs of M5
-straps in the band. Channel widths other than equal (runs 9 to
+The last edges lie over the two tall columns beside the middle channel,
+from 50 to 82 um, where the side pins' M6 wires cross them beside the
+lanes' own, and along two pairs of M5 straps in the band. Channel widths other than equal (runs 9 to
 11) moved the crowding to the channels that lost width. Side pins up to
 100 um with the header columns moved (run 5) gave 357 edges, but put the
 pins in the north half.
@@ -150,7 +153,7 @@ pins in the north half.
 ===================================
 
 The standard cell area by cause is listed below, from
-``flow/cell_growth.tcl`` on each stage of run 13 as repeated in the working
+``flow/cell_growth.tcl`` on each stage of run 16 as repeated in the working
 tree. Cells that synthesis made count at their synthesized size; the
 change of master of a flop to its scan twin counts as scan, any other as
 resizing, and new cells count by the step that made them.
@@ -159,20 +162,20 @@ resizing, and new cells count by the step that made them.
 Cause (um2)                      Synthesis  Floorplan  Scan       Placement  Repair     Tree
 ================================ ========== ========== ========== ========== ========== ==========
 synthesized cells                5,099.2    5,099.2    5,099.2    5,099.2    5,099.2    5,099.2
-scan flops for plain flops                             782.4      794.0      793.5      793.5
-resizing                                                          52.7       43.8       76.7
-synthesized cells removed                              -0.3       -2.5       -70.3      -123.1
-port buffers                                                      360.1      358.3      405.7
-repair buffers                                                    282.4      329.0      491.3
-clock tree                                                                              124.1
-hold buffers                                                                            247.1
-tie cells                                                         64.7       64.7       64.7
+scan flops for plain flops                             782.4      787.3      790.0      793.5
+resizing                                                          56.4       57.6       91.1
+synthesized cells removed                              -0.3       -3.5       -70.1      -91.9
+port buffers                                                      359.6      371.8      427.4
+repair buffers                                                    270.1      361.5      435.8
+clock tree                                                                              142.1
+hold buffers                                                                            282.3
+tie cells                                                         64.6       64.6       64.6
 taps                                        130.2      130.2      130.2      130.2      130.2
-total                            5,099.2    5,229.4    6,011.4    6,780.7    6,748.4    7,309.4
-with the register files, of core 63.0%      63.7%      68.1%      72.4%      72.2%      75.4%
+total                            5,099.2    5,229.4    6,011.4    6,764.1    6,804.8    7,374.2
+with the register files, of core 63.0%      63.7%      68.1%      72.3%      72.6%      75.7%
 ================================ ========== ========== ========== ========== ========== ==========
 
-Scan flops (795 um2) are the largest cause. The port buffers stand at
+Scan flops (794 um2) are the largest cause. The port buffers stand at
 every switching port, as sign-off wants. The repair buffers are mostly the
 broadcast's pass-through and the output stage's long nets: the beat pairs
 took them from 564 um2 (run 1) to 489 um2 (run 4). The hold buffers serve
@@ -183,21 +186,21 @@ are the register files' tied inputs, one tie cell for each pin.
 4 Clock tree
 ============
 
-The tree grows from the two area pins in the middle channel, with 634
-buffers, and hold repair after it put in 3,140 buffers. The latencies of
-run 13 as repeated are listed below, at the register clock pins on port
+The tree grows from the two area pins in the middle channel, with 685
+buffers, and hold repair after it put in 3,597 buffers. The latencies of
+run 16 as repeated are listed below, at the register clock pins on port
 paths, the other registers and the register files, as the tree stage
 reports them (spread is the latest less the earliest arrival).
 
 ========== ============== ======= ============ ============ ============ ============
 Clock      Registers      Count   SS mean (ps) SS spread    FF mean (ps) FF spread
 ========== ============== ======= ============ ============ ============ ============
-clk_link   on port paths  3,353   175.2        11.5         90.1         9.7
-clk_link   other          193     175.7        11.3         90.6         7.1
-clk_link   register files 22      173.9        11.6         91.2         9.6
-clk_core   on port paths  7,459   211.6        19.3         106.7        18.2
-clk_core   other          230     212.2        19.8         108.4        12.1
-clk_core   register files 22      213.4        12.6         110.1        9.6
+clk_link   on port paths  3,353   160.7        11.2         82.2         11.2
+clk_link   other          193     161.1        11.0         82.9         11.1
+clk_link   register files 22      166.7        11.8         86.4         8.3
+clk_core   on port paths  7,459   216.3        23.0         109.9        16.8
+clk_core   other          230     216.3        21.9         109.9        16.3
+clk_core   register files 22      220.7        9.7          113.3        13.9
 ========== ============== ======= ============ ============ ============ ============
 
 Run 7 moved each register file's write clock pin from its leaf net to the
@@ -209,13 +212,14 @@ put in 2,948 buffers (2,978 before). The move was taken out.
 5 What failed or is unchecked
 =============================
 
-The bank does not route at 63%: the best layout (run 13) leaves 470 gcell
+The bank does not route at 63%: the best layout (run 16) leaves 430 gcell
 edges over the adjusted capacity against the 60 that the stage accepts,
-and setup misses by 195 ps at global route on the pass-through outputs.
+and setup misses by 153 ps at global route on the pass-through outputs.
 Detailed routing was therefore not run, nor any later stage. The side pins
 now reach 74 um, above the 56.8 um first given to the top.
 
 All runs used today's netlist: the two-register output stage, the reset
 bypass and the scan muxes ahead of the asynchronous flops (about 470 small
 cells) will add area. The overflow counts come from the router's report
-only, and run 12 repeated run 4 with identical figures.
+only. Runs 4, 13 and 16 were repeated in the working tree with identical
+figures.
