@@ -20,24 +20,23 @@ and the top reaches them from M7.
 
 The outline and pins are listed below (bank coordinates).
 
-======================== ====================================================
-Item                     Value
-======================== ====================================================
-die                      123.120 x 150.144 um (18,486 um2)
-core                     120.960 x 147.960 um, margin 1.08 um
-starting utilization     63.0% (17,897 um2 of rows)
-register file columns    y 48.204 to 149.004 um; header columns 81.804 to
-                         149.004 um, third and sixth from the west
-logic channels           five of 10.82 um
-``msg_in_*``, ``ret_out_*`` west, y 1.548 to 74.096 um, M4 and M6 below 47 um,
-                         M6 above
+=========================== ===========================================================
+Item                        Value
+=========================== ===========================================================
+die                         123.120 x 150.144 um (18,486 um2)
+core                        120.960 x 147.960 um, margin 1.08 um
+starting utilization        63.0% (17,897 um2 of rows)
+register file columns       y 48.204 to 149.004 um, header columns from 81.804 um
+header columns              third and sixth from the west
+logic channels              five of 10.82 um
+``msg_in_*``, ``ret_out_*`` west, y 1.548 to 74.096 um, M4 and M6 below 47 um, M6 above
 ``msg_out_*``, ``ret_in_*`` east, the same heights and layers pin for pin
-``ch_*``                 south, x 2.664 to 120.438 um, M3 and M5
-resets, scan, ``cfg_*``  north, x 44.448 to 61.800 um, M5
-``clk_link``             M6, (58.536, 74.528) to (60.264, 74.784) um
-``clk_core``             M6, (62.856, 74.528) to (64.584, 74.784) um
-supply pins              M6 straps, 0.288 um wide, pitch 5.4 um
-======================== ====================================================
+``ch_*``                    south, x 2.664 to 120.438 um, M3 and M5
+resets, scan, ``cfg_*``     north, x 44.448 to 61.800 um, M5
+``clk_link``                M6, (58.536, 74.528) to (60.264, 74.784) um
+``clk_core``                M6, (62.856, 74.528) to (64.584, 74.784) um
+supply pins                 M6 straps, 0.288 um wide, pitch 5.4 um
+=========================== ===========================================================
 
 The chunk bus leaves in beat pairs: ``ch_chunk[i]`` and ``ch_chunk[i+512]``
 stand side by side, because both select between the same bit of the two
@@ -57,9 +56,9 @@ capacity before and after the repair on global routes, overflow the
 router's total before repair (in tracks), and timing is read after the
 repair (setup at SS, hold at FF).
 
-=== ============================================== ============= ======== ========================== =======
+=== ============================================== ============= ======== ========================== =========
 Run Change                                         Edges         Overflow Setup WNS / TNS            Hold (ps)
-=== ============================================== ============= ======== ========================== =======
+=== ============================================== ============= ======== ========================== =========
 1   as planned, ``ch_*`` in bit order              8,533/10,176  13,617   -356.8 ps / -130.8 ns      -4.9
 2   as 1, side pins up to 100 um, M6 above 48 um   8,295/8,568   11,131   -317.2 ps / -80.2 ns       -29.6
 3   as 2, ``ch_*`` in beat pairs                   2,918/5,148   3,392    -305.0 ps / -72.4 ns       0.8
@@ -73,7 +72,7 @@ Run Change                                         Edges         Overflow Setup 
 11  as 4, outer channels 12.3 um, middle 8.0 um    1,739/1,816   2,109    -182.3 ps / -68.8 ns       0.5
 13  as 8, header columns third and sixth           443/470       456      -194.7 ps / -61.2 ns       1.6
 16  as 13, M4 and M6 up to 47 um                   564/430       602      -153.4 ps / -39.2 ns       1.2
-=== ============================================== ============= ======== ========================== =======
+=== ============================================== ============= ======== ========================== =========
 
 2.1 Attempt 1, the plan (run 1)
 -------------------------------
