@@ -1,15 +1,17 @@
 # ----------------------------------------------------------------------------
 # channel_repeaters.tcl : repeaters for the upper row's channel routes
 # ----------------------------------------------------------------------------
-# The upper banks' channel pins face the top edge, and their routes come
-# down over both rows on M7 to the bottom ports. Each gets one repeater in
-# the row channel under its pin, which halves the wire that a cell drives
-# (budget notes, section 1.1). They go in before the first repair, and later
-# repairs keep them and leave both halves of each route alone: the
-# placement's estimate takes the mean wire, nearly three times M7's
-# resistance, and the first repair had put over 3,000 buffers on these routes
-# into the strip above the upper banks, where they overflowed. These routes
-# are judged at global route.
+# The upper banks' channel pins lie on their south edge, in the row
+# channel, and their routes come down on M7 over the lower bank to the
+# bottom ports, about 165 um. Each gets one repeater in the row channel
+# right under its pin, so that the bank drives only the few microns to it
+# and the repeater drives the route (the bank driving 170 um of M7 had
+# 0.54 ns of slew at sign-off, run record 11). They go in before the first
+# repair, and later repairs keep them and leave both halves of each route
+# alone: the placement's estimate takes the mean wire, nearly three times
+# M7's resistance, and a first repair had put over 3,000 buffers on these
+# routes into the strips, where they overflowed. These routes are judged at
+# global route.
 
 set block [ord::get_db_block]
 set lower_top    [[[$block findInst u_bank0] getBBox] yMax]
@@ -36,6 +38,17 @@ foreach bank $channel_repeaters {
         }
         set_dont_touch $buffer
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
+        foreach net [get_nets -of_objects [get_pins -of_objects $buffer]] {
+            set far 1
+            foreach net_pin [get_pins -of_objects $net] {
+                if {[get_full_name $net_pin] eq "$bank/$pin"} {
+                    set far 0
+                }
+            }
+            if {$far} {
+                set_net_routing -layers $channel_route_layers $net
+            }
+        }
         incr repeaters
     }
 }

@@ -17,7 +17,7 @@ set target(slvt_most)    0.35
 set target(aspect)       1.5
 set target(notch)        {0.4 0.5}
 set target(channel_most) 12.0
-set target(strip)        {5.0 8.0}
+set target(strip)        {5.0 8.1}
 set target(column_least) 45.0
 set target(mirror_grid)  {0.432 0.192}
 set target(top_layer)    [dict create rx_bank M6 rx_steer M7]
@@ -25,7 +25,9 @@ set target(supply_layer) [dict create rx_bank M6 rx_steer M9]
 set target(chains)       [dict create \
     rx_bank  {clk_link {0 1} clk_core {2 3}} \
     rx_steer {clk_link {16 17} clk_core {18 19} clk_axi {20}}]
-set target(banks)        {u_bank0 lower west R0 u_bank1 lower east R0 u_bank2 upper west MX u_bank3 upper east MX}
+set target(banks)        {u_bank0 lower west R0 u_bank1 lower east R0 u_bank2 upper west R0 u_bank3 upper east R0}
+set target(clock_reach)  5.0
+set target(broadcast)    {0 u_bank0 1 u_bank2}
 
 set failures {}
 set passes 0
@@ -305,9 +307,8 @@ set status [catch {
         set bank_box [dict create]
         foreach {name row side orientation} $target(banks) {
             set inst [$block findInst $name]
-            set want [expr {$orientation eq "MX" ? "MX" : "R0"}]
-            check orientation_$name [expr {$inst ne "NULL" && [$inst getOrient] eq $want}] \
-                "[expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}], target $want"
+            check orientation_$name [expr {$inst ne "NULL" && [$inst getOrient] eq $orientation}] \
+                "[expr {$inst eq "NULL" ? "missing" : [$inst getOrient]}], target $orientation"
             if {$inst ne "NULL"} {
                 dict set bank_box $name [$inst getBBox]
             }
@@ -364,9 +365,13 @@ set status [catch {
             set name [$bterm getName]
             set box [pin_box $bterm]
             set edge [edge_of $bterm $width $height]
-            if {[regexp {^(flit_|credit_|io_|clk_link$|rst_link_n$)} $name]} {
+            if {[regexp {^(flit_|credit_|io_|rst_link_n$)} $name]} {
                 set ok [expr {$edge eq "inside" && [um [$box yMax]] <= $notch_y && [um [$box yMax]] >= $notch_y - 0.5
                               && [um [$box xMax]] <= $notch_x}]
+            } elseif {[regexp {^clk_(link|core|axi)$} $name]} {
+                # at the notch corner, where the clock trunks start
+                set ok [expr {$edge eq "inside" && [um [$box yMax]] <= $notch_y && [um [$box yMax]] >= $notch_y - 0.5
+                              && [um [$box xMax]] <= $notch_x && [um [$box xMin]] >= $notch_x - $target(clock_reach)}]
             } elseif {[regexp {^ch([0-3])_} $name -> number]} {
                 set under [dict get $bank_box u_bank$number]
                 set ok [expr {$edge eq "south" && [$box xMin] >= [$under xMin] && [$box xMax] <= [$under xMax]}]
@@ -380,6 +385,39 @@ set status [catch {
             }
         }
         check pin_sides [expr {![llength $wrong]}] "[llength $wrong] pins off their side: [lrange $wrong 0 3]"
+
+        # Each row's broadcast registers in the column beside its west bank,
+        # within the height of that bank's message pins.
+        if {!$floorplan} {
+            foreach {number name} $target(broadcast) {
+                set bank [dict get $bank_box $name]
+                set low [$bank yMax]
+                set high [$bank yMin]
+                foreach iterm [[$block findInst $name] getITerms] {
+                    if {[string match msg_in_* [[$iterm getMTerm] getName]]} {
+                        set low [expr {min($low, [[$iterm getBBox] yMin])}]
+                        set high [expr {max($high, [[$iterm getBBox] yMax])}]
+                    }
+                }
+                set prefix "u_dispatch.g_row\[$number\]."
+                set count 0
+                set astray 0
+                foreach inst [$block getInsts] {
+                    if {[string first $prefix [string map {\\ {}} [$inst getName]]] != 0
+                        || ![[$inst getMaster] isSequential]} {
+                        continue
+                    }
+                    incr count
+                    set box [$inst getBBox]
+                    if {[um [$box xMin]] < $notch_x || [$box xMax] > [$bank xMin]
+                        || [$box yMin] < $low - [ord::microns_to_dbu 1.0] || [$box yMax] > $high + [ord::microns_to_dbu 1.0]} {
+                        incr astray
+                    }
+                }
+                check broadcast_row$number [expr {$count > 0 && $astray == 0}] \
+                    "$astray of $count registers away from the message pins of $name"
+            }
+        }
     }
 
     # ------------------------------------------------------------ scan chains

@@ -114,32 +114,54 @@ lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 set m5_origin [ord::dbu_to_microns $m5_origin]
 set m5_step   [ord::dbu_to_microns $m5_step]
 
-set units   [expr {([llength $io_macros] + 1) / 2}]
-set channel [expr {($notch_x - $core_margin - [llength $io_macros] * $macro_width) / ($units + 1)}]
+# Rows of pairs fill the west part of the hub from the notch's bottom edge
+# down, the last unit holding a single register file.
+set units [expr {([llength $io_macros] + 1) / 2}]
+set per_row [expr {($units + $io_macro_rows - 1) / $io_macro_rows}]
+set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set index 0
 foreach name $io_macros {
     set unit [expr {$index / 2}]
-    set unit_x [expr {$core_margin + ($unit + 1) * $channel + 2 * $unit * $macro_width}]
+    set row  [expr {$unit / $per_row}]
+    set slot [expr {$unit % $per_row}]
+    set in_row [expr {min($per_row, $units - $row * $per_row)}]
+    set channel [expr {($io_macro_span - 2 * $in_row * $macro_width) / ($in_row + 1)}]
+    set unit_x [expr {$core_margin + ($slot + 1) * $channel + 2 * $slot * $macro_width}]
     set phase [expr {($unit_x - $m5_origin) / $m5_step - floor(($unit_x - $m5_origin) / $m5_step)}]
     set shift [expr {$macro_pin_phase - $phase}]
     set unit_x [expr {round(($unit_x + ($shift - round($shift)) * $m5_step) * 1000) / 1000.0}]
     set x [expr {$unit_x + ($index % 2) * $macro_width}]
+    set top [expr {$notch_y - $io_macro_top_gap - $row * ($macro_height + $io_macro_row_gap)}]
+    set y [snap_down [expr {$top - $macro_height}] 0.27]
     set orientation [expr {$index % 2 ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list $x [expr {$core_margin + $io_macro_base}]] \
-        -orientation $orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
     incr index
 }
 
 # ================================================================ pins
 # Link controller side: the notch's bottom edge. The pins end 0.1 um short of
-# the notch's blockage, a wire spacing on every pin layer.
+# the notch's blockage, a wire spacing on every pin layer. The clocks take
+# M7 tracks of their own at the east end, by the notch corner.
+set clock_span [expr {([llength $clock_pins] + 1) * $clock_pin_pitch}]
 place_ports_along [ports_in_order $notch_pins] north [expr {$notch_y - 0.1}] \
-    [expr {$core_margin + 1.0}] [expr {$notch_x - 1.0}] $notch_layers
+    [expr {$core_margin + 1.0}] [expr {$notch_x - 1.0 - $clock_span}] $notch_layers
+set clock_layer [[ord::get_db_tech] findLayer $clock_pin_layer]
+set clock_width [ord::dbu_to_microns [$clock_layer getWidth]]
+set clock_depth [expr {4 * $clock_width}]
+set index 0
+foreach port $clock_pins {
+    incr index
+    set x [on_track $clock_pin_layer x [expr {$notch_x - 1.0 - $index * $clock_pin_pitch}]]
+    place_pin -pin_name $port -layer $clock_pin_layer \
+        -location [list $x [expr {$notch_y - 0.1 - $clock_depth / 2}]] \
+        -pin_size [list $clock_width $clock_depth]
+}
 
 # Channel ports: straight under the bank pin they come from. The lower row's
 # ports take the bank pin's own layer and track. The upper row's take M7,
-# whose route comes down over both rows, each on a track of its own.
+# whose route comes down from the row channel over the lower bank, each on a
+# track of its own.
 set m7 [[ord::get_db_tech] findLayer $upper_ch_layer]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] m7_origin m7_count m7_step
 foreach {name row side orientation} $banks {
@@ -172,8 +194,8 @@ foreach {name row side orientation} $banks {
     }
 }
 
-# Test, clocks and resets of core and axi on the west edge; AXI4-Lite on the
-# east edge at the row channel.
+# Resets of core and axi and the test ports on the west edge under the
+# notch; AXI4-Lite on the east edge at the row channel.
 place_ports_along [ports_in_order $west_pins] west 0 \
     [expr {$core_margin + 2.0}] [expr {$notch_y - 2.0}] $side_layers
 place_ports_along [ports_in_order $east_pins] east $width \

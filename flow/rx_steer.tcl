@@ -24,33 +24,51 @@ set routing_layers  {M2 M7}
 # east end (run record 10).
 
 # Banks: instance, row (lower or upper), side (west or east), orientation.
-# The upper row is mirrored about x so that its message pins face the row
-# channel and the notch corner.
+# Every bank is R0: its message pins lie on the south part of its west and
+# east edges and its channel pins on its south edge, so the upper row's
+# message pins face the column just above the notch corner and its channel
+# pins the row channel.
 set banks {
     u_bank0 lower west R0
     u_bank1 lower east R0
-    u_bank2 upper west MX
-    u_bank3 upper east MX
+    u_bank2 upper west R0
+    u_bank3 upper east R0
 }
 set bank_halo       1.08
 
 # Bank origins on this grid keep the banks' pins on the top's tracks.
 set bank_grid       {0.432 0.192}
 
-# io buffer register files: one row of back-to-back pairs along the bottom
-# of the hub, pins facing the channels between the pairs.
-set io_macro_base   2.16
-set macro_halo      1.08
-set macro_pin_phase 0.38
+# io buffer register files: back-to-back pairs in rows below the notch's
+# bottom edge, under the io ports, pins facing the channels between the
+# pairs. The upper row leaves room under the notch for the port buffers.
+set io_macro_rows      2
+set io_macro_span      146.0
+set io_macro_top_gap   12.0
+set io_macro_row_gap   12.0
+set macro_halo         1.08
+set macro_pin_phase    0.38
 
 # Pins. The notch's bottom edge lies inside the die box, so its pins stand
-# just below the notch.
-set notch_pins      {flit_* clk_link rst_link_n credit_* io_*}
+# just below the notch. The io ports come first from the west, over the
+# register files; the flit ports end at the notch corner, nearest the
+# dispatch and the banks. The clocks stand apart at the east end, where
+# their trunks start.
+set notch_pins      {io_* credit_* rst_link_n flit_*}
 set notch_layers    {M5 M7}
-set west_pins       {clk_core clk_axi rst_core_n rst_axi_n test_mode scan_*}
+set clock_pins      {clk_link clk_core clk_axi}
+set clock_pin_layer M7
+set clock_pin_pitch 1.28
+set west_pins       {rst_core_n rst_axi_n test_mode scan_*}
 set side_layers     {M4 M6}
 set east_pins       {axi_*}
 set upper_ch_layer  M7
+
+# Each row's broadcast registers (u_dispatch.g_row[N]) stand in the column
+# beside their west bank's message inputs, each at the height of its pin, so
+# that only the upper row's broadcast and returns pass the notch corner.
+set broadcast_rows  {0 u_bank0 1 u_bank2}
+set broadcast_fill  0.55
 
 # ================================================================ power grid
 # M8 and M9 carry the supply over the die; M7 takes it down to the banks' M6
@@ -62,8 +80,15 @@ set strap_m5        {-width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3}
 # 1.6 um on M8 and M9 need 1.0 um between them over a long run.
 set strap_m6        {-width 0.288 -spacing 0.096 -pitch 5.4  -offset 3.213}
 set strap_m7        {-width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0}
-set strap_m8        {-width 1.6   -spacing 1.04  -pitch 21.6 -offset 2.0}
-set strap_m9        {-width 1.6   -spacing 1.04  -pitch 21.6 -offset 2.0}
+set strap_m8        {-width 1.6   -spacing 1.04  -pitch 10.8 -offset 2.0}
+set strap_m9        {-width 1.6   -spacing 1.04  -pitch 10.8 -offset 2.0}
+
+# The register files draw their current from M4 bars 0.096 um wide, and with
+# only the core's M5 straps (5.4 um apart) over them the last sign-off read
+# 3.25% of drop at their middle, against about 0.3% in the rows beside
+# them. Wide M5 straps 2.16 um apart over each register file, with long
+# cuts to every bar, keep any point of a bar within about 1 um of a via.
+set strap_io_m5     {-width 0.312 -spacing 0.768 -pitch 2.16 -offset 0.5}
 
 # ================================================================ scan
 # The top's own chains; chains 0 to 15 pass through the banks in the RTL.
@@ -72,6 +97,12 @@ set scan_async_inputs {}
 
 # ================================================================ placement
 set place_density   0.60
+
+# The column under the notch corner takes the flit ports' wires from the
+# hub and both rows' broadcast wires, and the dispatch that the placement
+# pulls into it left 111 gcell edges over after the repairs on global routes
+# (run 4 of run record 13). Cells there are held to a lower density.
+set corner_density  35
 
 # The timing-driven placement's own repairs took the top's long wires at the
 # mean wire's resistance and put 49,860 buffers in, among them on the
@@ -86,8 +117,41 @@ set place_timing_driven 0
 set cts_max_skew    30.0
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
+
+# The tree's leaves are priced on M3, where most of them are routed. Priced
+# on M5 (the common setting), the registers lay 56 to 83 ps apart on the
+# global routes against 11 to 20 ps in the tree builder's own estimate.
+set cts_leaf_layer  M3
 set hold_margin     10.0
 set macro_clock_spread 50.0
+
+# Trunks. All three clocks enter at the notch corner. Each bank column's
+# clock pins (lower and upper bank, 75 um either side of the row channel)
+# hang on one tap in the row channel, and a trunk of strong buffers along
+# the channel reaches the taps from the port. The trunk's nets keep to M6 and
+# M7, over the banks' own layers.
+set clock_trunks    {clk_link clk_core}
+set trunk_tap       BUFx16f_ASAP7_75t_L
+set trunk_root      BUFx24_ASAP7_75t_L
+set trunk_layers    M6-M7
+
+# Each tap is delayed on global routes until its banks' pins lead the
+# registers' mean by the banks' own insertion delay (the views' longest
+# clock path at the slow corner).
+set bank_insertion  {clk_link 172 clk_core 258}
+set trunk_delay     BUFx4_ASAP7_75t_L
+set trunk_step      10.0
+
+# clk_axi's tree waits at its root for clk_core's registers.
+set aligned_clocks  {clk_axi clk_core}
+set align_buffer    BUFx4_ASAP7_75t_L
+set align_step      20.0
+
+# Insertion delay targets at the top's registers (ps, slow corner): the
+# tap's way to the bank pins and the bank's own tree (its view's longest
+# clock path). Every port's hold check pays the derates on this latency
+# (5% of it), so it is kept as short as the banks allow.
+set insertion_target {clk_link 340 clk_core 440 clk_axi 440}
 
 # ================================================================ routing
 # Share of each layer's tracks that global routing leaves to the detailed
@@ -101,9 +165,13 @@ set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.0}
 # 54 stayed there with no edge short of tracks (run record 10).
 set grt_reserve_edges 60
 
-# Upper row channel routes: one repeater each in the row channel
+# Upper row channel routes: one repeater each in the row channel, and the
+# route from it to the bottom port on M7 alone. Left free, the routes of the
+# repeaters beside the gap between the lower banks went down the gap on M3
+# and M5, where 76 gcell edges overflowed.
 set channel_repeaters    {u_bank2 u_bank3}
 set channel_repeater     BUFx12f_ASAP7_75t_L
+set channel_route_layers M7
 
 # Setup repair waits for the global routes. Before them it took the channel
 # routes, which only M7 can carry, at the mean wire's resistance and put
