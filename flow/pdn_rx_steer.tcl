@@ -38,7 +38,7 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # ================================================================ io buffer
 define_pdn_grid -name io_macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-    -halo [lrepeat 4 $macro_halo]
+    -halo [lrepeat 4 $io_grid_halo]
 add_pdn_stripe -grid io_macros -layer M5 {*}$strap_io_m5
 add_pdn_connect -grid io_macros -layers {M4 M5}
 add_pdn_connect -grid io_macros -layers {M5 M6}

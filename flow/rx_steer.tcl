@@ -90,6 +90,12 @@ set strap_m9        {-width 1.6   -spacing 1.04  -pitch 10.8 -offset 2.0}
 # cuts to every bar, keep any point of a bar within about 1 um of a via.
 set strap_io_m5     {-width 0.312 -spacing 0.768 -pitch 2.16 -offset 0.5}
 
+# The register files' grid has no halo of its own. With the cell halo there
+# the core's M5 straps stopped 1.08 um short of each register file, and the
+# rails of the row beside it had no via up along the whole pair (PDN-0257);
+# their cells read 15.3 mV of drop on VSS.
+set io_grid_halo    0.0
+
 # ================================================================ scan
 # The top's own chains; chains 0 to 15 pass through the banks in the RTL.
 set scan_chains     {clk_link {16 17} clk_core {18 19} clk_axi {20}}
