@@ -262,8 +262,8 @@ The pictures (``doc/images/rx_steer_placed.png``, the floorplan, and
 ``make top-check`` holds the placed top to the floorplan targets, now with
 R0 banks, the clock ports at the notch corner (within 5 um of it) and each
 row's broadcast registers within the height of its west bank's message
-pins. On the placement of run 3 it passed all 32 targets. A copy of that
-DEF with ``u_bank2`` turned to MX failed it, as it must:
+pins. On the placements of runs 3 and 9 it passed all 32 targets. A copy
+of either DEF with ``u_bank2`` turned to MX failed it, as it must:
 
 ::
 
