@@ -293,3 +293,11 @@ of either DEF with ``u_bank2`` turned to MX failed it, as it must:
   is unconfirmed (section 3).
 * The overflow after the repair varies widely between runs (section 4);
   run 9 passes with 25 edges to spare.
+* The bank's message band has since grown from y 1.5 .. 56.8 um to
+  y 1.5 .. 74.1 um, and its channel pins are now interleaved. The flow of
+  this commit, run on an abstract of that bank's tree stage outside the
+  build (run 10), left 116 edges over at the first global route and 2,088
+  after the repair, nearly all in the column between the lower row's
+  broadcast registers (now up to y 82 um) and the notch corner, with 10,663
+  + 5,019 hold buffers and clk_core's registers at 505 ps. The column's use
+  needs another look before the top follows that band.
