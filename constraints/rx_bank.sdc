@@ -69,11 +69,13 @@ source /opt/signoff/sdc.tcl
 # ================================================================ budgets
 # Derived in the budget notes of the floorplan. The bank is placed four times
 # under one set of budgets, so each port takes its worst placement.
-set msg_arrival     290.0
-set msg_pass        160.0
-set return_arrival  110.0
-set return_pass     160.0
-set channel_delay   565.0
+set msg_link_arrival 380.0
+set msg_link_pass    250.0
+set msg_core_arrival 290.0
+set msg_core_pass    160.0
+set return_arrival   110.0
+set return_pass      250.0
+set channel_delay    450.0
 
 # The broadcast and the returns cross the bank without a register, so their
 # outputs are due at the arrival plus the pass-through budget, counted from
@@ -84,8 +86,9 @@ set channel_delay   565.0
 proc due_delay {period uncertainty due} {
     return [expr {$period - $uncertainty - $due}]
 }
-set msg_due    [expr {$msg_arrival + $msg_pass}]
-set return_due [expr {$return_arrival + $return_pass}]
+set msg_link_due [expr {$msg_link_arrival + $msg_link_pass}]
+set msg_core_due [expr {$msg_core_arrival + $msg_core_pass}]
+set return_due   [expr {$return_arrival + $return_pass}]
 
 # The broadcast and the returns come from a register of the top or of the
 # next bank through an output buffer, 47 ps at the fast corner at the least,
@@ -99,9 +102,9 @@ set link [at_mean_arrival clk_link]
 # broadcast, link fields
 set msg_link     [get_ports {msg_in_hdr_* msg_in_chunk_* msg_in_quiet}]
 set msg_link_out [get_ports {msg_out_hdr_* msg_out_chunk_* msg_out_quiet}]
-set_input_delay  {*}$link -max $msg_arrival $msg_link
+set_input_delay  {*}$link -max $msg_link_arrival $msg_link
 set_input_delay  {*}$link -min $early_arrival $msg_link
-set_output_delay {*}$link -max [due_delay $link_period $link_uncertainty $msg_due] $msg_link_out
+set_output_delay {*}$link -max [due_delay $link_period $link_uncertainty $msg_link_due] $msg_link_out
 set_output_delay {*}$link -min 0.0          $msg_link_out
 
 # returns, link fields
@@ -126,9 +129,9 @@ set core [at_mean_arrival clk_core]
 # broadcast, io ordering fields
 set msg_core     [get_ports msg_in_io_*]
 set msg_core_out [get_ports msg_out_io_*]
-set_input_delay  {*}$core -max $msg_arrival $msg_core
+set_input_delay  {*}$core -max $msg_core_arrival $msg_core
 set_input_delay  {*}$core -min $early_arrival $msg_core
-set_output_delay {*}$core -max [due_delay $core_period $core_uncertainty $msg_due] $msg_core_out
+set_output_delay {*}$core -max [due_delay $core_period $core_uncertainty $msg_core_due] $msg_core_out
 set_output_delay {*}$core -min 0.0          $msg_core_out
 
 # returns, core fields
@@ -141,8 +144,8 @@ set_output_delay {*}$core -min 0.0              $order_out
 
 # channel port
 set channel_out [get_ports ch_* -filter "direction == output"]
-# The upper row's channel outputs drive about 170 um of M7 to their
-# repeaters in the row channel, 30 fF at the top (run record 10).
+# The upper row's channel outputs drive about 165 um of M7 straight down over
+# the lower bank to the port buffers, about 25 fF at the top.
 set_load 30.0 $channel_out
 set_input_delay  {*}$core -max $channel_delay [get_ports ch_ready]
 set_input_delay  {*}$core -min 0.0            [get_ports ch_ready]

@@ -33,8 +33,11 @@ Segment                                    Cells and wire                      D
 top register to west bank ``msg_in``       DFFHQNx2, BUFx8, 100 um M5          122
 west bank pass-through                     BUFx8, 132 um M6, BUFx4             117
 bank register to bank ``ch_*`` pin         DFFHQNx2, BUFx4                     99
-upper row ``ch_*`` pin to bottom port      BUFx4, 172 um M7, BUFx8, 172 um M7,
-                                           BUFx4 into 4 fF                     226
+upper row ``ch_*`` pin to bottom port,     BUFx4, 172 um M7, BUFx8, 172 um M7,
+first floorplan (upper row mirrored)       BUFx4 into 4 fF                     226
+upper row ``ch_*`` pin to bottom port      BUFx4, 165 um M7, BUFx4 into 4 fF   116
+(all banks R0)                             (the first floorplan's chain less
+                                           its middle stage)
 east bank register to west ``ret_in``      DFFHQNx2, BUFx4                     99
 west bank return pass-through              BUFx8, 132 um M6, BUFx4             112
 west ``ret_out`` to top register           30 um M5, BUFx4, setup              45
@@ -54,17 +57,20 @@ pass-through. All other port delays have a minimum of 0 ps.
 ======================== ========= ========== =============================================
 Port or path             Clock     Budget     Derivation
 ======================== ========= ========== =============================================
-``msg_in_*`` (input)     link,     290 ps     122 + 160 ps at the east bank, rounded up
-                         core                 (section 1.4)
-``msg_out_*`` (output)   link,     due at     290 ps arrival and 160 ps across the bank
-                         core      450 ps     (section 1.4)
+``msg_in_*`` (input)     link      380 ps     122 + 250 ps at the east bank, rounded up
+                                              (section 1.4)
+``msg_in_io_*`` (input)  core      290 ps     122 + 160 ps at the east bank, rounded up
+``msg_out_*`` (output)   link      due at     380 ps arrival and 250 ps across the bank
+                                   630 ps     (section 1.4)
+``msg_out_io_*``         core      due at     290 ps arrival and 160 ps across the bank
+(output)                           450 ps
 ``ret_in_*`` (input)     link,     110 ps     99 ps from the east bank's register
                          core
-``ret_out_*`` (output)   link,     due at     110 ps arrival and 160 ps across the bank
-                         core      270 ps     (section 1.4); the top register needs 60 ps
+``ret_out_*`` (output)   link,     due at     110 ps arrival and 250 ps across the bank
+                         core      360 ps     (section 1.4); the top register needs 60 ps
                                               after the west bank's pin
-``ch_*`` (output),       core      565 ps     the top's 335 ps and 230 ps of route from
-``ch_ready`` (input)                          the upper row's pins (226 ps timed)
+``ch_*`` (output),       core      450 ps     the top's 335 ps and 115 ps of route from
+``ch_ready`` (input)                          the upper row's south pins (116 ps)
 ``scan_*``               link,     20% of     the top's shift budget (1.0 ns at 5 ns)
                          core      period
 ``cfg_inj_*``            none      one core   asynchronous, through a toggle synchronizer
@@ -76,14 +82,14 @@ Port or path             Clock     Budget     Derivation
                                    period     (section 1.3)
 ======================== ========= ========== =============================================
 
-The channel budget leaves the bank 740.74 - 565 - 22.3 = 153 ps from its
-clock edge to its ``ch_*`` pins, which a register and an output buffer take
-(99 ps). A path from ``ch_ready`` through logic into a register does not fit,
-so ``ch_ready`` drives the enables of the output registers' clock gates and a
-few valid registers. Through clock-gate enables it misses as well once the
-tree is built: each gate sees the clock about 90 ps ahead of its registers
-and needs 35 to 70 ps of enable setup, and the routed bank misses by about
-80 ps (run record 10).
+The channel budget leaves the bank 740.74 - 450 - 22.3 = 268 ps from its
+clock edge to its ``ch_*`` pins, which a register, the registered select
+between the two output registers and an output buffer take. The first
+floorplan mirrored the upper row, whose channel pins then faced away from the
+bottom edge, and left 153 ps: ``ch_ready`` could reach neither a data
+register nor a clock-gate enable in time, and the routed bank missed by about
+80 ps (run record 10). All banks are now placed R0, and ``ch_ready`` reaches
+only the valid bits, the select and the delivered counts.
 
 1.3 Resets
 ----------
@@ -156,15 +162,23 @@ tree's layout took 116 ps of chain, the AO22 included, and 38 ps of derate,
 and even the fastest chain of the table with the AO22 and the derate of
 clk_core comes to 91 + 35 + 25 = 151 ps.
 
-Both budgets are therefore 160 ps. The returns' output is due at
-110 + 160 = 270 ps after the mean clock arrival. The broadcast reaches the
-east bank at 122 + 160 = 282 ps, so its arrival budget is 290 ps and its
-output is due at 450 ps.
+Both budgets were therefore set to 160 ps in the first floorplan. In the
+revised bank the side pins fill the south half of the west and east edges,
+and the chunk words, the largest group, stand above the register file
+columns' lower ends, where repeaters find room only in the channels. Their
+pass-through took up to 320 ps at global route (run record 12). The link
+fields have a 1 ns period and the east bank captures them with more than
+half of it to spare, so the link broadcast and both return groups get
+250 ps, and only the io fields of the broadcast, on clk_core, keep 160 ps.
+They and the returns stand lowest on the edge, next to the logic band. The
+link broadcast reaches the east bank at 122 + 250 = 372 ps (budget 380 ps,
+due at 630 ps), the io fields at 122 + 160 = 282 ps (budget 290 ps, due at
+450 ps), and the returns are due at 110 + 250 = 360 ps.
 
 The top keeps its budgets. The east bank's returns reach the top register at
-99 + 160 + 60 = 319 ps and the broadcast reaches the east bank's capture
-registers by about 320 ps, well inside the 718 ps that clk_core leaves
-after its uncertainty, and no port budget of the top changes. A route on the lower
+99 + 250 + 60 = 409 ps, inside the 718 ps that clk_core leaves after its
+uncertainty, and the io fields reach the east bank's capture registers by
+about 290 ps, so no port budget of the top changes. A route on the lower
 layers misses both pass-through budgets: with the platform's mean wire
 (32 ohm/um) the chain alone takes 149 ps. The placement estimate uses that
 mean, so the pass-through is judged at global route, where the nets have

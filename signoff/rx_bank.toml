@@ -80,8 +80,8 @@ load_ff   = 3.0
 
 [[timing.port]]
 name      = "ch_*"
-input_ns  = [0.0, 0.565]
-output_ns = [0.0, 0.565]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3.0
 
