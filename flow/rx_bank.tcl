@@ -47,8 +47,10 @@ set macro_columns {
 # in proportion to their pitches and never on an M6 strap's track. Above the
 # logic band they take M6 alone, which crosses the register files. The
 # east edge repeats the west edge pin by pin, so msg_out and ret_in line up
-# with msg_in and ret_out of the neighbouring bank.
-set west_pins       {msg_in_* ret_out_*}
+# with msg_in and ret_out of the neighbouring bank. The io fields and the
+# returns, on clk_core, stand lowest, next to the logic that reads them; the
+# chunk words, on clk_link, take the M6 band over the register files.
+set west_pins       {msg_in_io_* ret_out_* msg_in_hdr_* msg_in_quiet msg_in_chunk_*}
 set west_segments   {{1.536 47.040 {M4 M6}} {47.042 74.112 M6}}
 
 # South: bit i of both beats of the chunk bus side by side, since both
