@@ -91,35 +91,82 @@ PY
     grep -q "FAIL  macro_orientation" build/flow/rx_bank/logs/check.log
 }
 
+# The floorplan check must fail on a top whose upper-west bank is mirrored.
+bad_top_floorplan() {
+    local good=build/flow/rx_steer/3_3_place_detail.def
+    local bad=$logs/bad_bank_orientation.def
+    [[ -f $good ]] || { echo "no placed top DEF"; return 1; }
+    python3 - "$good" "$bad" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+turned, count = re.subn(r"(- u_bank2 rx_bank \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \)) N ;", r"\1 FS ;", text, count=1)
+if count != 1:
+    sys.exit("bank u_bank2 not found placed R0")
+open(sys.argv[2], "w").write(turned)
+PY
+    if make check-rx_steer DEF="$bad" > "$logs/bad_bank_orientation.out" 2>&1; then
+        echo "the check passed a mirrored bank"
+        return 1
+    fi
+    grep -q "^FAIL .*orientation" build/flow/rx_steer/logs/check.log
+}
+
+# Steps in the background one after the other, each counted on its own.
+# Every name is collected by wait_steps.
+chain_background() {
+    local names=() entry
+    for entry in "$@"; do
+        names+=("${entry%%=*}")
+    done
+    echo "== ${names[*]} (in the background, in turn)"
+    ( for entry in "$@"; do
+          local name=${entry%%=*} start=$(date +%s)
+          if eval "${entry#*=}" > "$logs/$name.log" 2>&1; then
+              echo "pass $(( $(date +%s) - start ))" > "$logs/$name.result"
+          else
+              echo "FAIL $(( $(date +%s) - start ))" > "$logs/$name.result"
+          fi
+      done ) &
+    local pid=$!
+    for name in "${names[@]}"; do
+        background+=("$name:$pid")
+    done
+}
+
 # ================================================================ lock and bench
+# The bench, mutants and coverage read only the RTL and the testbench, so
+# they run beside the flow.
 step lock           signoff lock
-step bank_bench     signoff_step signoff/rx_bank.toml  --only lock,design,bench --out build/signoff/ci_bank_bench -j 4
-step top_bench      signoff_step signoff/rx_steer.toml --only lock,design,bench --out build/signoff/ci_top_bench  -j 4
-step_background bank_mutants  signoff_step signoff/rx_bank.toml  --only mutants  --out build/signoff/ci_bank_mutants  -j 3
-step_background top_mutants   signoff_step signoff/rx_steer.toml --only mutants  --out build/signoff/ci_top_mutants   -j 3
+step_background bank_bench    signoff_step signoff/rx_bank.toml  --only lock,design,bench --out build/signoff/ci_bank_bench -j 2
+step_background top_bench     signoff_step signoff/rx_steer.toml --only lock,design,bench --out build/signoff/ci_top_bench  -j 2
+step_background bank_mutants  signoff_step signoff/rx_bank.toml  --only mutants  --out build/signoff/ci_bank_mutants  -j 2
+step_background top_mutants   signoff_step signoff/rx_steer.toml --only mutants  --out build/signoff/ci_top_mutants   -j 2
 step_background bank_coverage signoff_step signoff/rx_bank.toml  --only coverage --out build/signoff/ci_bank_coverage -j 1
 step_background top_coverage  signoff_step signoff/rx_steer.toml --only coverage --out build/signoff/ci_top_coverage  -j 1
 
 # ================================================================ flow
 # Both levels at full size through detailed routing and the ECO stage; the
-# top reads the final bank's views.
+# top reads the final bank's views. The bank's checks run while the top is
+# laid out, and the top's placement checks while it is routed.
 step bank_flow      make THREADS=8 bank-gds bank-views bank-report
+chain_background \
+    "bank_check=make bank-check" \
+    "bad_floorplan=bad_floorplan" \
+    "bank_final=make final-check-rx_bank" \
+    "final_bad=make final-check-bad" \
+    "bank_eq=make bank-eq-final" \
+    "eq_bad=make bank-eq-final-bad" \
+    "bank_early=signoff_step signoff/rx_bank.toml --early build/flow/rx_bank/3_3_place_detail.def --out build/signoff/ci_bank_early -j 2"
+step top_place      make THREADS=8 top-place
+chain_background \
+    "top_check=make top-check" \
+    "bad_top_floorplan=bad_top_floorplan" \
+    "top_early=signoff_step signoff/rx_steer.toml --early build/flow/rx_steer/3_3_place_detail.def --out build/signoff/ci_top_early -j 2"
 step top_flow       make THREADS=8 top-gds top-report
-step bank_check     make bank-check
-step top_check      make top-check
-step bad_floorplan  bad_floorplan
 
 # ================================================================ routed layout
-step bank_final     make final-check-rx_bank
 step top_final      make final-check-rx_steer
-step final_bad      make final-check-bad
-step bank_eq        make bank-eq-final
 step top_eq         make top-eq-final
-step eq_bad         make bank-eq-final-bad
-
-# ================================================================ early sign-off
-step bank_early     signoff_step signoff/rx_bank.toml  --early build/flow/rx_bank/3_3_place_detail.def  --out build/signoff/ci_bank_early -j 4
-step top_early      signoff_step signoff/rx_steer.toml --early build/flow/rx_steer/3_3_place_detail.def --out build/signoff/ci_top_early  -j 4
 
 wait_steps
 
