@@ -3,11 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # ================================================================ floorplan
-# Outline in um, at 63% starting utilization of the synthesized cells and
-# register files (6,180 um2 of the 17,900 um2 core). Width and height are
-# multiples of 0.432 and 0.192 um, so that every copy has its pins on the
-# top's tracks.
-set die_size        {123.120 150.144}
+# Outline in um. At 63% starting utilization of the synthesized cells and
+# register files (6,180 um2 of a 17,900 um2 core, 123.120 x 150.144 um) the
+# bank did not route: three floorplans left 397 to 470 gcell edges over at
+# global route and the detailed router did not converge (run record 12).
+# This outline gives 57.9%. Width and height are multiples of 0.432 and
+# 0.192 um, so that every copy has its pins on the top's tracks.
+set die_size        {129.168 157.440}
 set core_margin     1.08
 set utilization     0.63
 set routing_layers  {M2 M6}
@@ -67,10 +69,13 @@ set north_layers    {M5}
 
 # Clock area pins on M6 near the centre, in the middle channel under the
 # columns and midway between two strap pairs, for the top's M7 to drop onto:
-# name, centre and size in um.
+# name, centre and size in um. The height is a width of M6's width table
+# (0.032, 0.16, 0.288 um...) and the centre is on an M6 track: at 0.256 um
+# the router reported Min Area and Width Table violations on both pins, the
+# only four left on the routed bank (run record 12).
 set clock_pins {
-    clk_link {59.400 74.656} {1.728 0.256}
-    clk_core {63.720 74.656} {1.728 0.256}
+    clk_link {59.400 74.656} {1.728 0.288}
+    clk_core {63.720 74.656} {1.728 0.288}
 }
 
 # ================================================================ power grid
