@@ -142,9 +142,37 @@ set trunk_root      BUFx24_ASAP7_75t_L
 set trunk_layers    M6-M7
 
 # Each tap is delayed on global routes until its banks' pins lead the
-# registers' mean by the banks' own insertion delay (the views' longest
-# clock path at the slow corner).
-set bank_insertion  {clk_link 172 clk_core 258}
+# registers' mean by the banks' own insertion delay: the slow view's
+# longest clock path, at a 20 ps slew at the bank's clock pin. It is read
+# from the view itself, since a figure written here goes stale with every
+# bank layout: left at an earlier bank's 172 and 258 ps when the routed
+# bank's were 150 and 209, the tree stage clocked the banks 50 ps ahead of
+# the registers and hold repair stopped at its limit of 12,935 buffers,
+# most of them in the column under the notch corner.
+proc bank_view_insertion {clock} {
+    foreach file $::env(MACRO_LIB_FILES) {
+        if {[file tail $file] ne "rx_bank_ss.lib"} {
+            continue
+        }
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        set start [string first "pin(\"$clock\")" $text]
+        set path [string first "max_clock_tree_path" $text $start]
+        if {$start < 0 || $path < 0
+            || ![regexp -start $path {cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $text match values]} {
+            error "no longest clock path of $clock in $file"
+        }
+        # index 0, 5, 10, 20, 40, ... ps of input slew
+        return [lindex [split $values ,] 3]
+    }
+    error "no slow view of rx_bank among the macro views"
+}
+set bank_insertion [dict create]
+foreach clock {clk_link clk_core} {
+    dict set bank_insertion $clock [bank_view_insertion $clock]
+}
+puts "bank insertion from its slow view: $bank_insertion"
 set trunk_delay     BUFx4_ASAP7_75t_L
 set trunk_step      10.0
 
