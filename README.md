@@ -17,15 +17,17 @@ block. The partition `rx_bank` is hardened once and placed four times.
 
 ![Routed top level, macros and blockages only: notch (upper left, blocked), hub with the 17 io buffer macros, the column, and the four banks in two rows](doc/images/rx_steer_routed.png)
 
-**The design is not signed off.** Both levels are routed and written to GDS,
-the top with the banks' GDS merged, and the sign-off command has run in full
-on both levels in the modes `func` and `shift` (run record 11). The bank is
-SIGNOFF OPEN, with every check passed but slack. The top is SIGNOFF FAIL
-with 22 checks passed, DRC and routing among them. It misses setup on the
-upper row's channel routes, their slew, and its IR-drop share at the io
-buffer (`signoff/pending`); its structure, crossings and constraint
-findings are mended in its configuration and constraints since, and its
-check of its levels waits for a passing bank.
+**The design is not signed off, and the top level is not routed on the
+current bank.** At commit `9705c87` the bank (57.9% starting utilization,
+129.168 x 157.440 um) goes from synthesis to GDS and its views with no
+router violation; its final report shows setup -34.0 ps at SS on 4 ends
+(pass-through and channel outputs) and hold +8.5 ps. The top level's
+global route on that bank leaves 1,303 gcell edges over the adjusted
+capacity in the column west of the lower-left bank, so the top flow, and
+with it the test command, stops at global route (run record 14). The
+figures in the table below come from earlier layouts (commits named), on
+the previous floorplan; the full sign-off has not been run on the revised
+floorplan.
 
 ## Targets and measured results
 
@@ -44,7 +46,7 @@ commit named, run in stages keyed on content; "sign-off" is the full
 | Cells, all levels | about 258,000 | 252,291 routed (4 x bank + top) | layout metrics, flow of `3881bbd` |
 | SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | flow of `3881bbd` |
 | SLVT share | at most 35% a level | bank 23.6%, top 16.4% | layout metrics, flow of `3881bbd` |
-| Bank starting utilization | 63% | 55.0% of the synthesized area; the outline (132.2 x 159.9 um) is 63% of the placed area, since 63% of the synthesized area did not route (run record 04) | bank floorplan, flow of `1b5dcc3` |
+| Bank starting utilization | 63% | 57.9% of the synthesized area (129.168 x 157.440 um, 20,336 um2 against a goal of 18,650); 63% did not route in three floorplans (run record 12) | bank flow of `9705c87`, run record 14 |
 | Utilization | | bank 65.5%, top 68.2% of its core less the notch (macros included), outline 46.4% | layout metrics, flow of `3881bbd` |
 | Outline | L, 1.5:1 box, notch 40% x 50% | 524.1 x 349.4 um, notch 209.6 x 174.7 um; bank 132.2 x 159.9 um | top floorplan, flow of `3881bbd` |
 | Column, channel, strips | column at least 45 um; channel at most 12 um; strips 5 to 8 um | column 45.25 um, row channel 11.904 um, strips 7.56 and 7.83 um | top floorplan, flow of `3881bbd` |
@@ -87,10 +89,11 @@ Closed:
 - RTL of both levels at full size, and a self-checking testbench of twelve
   runs written from the specification with a transaction-level reference
   model. Mutants and coverage run in CI.
-- Both levels from synthesis to GDS: scan insertion, placement, clock trees,
-  repair, global and detailed routing with no router violation, fill, an ECO
-  stage on the routed database, the bank's views (LEF, Liberty one corner a
-  session, netlist, parasitics) and the GDS merge at the top.
+- The bank from synthesis to GDS on the revised floorplan: scan insertion,
+  placement, clock tree, repair, global and detailed routing with no router
+  violation, fill, an ECO stage on the routed database and its views (LEF,
+  Liberty one corner a session, netlist). The top reached GDS only on the
+  previous floorplan (commit `3881bbd`).
 - The full sign-off command on both levels in both modes, with excerpts in
   run record 11 and every miss in `signoff/pending`.
 - Own scripts: equivalence of the final netlists, scan shift through every
@@ -100,18 +103,17 @@ Closed:
 
 Open:
 
-- Setup at both levels (`signoff/pending`). In the bank, `ch_ready` reaches
-  the clock-gate enables of the channel output registers too late (a 565 ps
-  input budget; three output-stage designs missed, run record 10), and the
-  message pass-through and channel outputs miss their output budgets once
-  extracted. At the top the upper row's channel outputs miss after their M7
-  routes, and the io path's `io_ready` cone.
-- The top's slew at the channel repeaters' inputs (0.544 ns against
-  0.32 ns) and its IR drop at the io buffer (3.25% against its 2% share).
-- The top's levels check, until the bank passes.
-- Flops with an asynchronous reset are in no scan chain, so the top's clk_axi
-  chain is empty.
-- The bank's starting utilization (55.0% against 63%).
+- The top level on the revised floorplan: its global route leaves 1,303
+  edges over in the column west of the lower-left bank (run record 14), so
+  the test command fails at the top's flow on this commit.
+- The bank's setup on the routed layout (-34.0 ps, 4 ends) and its full
+  sign-off on the revised floorplan.
+- The bank's starting utilization (57.9% against 63%) and both die-area
+  goals.
+- Every later closure step of the revision (clock trees, IR drop, closure
+  by class, sign-off at both levels) and the hand-off release: views,
+  latencies and the integration notes' figures are not yet made on the
+  revised layouts.
 - Every row of `signoff/pending`.
 
 ## Using the repository
