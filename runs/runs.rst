@@ -75,4 +75,6 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 10/12     top    global route       -237.4    n/a        6.4      17           n/a    n/a     working tree on d275813
 10/13     top    detailed route     not read  not read   not read 17           173    n/a     working tree on d275813
 10/18     top    ECO (final)        -229.8    -20.0      -3.0     9            0      n/a     3881bbd
+14/1      bank   ECO (final)        -34.0     n/a        8.5      11           0      n/a     de249ef
+14/2      top    global route       -253.6    n/a        n/a      1,303        n/a    n/a     9705c87
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
