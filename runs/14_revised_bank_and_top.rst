@@ -56,5 +56,14 @@ row channel output made its repeater          them in x 200..240,
 ============================================= ==============================
 
 The top stops at global route, so it has no routed layout on this bank.
-The column is the one that run 10 of run record 13 found crowded; its
-cause was not found in this run.
+The column is the one that run 10 of run record 13 found crowded.
+
+The nets named by the congestion markers in that column (x 200 to 280 um,
+y 80 to 160 um), read on the tree stage's database: of 300 names, 212
+exist there (the rest came from the global route stage's repair), and 159
+of those join cells of ``u_dispatch`` to slew buffers that placement
+repair put in. Other modules' nets are single ones. So the crowding comes
+from the steering's broadcast wires through their slew buffers, running
+east and west across the column. Which registers they feed (the lower
+row's broadcast registers beside the message pins, or the upper row's)
+was not read.
