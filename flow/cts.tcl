@@ -98,7 +98,9 @@ if {[dict size $trunk_taps]} {
     set parasitics global_routing
     estimate_parasitics -$parasitics
     dict for {clock taps} $trunk_taps {
-        set target [expr {[mean_register_latency $clock] - [dict get $bank_insertion $clock]}]
+        set insertion [bank_view_insertion $clock]
+        puts "bank insertion of $clock from its slow view: $insertion ps"
+        set target [expr {[mean_register_latency $clock] - $insertion}]
         foreach tap $taps {
             set bank_pins [get_pins -of_objects [get_nets -of_objects [get_pins $tap/Y]] -filter "direction == input"]
             set added 0

@@ -168,11 +168,8 @@ proc bank_view_insertion {clock} {
     }
     error "no slow view of rx_bank among the macro views"
 }
-set bank_insertion [dict create]
-foreach clock {clk_link clk_core} {
-    dict set bank_insertion $clock [bank_view_insertion $clock]
-}
-puts "bank insertion from its slow view: $bank_insertion"
+# Read where the tree stage needs it: the floorplan check loads these
+# settings with no timing views.
 set trunk_delay     BUFx4_ASAP7_75t_L
 set trunk_step      10.0
 
