@@ -48,96 +48,134 @@ proc cell_masters {} {
 # misses gets hold buffers of its own, one for each hold_step between its
 # slack and the margin. The extraction is read once the session of edits
 # has begun, since its start drops the wires' parasitics.
-remove_fillers
-set nets_before  [net_signatures]
-set cells_before [cell_masters]
+#
+# A buffer that a repair puts in has no wires yet and is judged on the
+# placement's estimate: on the bank of de249ef with its clock pins moved,
+# three slew buffers put in here drove 160 to 230 um of routed wire at up to
+# 519 ps of slew. So the repairs go in rounds, each judged on the wires that
+# the round before routed, until a round finds nothing to mend.
 
-global_route -start_incremental
-load_parasitics extracted
-read_constraints
-
-set hold_misses {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1] {
-    lappend hold_misses [list [get_property $path endpoint] [get_property $path slack]]
+proc hold_misses {} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1] {
+        lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    return $misses
 }
-set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]]
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set limit_misses [regexp -all -line {VIOLATED} $limits]
-puts "on extracted wires: $setup_misses setup ends, [llength $hold_misses] hold ends and $limit_misses limits miss"
-
-if {$limit_misses > 0} {
-    repair_design
+proc limit_misses {} {
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all -line {VIOLATED} $limits]
 }
-if {$eco_setup_repair && $setup_misses > 0} {
-    repair_timing -setup
+proc setup_misses {} {
+    return [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]]
 }
 
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_step 12.0
-foreach miss $hold_misses {
-    lassign $miss pin slack
-    set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
-    }
+if {![info exists eco_rounds]} {
+    set eco_rounds 1
 }
+remove_fillers
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set nets_before  [net_signatures]
+    set cells_before [cell_masters]
 
-# Cells that kept their master stay where they are.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    global_route -start_incremental
+    load_parasitics extracted
+    read_constraints
 
-# ================================================================ reroute
-set nets_after [net_signatures]
-set changed 0
-dict for {name pins} $nets_after {
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-        continue
-    }
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        incr added
-    } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
-puts "cells added: $added, resized: $resized"
-puts "nets routed again: $changed"
-
-# A call that stops short goes on from its wires in the next.
-global_route -end_incremental
-for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $build/reports/5_4_eco.drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "router violations after call $call: $violations"
-    if {$violations == 0 || $call == 3} {
+    set hold_misses [hold_misses]
+    set setup_misses [setup_misses]
+    set limit_misses [limit_misses]
+    puts "round $round on extracted wires: $setup_misses setup ends, [llength $hold_misses] hold ends and $limit_misses limits miss"
+    set setup_misses [expr {$eco_setup_repair ? $setup_misses : 0}]
+    if {$round > 1 && $setup_misses + [llength $hold_misses] + $limit_misses == 0} {
+        global_route -end_incremental
         break
     }
-    puts "nets routed again: [open_knots $build/reports/5_4_eco.drc.rpt]"
-}
-if {$violations > 0} {
-    write_def $build/5_4_eco.def
-    error "detailed route left $violations violations"
+
+    if {$limit_misses > 0} {
+        repair_design
+    }
+    # Setup repair may size a driver down under a long wire and shorten
+    # paths that hold checks, so the limits and the hold misses are read
+    # again after it.
+    if {$setup_misses > 0} {
+        repair_timing -setup
+        set limit_misses [limit_misses]
+        puts "round $round after setup repair: $limit_misses limits miss"
+        if {$limit_misses > 0} {
+            repair_design
+        }
+        set hold_misses [hold_misses]
+        puts "round $round after setup repair: [llength $hold_misses] hold ends miss"
+    }
+
+    foreach miss $hold_misses {
+        lassign $miss pin slack
+        set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+        }
+    }
+
+    # Cells that kept their master stay where they are.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # ------------------------------------------------------------ reroute
+    set nets_after [net_signatures]
+    set changed 0
+    dict for {name pins} $nets_after {
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+            continue
+        }
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr added
+        } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    puts "round $round cells added: $added, resized: $resized"
+    puts "round $round nets routed again: $changed"
+
+    # A call that stops short goes on from its wires in the next.
+    global_route -end_incremental
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $build/reports/5_4_eco.drc.rpt -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "round $round router violations after call $call: $violations"
+        if {$violations == 0 || $call == 3} {
+            break
+        }
+        puts "nets routed again: [open_knots $build/reports/5_4_eco.drc.rpt]"
+    }
+    if {$violations > 0} {
+        write_def $build/5_4_eco.def
+        error "detailed route left $violations violations"
+    }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -72,10 +72,13 @@ set north_layers    {M5}
 # name, centre and size in um. The height is a width of M6's width table
 # (0.032, 0.16, 0.288 um...) and the centre is on an M6 track: at 0.256 um
 # the router reported Min Area and Width Table violations on both pins, the
-# only four left on the routed bank (run record 12).
+# only four left on the routed bank (run record 12). The channel between the
+# register-file columns runs from x 58.558 to 70.590 um; at 59.400 the
+# clk_link pin reached 22 nm over the west column's edge, which the
+# floorplan check failed.
 set clock_pins {
-    clk_link {59.400 74.656} {1.728 0.288}
-    clk_core {63.720 74.656} {1.728 0.288}
+    clk_link {61.128 74.656} {1.728 0.288}
+    clk_core {65.448 74.656} {1.728 0.288}
 }
 
 # ================================================================ power grid
@@ -120,7 +123,12 @@ set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05}
 set grt_reserve_edges 60
 
 # ================================================================ ECO
-# Setup repair on the routed bank resized 13,000 cells for the output
-# registers that ch_ready selects and its detailed route did not close
-# (run record 07), so the ECO repairs hold and design rules only.
-set eco_setup_repair 0
+# Setup repair on the routed bank once resized 13,000 cells for the output
+# registers that ch_ready selected, and its detailed route did not close
+# (run record 07). With the output stages ch_ready reaches only the valid,
+# select and count registers, and the routed bank of de249ef missed setup
+# at 4 ends by up to 34.0 ps, so the ECO repairs setup there too.
+set eco_setup_repair 1
+# Rounds of repair and routing: the second judges the first's new buffers
+# on their routed wires.
+set eco_rounds 2
