@@ -67,8 +67,15 @@ set upper_ch_layer  M7
 # Each row's broadcast registers (u_dispatch.g_row[N]) stand in the column
 # beside their west bank's message inputs, each at the height of its pin, so
 # that only the upper row's broadcast and returns pass the notch corner.
+# Both rows' registers take the same word from the dispatch, so each of the
+# 1,420 nets branches between the two bands. Filled at 0.55 the bands were
+# 20 um wide against the banks' halo, every net's tree ran down the same
+# strip, and the placement's and the global route stage's slew buffers stood
+# at their branches, 3,400 of them in x 230 to 250 um, y 100 to 160 um:
+# 1,303 gcell edges over. Filled at 0.30 the bands and the trees spread over
+# the column's width (run record 15).
 set broadcast_rows  {0 u_bank0 1 u_bank2}
-set broadcast_fill  0.55
+set broadcast_fill  0.30
 
 # ================================================================ power grid
 # M8 and M9 carry the supply over the die; M7 takes it down to the banks' M6
