@@ -75,6 +75,9 @@ set hold_step 12.0
 if {![info exists eco_rounds]} {
     set eco_rounds 1
 }
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0.0
+}
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set nets_before  [net_signatures]
@@ -101,7 +104,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # paths that hold checks, so the limits and the hold misses are read
     # again after it.
     if {$setup_misses > 0} {
-        repair_timing -setup
+        repair_timing -setup -setup_margin $eco_setup_margin
         set limit_misses [limit_misses]
         puts "round $round after setup repair: $limit_misses limits miss"
         if {$limit_misses > 0} {

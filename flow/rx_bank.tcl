@@ -132,3 +132,8 @@ set eco_setup_repair 1
 # Rounds of repair and routing: the second judges the first's new buffers
 # on their routed wires.
 set eco_rounds 2
+# The final report, read in a session of its own, found the bank of
+# 04bb195 9.5 ps worse than the ECO's own reading after its last round
+# (+0.2 ps in the ECO, -9.3 ps in the report), so setup repair aims 10 ps
+# above zero.
+set eco_setup_margin 10.0
