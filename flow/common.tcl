@@ -108,6 +108,45 @@ proc read_constraints {} {
     }
 }
 
+# Global routing's share of each layer's tracks (grt_adjustment), and
+# regions where a level keeps global routes off some layers altogether
+# (grt_blocked_gaps: the gaps between the banks of a row and the strip east
+# of the east banks, on the layers named).
+proc set_routing_adjustments {} {
+    global grt_adjustment grt_blocked_gaps grt_gap_margin banks
+    foreach {layer share} $grt_adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    if {![info exists grt_blocked_gaps]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    set rows [dict create]
+    foreach {name row side orientation} $banks {
+        dict set rows $row $side [$block findInst $name]
+    }
+    dict for {row sides} $rows {
+        set west [[dict get $sides west] getBBox]
+        set east [[dict get $sides east] getBBox]
+        set low  [ord::dbu_to_microns [expr {min([$west yMin], [$east yMin])}]]
+        set high [ord::dbu_to_microns [expr {max([$west yMax], [$east yMax])}]]
+        # The regions reach grt_gap_margin into the banks, whose own
+        # obstructions take those layers anyway, so that the gcells that
+        # straddle a bank's edge lose their capacity whole.
+        set margin [expr {[info exists grt_gap_margin] ? $grt_gap_margin : 0.0}]
+        set regions [list \
+            [list [expr {[ord::dbu_to_microns [$west xMax]] - $margin}] $low \
+                  [expr {[ord::dbu_to_microns [$east xMin]] + $margin}] $high] \
+            [list [expr {[ord::dbu_to_microns [$east xMax]] - $margin}] $low $die_x $high]]
+        foreach region $regions {
+            foreach layer $grt_blocked_gaps {
+                set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+            }
+        }
+    }
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

@@ -91,9 +91,7 @@ proc mean_register_latency {clock} {
 # global routes.
 set parasitics placement
 if {[dict size $trunk_taps]} {
-    foreach {layer share} $grt_adjustment {
-        set_global_routing_layer_adjustment $layer $share
-    }
+    set_routing_adjustments
     global_route -allow_congestion
     set parasitics global_routing
     estimate_parasitics -$parasitics

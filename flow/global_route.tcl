@@ -8,9 +8,7 @@ source flow/common.tcl
 open_stage 4_1_cts
 
 file mkdir $build/reports
-foreach {layer share} $grt_adjustment {
-    set_global_routing_layer_adjustment $layer $share
-}
+set_routing_adjustments
 
 global_route -allow_congestion -verbose \
     -congestion_report_file $build/reports/5_1_grt.congestion.rpt

@@ -202,6 +202,16 @@ set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.0}
 # channel opens into the column beside the west banks' message pins: 28 to
 # 54 stayed there with no edge short of tracks (run record 10).
 set grt_reserve_edges 60
+# The gap between the banks of a row (1.3 um) and the strip east of the east
+# banks hold no vertical route: global routing sent 45 to 57 of the upper
+# row's channel routes down them on M3 and M5, which the detailed router
+# could not fit and stacked on one M7 track (run record 15).
+set grt_blocked_gaps {M3 M5}
+# With the regions ending at the banks' edges, the gcells (0.57 um) that
+# straddle them kept part of their capacity and 31 routes still went down
+# the gaps; two gcells into the banks, whose obstructions take M3 and M5
+# anyway, close them.
+set grt_gap_margin 1.14
 
 # Upper row channel routes: one repeater each in the row channel, and the
 # route from it to the bottom port on M7 alone. Left free, the routes of the
