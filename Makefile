@@ -155,8 +155,12 @@ endef
 .PHONY: FORCE
 
 # ================================================================ synthesis
+# The views of built blocks (the bank's slow view at the top) count by
+# their content: named only, the top kept a netlist synthesized against an
+# older bank view.
 $(BUILD)/%/synth.key: FORCE
 	@flow/signature.sh $@ $(RTL_FILES_$*) tools/synth.tcl tools/tools.mk constraints/$*.sdc \
+	    $(filter $(BUILD)/%,$(MACRO_LIB_FILES_$*)) \
 	    "DONT_USE=$(SYNTH_DONT_USE)" "LIBS=$(LIB_FILES) $(MACRO_LIB_FILES_$*)" \
 	    "BLACKBOXES=$(BLACKBOXES_$*)" "EFFORT=$(SYNTH_EFFORT)"
 
@@ -173,6 +177,7 @@ $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.key
 
 # The top's synthesis times the banks by their slow view.
 $(TOP)/synth/netlist.v: | $(BANK)/rx_bank_ss.lib
+$(TOP)/synth.key: | $(BANK)/rx_bank_ss.lib
 
 # ================================================================ layout stages
 # One explicit pair of rules for each level and stage, since make will not
