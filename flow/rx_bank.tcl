@@ -75,9 +75,14 @@ set north_layers    {M5}
 # only four left on the routed bank (run record 12). The channel between the
 # register-file columns runs from x 58.558 to 70.590 um; at 59.400 the
 # clk_link pin reached 22 nm over the west column's edge, which the
-# floorplan check failed.
+# floorplan check failed. The top's M7 straps, a pair every 10.8 um, must
+# leave M7 above both pins free in the west and the east bank (origins 5.184
+# and 6.048 um past a strap period): with clk_link at 61.128 the east bank's
+# pin lay under a strap pair, the top reached it round the pair, and its
+# clock arrived 214 ps after the upper bank's on the same tap (run record
+# 15). Centred at 68.040 um neither pin meets a strap in either bank.
 set clock_pins {
-    clk_link {61.128 74.656} {1.728 0.288}
+    clk_link {68.040 74.656} {1.728 0.288}
     clk_core {65.448 74.656} {1.728 0.288}
 }
 
