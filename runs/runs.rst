@@ -77,4 +77,9 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 10/18     top    ECO (final)        -229.8    -20.0      -3.0     9            0      n/a     3881bbd
 14/1      bank   ECO (final)        -34.0     n/a        8.5      11           0      n/a     de249ef
 14/2      top    global route       -253.6    n/a        n/a      1,303        n/a    n/a     9705c87
+15/1      bank   ECO (final)        +7.6      0.0        7.7      n/a          0      n/a     23979cc
+15/2      top    ECO (final)        -141.6    -8.8       1.9      18           0      n/a     working build of 06562f9
+15/3      top    global route       n/a       n/a        n/a      864          n/a    n/a     CI clone of 06562f9
+15/4      bank   ECO (final)        +2.0      0.0        8.7      n/a          0      n/a     f2c75aa
+15/5      top    detailed route     n/a       n/a        n/a      16           ~9,000 n/a     f2c75aa
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================

@@ -17,17 +17,18 @@ block. The partition `rx_bank` is hardened once and placed four times.
 
 ![Routed top level, macros and blockages only: notch (upper left, blocked), hub with the 17 io buffer macros, the column, and the four banks in two rows](doc/images/rx_steer_routed.png)
 
-**The design is not signed off, and the top level is not routed on the
-current bank.** At commit `9705c87` the bank (57.9% starting utilization,
+**The design is not signed off.** The bank (57.9% starting utilization,
 129.168 x 157.440 um) goes from synthesis to GDS and its views with no
-router violation; its final report shows setup -34.0 ps at SS on 4 ends
-(pass-through and channel outputs) and hold +8.5 ps. The top level's
-global route on that bank leaves 1,303 gcell edges over the adjusted
-capacity in the column west of the lower-left bank, so the top flow, and
-with it the test command, stops at global route (run record 14). The
-figures in the table below come from earlier layouts (commits named), on
-the previous floorplan; the full sign-off has not been run on the revised
-floorplan.
+router violation; its full sign-off (run on the bank of commit `06562f9`)
+meets setup and hold in both modes at every corner (+14.8 ps and +7.8 ps)
+and passes 23 checks, and fails on reset crossings, IR drop (1.049%
+against 1%), one port without a buffer, the die-area goal and its record
+table (since renewed), all listed in `signoff/pending`. The top level's
+global route now passes on the revised floorplan (16 edges over at commit
+`f2c75aa`), but its detailed route does not converge on that layout, so
+the test command fails at the top's flow on this commit (run record 15).
+The top's full sign-off has not been run on the revised floorplan.
+Figures marked `3881bbd` come from the previous floorplan.
 
 ## Targets and measured results
 
@@ -39,28 +40,28 @@ commit named, run in stages keyed on content; "sign-off" is the full
 |---|---|---|---|
 | Sustained rate | at most 2.0 link cycles per flit | 2.000 | testbench `test=workload`, bank sign-off of `6aff477` |
 | Testbench | every run passes | 12 of 12 at each level's bench check | CI of `6422e12` |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.7% | bank sign-off of `6aff477`, top sign-off of `3881bbd` |
-| Mutants, bank | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bank sign-off of `6aff477` |
+| Coverage | 90% of lines and branches | bank 100% and 99.3%, top 99.6% and 98.7% | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
+| Mutants, bank | 26 of 30 and 14 of 20 | 90% and 90% of the mutants caught | bank sign-off of `06562f9` |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top sign-off of `3881bbd` |
 | Cells, bank | about 55,000 | 32,942 synthesized, 46,073 routed | bank sign-off of `6aff477`; layout metrics, flow of `3881bbd` |
 | Cells, all levels | about 258,000 | 252,291 routed (4 x bank + top) | layout metrics, flow of `3881bbd` |
 | SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | flow of `3881bbd` |
 | SLVT share | at most 35% a level | bank 23.6%, top 16.4% | layout metrics, flow of `3881bbd` |
-| Bank starting utilization | 63% | 57.9% of the synthesized area (129.168 x 157.440 um, 20,336 um2 against a goal of 18,650); 63% did not route in three floorplans (run record 12) | bank flow of `9705c87`, run record 14 |
+| Bank starting utilization | 63% | 57.9% of the synthesized area (129.168 x 157.440 um, 20,336 um2 against a goal of 18,650); 63% did not route in three floorplans (run record 12) | bank sign-off of `06562f9` |
 | Utilization | | bank 65.5%, top 68.2% of its core less the notch (macros included), outline 46.4% | layout metrics, flow of `3881bbd` |
 | Outline | L, 1.5:1 box, notch 40% x 50% | 524.1 x 349.4 um, notch 209.6 x 174.7 um; bank 132.2 x 159.9 um | top floorplan, flow of `3881bbd` |
 | Column, channel, strips | column at least 45 um; channel at most 12 um; strips 5 to 8 um | column 45.25 um, row channel 11.904 um, strips 7.56 and 7.83 um | top floorplan, flow of `3881bbd` |
-| Setup, bank | met at SS in every mode | -169.8 ps (29 ends, `ch_ready` into clock-gate enables); output setup -62.6 ps | bank sign-off of `6aff477` |
-| Hold, bank | met | +0.96 ps | bank sign-off of `6aff477` |
+| Setup, bank | met at SS in every mode | +14.8 ps func, +42.2 ps shift (SS); +2.0 ps in the flow report after the clock pin moved | bank sign-off of `06562f9`; flow of `f2c75aa` |
+| Hold, bank | met | +7.8 ps (FF, both modes); +8.7 ps in the flow report after the clock pin moved | bank sign-off of `06562f9`; flow of `f2c75aa` |
 | Setup, top | met at SS in every mode | -240.8 ps (63 ends, the upper row's channel inputs); output setup -161.7 ps (743 ends, its channel outputs) | top sign-off of `3881bbd` |
 | Hold, top | met | -2.2 ps at FF (1 end) | same |
 | Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
 | Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
-| Routing | no router violation | bank 0, top 0 | flow of `3881bbd` |
+| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 on the layout of `06562f9` (working build, with a top netlist of an older bank view), not converged on that of `f2c75aa` (about 9,000 after the first call) | run record 15 |
 | Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `3881bbd` |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
 | Port skew | within the clocks' limits | bank clk_core 8.4 ps, clk_link 4.0 ps; top clk_core 15.8 ps, clk_link 8.6 ps, clk_axi 1.1 ps (all at SS) | bank sign-off of `6aff477`, top sign-off of `3881bbd` |
-| Static IR drop | 1% bank, 2% top | bank VDD 0.93%, VSS 0.89%; top VDD 3.25%, VSS 3.02% (at the io buffer's register files) | bank sign-off of `6aff477`, top sign-off of `3881bbd` |
+| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file, `06562f9`); top VDD 3.25%, VSS 3.02% (at the io buffer's register files, `3881bbd`) | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
 | Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | `make bank-eq-final top-eq-final`, flow of `3881bbd` |
 | Scan chains | every chain shifts | bank 4 chains (10,732 flops) and top 21 chains (the banks' 16 shifted whole through the top) shift; the top's clk_axi chain is empty | `make scan-sim`, final netlists of `3881bbd` |
 | Reset, four states | no control output unknown | 0 misses, RTL and synthesized netlists, each domain's reset alone too | `make reset-sim`, `3881bbd` |
@@ -91,11 +92,15 @@ Closed:
   model. Mutants and coverage run in CI.
 - The bank from synthesis to GDS on the revised floorplan: scan insertion,
   placement, clock tree, repair, global and detailed routing with no router
-  violation, fill, an ECO stage on the routed database and its views (LEF,
-  Liberty one corner a session, netlist). The top reached GDS only on the
-  previous floorplan (commit `3881bbd`).
-- The full sign-off command on both levels in both modes, with excerpts in
-  run record 11 and every miss in `signoff/pending`.
+  violation, fill, an ECO stage on the routed database that repairs setup,
+  hold and limits in two rounds, and its views (LEF, Liberty one corner a
+  session, netlist). Its full sign-off (bank of `06562f9`) meets setup and
+  hold in both modes and passes 23 checks.
+- The top's global route on the revised floorplan: 16 gcell edges over the
+  adjusted capacity at commit `f2c75aa` (was 1,303 at `9705c87`), from the
+  wider broadcast bands, the upper row's channel ports spread over the free
+  M7 tracks, global routes kept out of the gaps between banks and the
+  bank's clock pins clear of the top's M7 straps (run record 15).
 - Own scripts: equivalence of the final netlists, scan shift through every
   chain, four-state reset simulation, latencies on the routed netlists, flat
   timing across the hierarchy, layout metrics, and the routed-layout checks
@@ -103,17 +108,22 @@ Closed:
 
 Open:
 
-- The top level on the revised floorplan: its global route leaves 1,303
-  edges over in the column west of the lower-left bank (run record 14), so
-  the test command fails at the top's flow on this commit.
-- The bank's setup on the routed layout (-34.0 ps, 4 ends) and its full
-  sign-off on the revised floorplan.
+- The top's detailed route on the layout of `f2c75aa` does not converge:
+  the router stood near 9,000 violations after its first call's later
+  iterations, nearly all M7 shorts between upper-row channel routes along
+  whole tracks over the lower banks (run record 15). So the test command
+  fails at the top's flow on this commit. The layout of `06562f9`, whose
+  top netlist came from an older bank view, routed with none.
+- The bank's full sign-off fails on reset crossings (630, through the test
+  multiplexers that synthesis merged into complex gates), IR drop (1.049%
+  against 1%), one unbuffered port and the die-area goal; the bank of
+  `f2c75aa` (clock pin moved) has had only the flow's report.
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals.
-- Every later closure step of the revision (clock trees, IR drop, closure
-  by class, sign-off at both levels) and the hand-off release: views,
-  latencies and the integration notes' figures are not yet made on the
-  revised layouts.
+- The top's timing (setup -141.6 ps at SS in the flow report of `06562f9`),
+  its sign-off on the revised floorplan, clock trees, IR drop, closure by
+  class and the hand-off release: views, latencies and the integration
+  notes' figures are not yet made on the revised layouts.
 - Every row of `signoff/pending`.
 
 ## Using the repository
