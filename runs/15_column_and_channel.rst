@@ -162,14 +162,16 @@ hold buffers at the tree stage    12,460
 top global route                  16 edges over the adjusted capacity
 ================================= ===========================================
 
-The detailed route of that layout did not converge: 53,137 violations
-after the first iteration, 18,304 after the third and 9,096 after the
-eighth, nearly all M7 shorts between two upper-row channel routes along a
-whole track over ``u_bank0`` (945 reports on the track at x 256.45 um and
-on the one at 377.92 um, 315 on each of several others). Only 9 channel
-routes left M7 at global route, all in the die's last gcell column east of
-``u_bank1``. The cause was not found in this session; the detailed route
-was still running when this record was written.
+The detailed route of that layout did not close: its three calls left
+2,464, 1,871 and 1,106 violations, and the stage failed. In the first
+call's third iteration (18,304 violations) nearly all were M7 shorts
+between two upper-row channel routes along a whole track over ``u_bank0``
+(945 reports on the track at x 256.45 um and on the one at 377.92 um, 315
+on each of several others). Only 9 channel routes left M7 at global route,
+all in the die's last gcell column east of ``u_bank1``. The cause was not
+found in this session. The layout of the working build of ``06562f9``
+(same settings but for the bank's clock pin, and a top netlist of an
+older bank view) routed with none in two calls.
 
 7 Bank sign-off
 ===============

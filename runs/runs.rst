@@ -81,5 +81,5 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 15/2      top    ECO (final)        -141.6    -8.8       1.9      18           0      n/a     working build of 06562f9
 15/3      top    global route       n/a       n/a        n/a      864          n/a    n/a     CI clone of 06562f9
 15/4      bank   ECO (final)        +2.0      0.0        8.7      n/a          0      n/a     f2c75aa
-15/5      top    detailed route     n/a       n/a        n/a      16           ~9,000 n/a     f2c75aa
+15/5      top    detailed route     n/a       n/a        n/a      16           1,106  n/a     f2c75aa
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================

@@ -57,7 +57,7 @@ commit named, run in stages keyed on content; "sign-off" is the full
 | Hold, top | met | -2.2 ps at FF (1 end) | same |
 | Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
 | Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
-| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 on the layout of `06562f9` (working build, with a top netlist of an older bank view), not converged on that of `f2c75aa` (about 9,000 after the first call) | run record 15 |
+| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 on the layout of `06562f9` (working build, with a top netlist of an older bank view), 1,106 left on that of `f2c75aa` after three calls (2,464 and 1,871 after the first two) | run record 15 |
 | Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `3881bbd` |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
 | Port skew | within the clocks' limits | bank clk_core 8.4 ps, clk_link 4.0 ps; top clk_core 15.8 ps, clk_link 8.6 ps, clk_axi 1.1 ps (all at SS) | bank sign-off of `6aff477`, top sign-off of `3881bbd` |
@@ -108,10 +108,10 @@ Closed:
 
 Open:
 
-- The top's detailed route on the layout of `f2c75aa` does not converge:
-  the router stood near 9,000 violations after its first call's later
-  iterations, nearly all M7 shorts between upper-row channel routes along
-  whole tracks over the lower banks (run record 15). So the test command
+- The top's detailed route on the layout of `f2c75aa` does not close: the
+  router left 2,464, 1,871 and 1,106 violations after its three calls,
+  most of them M7 shorts between upper-row channel routes along whole
+  tracks over the lower banks (run record 15). So the test command
   fails at the top's flow on this commit. The layout of `06562f9`, whose
   top netlist came from an older bank view, routed with none.
 - The bank's full sign-off fails on reset crossings (630, through the test
