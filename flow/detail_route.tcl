@@ -12,13 +12,17 @@ file mkdir $build/reports
 # Without a time limit the router stops after its first round, with the
 # bank's last violations at the register files' pins; with one it makes new
 # starts while they gain. A knot that stays through a call is opened by
-# routing every net around it again (run record 10).
+# routing every net around it again (run record 10). On the top of
+# f2c75aa three calls left 2,464, 1,871 and 1,106 violations, each call
+# taking 25 to 40% of them away, so up to five calls are made (run record
+# 15).
 set report $build/reports/5_2_route.drc.rpt
-for {set call 1} {$call <= 3} {incr call} {
+set route_calls 5
+for {set call 1} {$call <= $route_calls} {incr call} {
     detailed_route -output_drc $report -verbose 1 -droute_time_limit 900
     set violations [detailed_route_num_drvs]
     puts "router violations after call $call: $violations"
-    if {$violations == 0 || $call == 3} {
+    if {$violations == 0 || $call == $route_calls} {
         break
     }
     puts "nets routed again: [open_knots $report]"

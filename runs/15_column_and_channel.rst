@@ -214,3 +214,13 @@ case analysis cuts; not done.
 
 The slack row was removed and the record table renewed
 (``--record --only size,placement,routing,slack,exceptions,electrical,record``).
+
+8 Five router calls
+===================
+
+Each of the three calls on the top of ``f2c75aa`` took 25 to 40% of the
+violations away (2,464, 1,871, 1,106), so the detailed route stage now
+makes up to five calls. That run was started from the global route of
+``f2c75aa`` (the bank's detailed route, which closes in its first call,
+gave the same bank) and had not finished when this record was written: no
+result of it is recorded here.

@@ -111,7 +111,9 @@ Open:
 - The top's detailed route on the layout of `f2c75aa` does not close: the
   router left 2,464, 1,871 and 1,106 violations after its three calls,
   most of them M7 shorts between upper-row channel routes along whole
-  tracks over the lower banks (run record 15). So the test command
+  tracks over the lower banks (run record 15). The detailed route stage
+  now makes up to five calls (commit after `8673ad2`); that run had not
+  finished when this was written, so whether it closes is not known. So the test command
   fails at the top's flow on this commit. The layout of `06562f9`, whose
   top netlist came from an older bank view, routed with none.
 - The bank's full sign-off fails on reset crossings (630, through the test
