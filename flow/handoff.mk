@@ -8,6 +8,11 @@ VIEW_LEVELS      := rx_bank rx_steer
 VIEW_CORNERS     := ss ff tt
 VIEW_MODES       := func shift
 
+# Pins that the floorplan puts inside the outline: the bank's clock area
+# pins near its centre, which the top reaches from M7
+AREA_PINS_rx_bank  := clk_link clk_core
+AREA_PINS_rx_steer :=
+
 # Supply pin layers of each abstract
 POWER_PIN_LAYERS_rx_bank  := M6
 POWER_PIN_LAYERS_rx_steer := M8 M9
@@ -93,7 +98,7 @@ PASS_THROUGH_rx_steer :=
 check_views = $(call pnr_env,$(1)) VIEW_DIR=$(2) CHECK_DIR=$(3) PARTS="$(4)" DB_FILE=$(BUILD)/$(1)/final.odb \
               CORNERS="$(VIEW_CORNERS)" MODES="$(VIEW_MODES)" WRITTEN_CORNER=$(VIEW_WRITTEN_CORNER) \
               POWER_PIN_LAYERS="$(POWER_PIN_LAYERS_$(1))" ASYNCHRONOUS="$(ASYNCHRONOUS_$(1))" \
-              PASS_THROUGH="$(PASS_THROUGH_$(1))" SLACK_LIMIT=$(VIEW_SLACK_LIMIT) BARE_PCT=$(VIEW_BARE_PCT) \
+              PASS_THROUGH="$(PASS_THROUGH_$(1))" AREA_PINS="$(AREA_PINS_$(1))" SLACK_LIMIT=$(VIEW_SLACK_LIMIT) BARE_PCT=$(VIEW_BARE_PCT) \
               GDS_ALLOW_EMPTY='fakeregfile_.*' PNR="$(PNR_RUN)" GDS_RUN="$(GDS_RUN)" $(5) tests/views/check_views.sh
 
 views-check: views
@@ -113,7 +118,7 @@ $(VIEW_LEVELS:%=views-check-%): views-check-%: $(VIEWS)/%/pins.txt FORCE
 # own part with its finding. The bank takes most cases; the top, whose
 # outline has a notch, takes an abstract obstructed over the whole die box.
 VIEW_BAD             := $(VIEW_CHECKS)/bad
-VIEW_BAD_rx_bank     := lef-drop lef-move lef-garble lib-arcs lib-garble lib-missing \
+VIEW_BAD_rx_bank     := lef-drop lef-move lef-garble lef-area lib-arcs lib-garble lib-missing \
                         spef-scale spef-cut netlist-missing gds-rename
 VIEW_BAD_rx_steer    := lef-fill
 
@@ -138,7 +143,7 @@ FLOW_RUN            ?= flow of $(shell git rev-parse --short HEAD)
 pin-order: $(VIEW_LEVELS:%=doc/pin_order_%.rst)
 
 doc/pin_order_%.rst: $(VIEWS)/%/pins.txt tests/views/pin_order.py tests/views/pins.py
-	python3 tests/views/pin_order.py --pins $< --level $* --out $@ \
+	python3 tests/views/pin_order.py --pins $< --level $* --out $@ --area-pins "$(AREA_PINS_$*)" \
 	    --source "$(FLOW_RUN), final database key $$(cut -c1-12 $(BUILD)/$*/final.key)"
 
 # ================================================================ clocks

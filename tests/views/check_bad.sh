@@ -17,12 +17,13 @@ done
 caught=0
 missed=()
 
-# $(expect CASE PART PATTERN): run PART on BAD_DIR/CASE/views
+# $(expect CASE PART PATTERN [NAME=VALUE]): run PART on BAD_DIR/CASE/views,
+# with the setting given, if any
 expect() {
-    local case=$1 part=$2 pattern=$3
+    local case=$1 part=$2 pattern=$3 setting=${4:-CASE=$1}
     local checks=$BAD_DIR/$case/check
     echo "-- $case: $(cat "$BAD_DIR/$case/fault.txt")"
-    if env VIEW_DIR="$BAD_DIR/$case/views" CHECK_DIR="$checks" PARTS="$part" PIN_LIST="$PIN_LIST" \
+    if env "$setting" VIEW_DIR="$BAD_DIR/$case/views" CHECK_DIR="$checks" PARTS="$part" PIN_LIST="$PIN_LIST" \
            DATABASE_RESULTS="$good_checks/slack" CORNERS=ss MODES=func WRITTEN_CORNER=none \
            tests/views/check_views.sh > "$BAD_DIR/$case/run.log" 2>&1; then
         echo "   FAIL: the check passed"
@@ -64,6 +65,9 @@ for case in $CASES; do
         lib-missing)
             prepare "$case" "$lib"
             echo "no $lib" > "$BAD_DIR/$case/fault.txt" ;;
+        lef-area)
+            prepare "$case" ""
+            echo "the good abstract, checked with no pin allowed inside the outline" > "$BAD_DIR/$case/fault.txt" ;;
         spef-scale | spef-cut)
             prepare "$case" "$spef"
             bad "$case" "$good_views/$spef" "$BAD_DIR/$case/views/$spef" ;;
@@ -84,6 +88,7 @@ for case in $CASES; do
         lef-move)        expect "$case" lef "differ in layer or place.*|on no outline edge" ;;
         lef-garble)      expect "$case" lef "unparsed" ;;
         lef-fill)        expect "$case" lef "obstruction over a notch" ;;
+        lef-area)        expect "$case" lef "on no outline edge" AREA_PINS= ;;
         lib-arcs)        expect "$case" liberty "input without setup and hold" ;;
         lib-garble)      expect "$case" liberty "liberty: FAIL: line [0-9]+" ;;
         lib-missing)     expect "$case" liberty "No such file" ;;

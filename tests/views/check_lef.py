@@ -94,6 +94,8 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--power-layers", required=True)
+    parser.add_argument("--area-pins", default="",
+                        help="pins that the floorplan puts inside the outline (area pins), which need no edge")
     parser.add_argument("--tolerance", type=float, default=0.2,
                         help="largest distance of a pin shape from its edge, um")
     args = parser.parse_args()
@@ -129,6 +131,10 @@ def main():
     moved = []
     turned = []
     off_edge = []
+    area_pins = set(args.area_pins.split())
+    unknown_area = sorted(area_pins - set(layout.direction))
+    if unknown_area:
+        failures.append(f"{len(unknown_area)} area pins not in the layout: {' '.join(unknown_area[:8])}")
     per_edge = defaultdict(int)
     for name in sorted(set(layout.direction) & signal):
         if not same_boxes(lef_pins[name], layout.pins[name]):
@@ -137,7 +143,9 @@ def main():
             turned.append(name)
         for layer, box in lef_pins[name]:
             edge = pins.edge_of(layout, box, args.tolerance)
-            if edge is None:
+            if name in area_pins:
+                per_edge[("inside", layer)] += 1
+            elif edge is None:
                 off_edge.append(name)
             else:
                 per_edge[(edge[0], layer)] += 1

@@ -50,7 +50,7 @@ for part in $PARTS; do
                 $GDS_RUN tests/views/check_gds.py ;;
         lef)
             run_part lef python3 tests/views/check_lef.py --lef "$VIEW_DIR/$level.lef" --pins "$pins" \
-                --macro "$level" --power-layers "$POWER_PIN_LAYERS" ;;
+                --macro "$level" --power-layers "$POWER_PIN_LAYERS" --area-pins "${AREA_PINS:-}" ;;
         liberty)
             for corner in $CORNERS; do
                 run_part "liberty_$corner" python3 tests/views/check_liberty.py --lib "$VIEW_DIR/${level}_$corner.lib" \

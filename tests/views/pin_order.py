@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--source", required=True, help="the run that made the database")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance", type=float, default=0.2, help="largest distance of a pin from its edge, um")
+    parser.add_argument("--area-pins", default="",
+                        help="pins that the floorplan puts inside the outline (area pins), listed as edge 'inside'")
     parser.add_argument("--jitter", type=float, default=0.05,
                         help="step back along the edge that a bus may take between layers' tracks, um")
     parser.add_argument("--jump", type=float, default=10.0,
@@ -70,7 +72,9 @@ def main():
             continue
         layer, box = shapes[0]
         edge = pins.edge_of(layout, box, args.tolerance)
-        if edge is None:
+        if name in args.area_pins.split():
+            edge = ("inside", "y", None)
+        elif edge is None:
             faults.append(f"{name} is on no outline edge")
             continue
         edge_name, axis, _ = edge
