@@ -82,4 +82,15 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 15/3      top    global route       n/a       n/a        n/a      864          n/a    n/a     CI clone of 06562f9
 15/4      bank   ECO (final)        +2.0      0.0        8.7      n/a          0      n/a     f2c75aa
 15/5      top    detailed route     n/a       n/a        n/a      16           1,106  n/a     f2c75aa
+16/1      bank   ECO (final)        +2.7      0.0        8.9      20           0      n/a     working tree on 77b1dc6
+16/2      bank   ECO (final)        -97.4     -0.2       4.2      20           0      n/a     working tree on 77b1dc6
+16/3      bank   global route       n/a       n/a        n/a      125          n/a    n/a     working tree on 77b1dc6
+16/4      bank   ECO (final)        +9.5      0.0        8.9      13           0      n/a     working tree on 77b1dc6
+16/5      top    detailed route     -180.7    -1.5       10.7     16           1,799  n/a     working tree on 77b1dc6
+16/6      top    detailed route     -168.1    -1.6       11.8     13           1,096  n/a     working tree on 77b1dc6
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
+
+Rows 16/1 to 16/6 are working trees of run record 16, none of which has
+landed: 16/2 to 16/4 are the bank's three IR attempts, and 16/5 and 16/6
+give the top's timing at global route and the router's count when the run
+was stopped in its second call.
