@@ -45,9 +45,11 @@ three parasitics files carry the same wires. The constraint files resolve
 the port budgets against the layout's clock arrivals at SS and keep the
 specification's driving cells.
 
-Unless stated otherwise, the figures in this datasheet come from the flow
-of ``3881bbd`` (final database keys ``f360a145d345`` at the top and
-``12a63517f5b9`` in the bank), measured by the targets named with them.
+The outline, pins, placement, scan chains and the bank's clock figures
+come from the flow of ``77b1dc6``, on the revised floorplan (bank final
+database key ``aca64f2efc49``), measured by the targets named with them.
+Figures marked ``3881bbd`` come from the flow of the previous floorplan
+and have not been measured again on the revised one.
 
 2 Outline and pins
 ==================
@@ -62,8 +64,8 @@ in um, with the origin at the lower-left corner of each box.
 ========= ====================== =====================================
 Level     Box                    Notch (x0, y0) to (x1, y1)
 ========= ====================== =====================================
-rx_steer  524.070 x 349.380      (0, 174.690) to (209.628, 349.380)
-rx_bank   132.192 x 159.936      none
+rx_steer  516.780 x 344.520      (0, 172.260) to (206.712, 344.520)
+rx_bank   129.168 x 157.440      none
 ========= ====================== =====================================
 
 The top's abstract obstructs every layer that the block uses over the L
@@ -77,10 +79,10 @@ The banks are placed in the top as listed below (lower-left corner in um).
 ========= ========= ================ ===========
 Instance  Channel   Origin           Orientation
 ========= ========= ================ ===========
-u_bank0   0         254.880, 8.640   R0
-u_bank1   1         388.368, 8.640   R0
-u_bank2   2         254.880, 180.480 MX
-u_bank3   3         388.368, 180.480 MX
+u_bank0   0         253.584, 8.640   R0
+u_bank1   1         384.048, 8.640   R0
+u_bank2   2         253.584, 177.984 R0
+u_bank3   3         384.048, 177.984 R0
 ========= ========= ================ ===========
 
 2.2 Top pins
@@ -98,7 +100,9 @@ Bits alternate between the layers named, in the order given.
 
 The bank's pins are listed below in the same form, in bank coordinates
 (R0). Each ``msg_out`` and ``ret_in`` pin lies at the height of the
-matching ``msg_in`` or ``ret_out`` pin on the opposite edge.
+matching ``msg_in`` or ``ret_out`` pin on the opposite edge. The clock pins
+``clk_link`` and ``clk_core`` are M6 area pins near the bank's centre,
+listed as edge "inside", which the top reaches from M7.
 
 .. include:: pin_order_rx_bank.rst
 
@@ -148,7 +152,9 @@ The clock arrival at the port registers of each level is listed below in
 ps, midway between early and late with the derates of the constraints.
 Port registers are those whose data pin a timed input reaches and those
 whose clock starts a path to an output. At the top the banks' clock pins
-are listed apart. Their latency adds to the bank's own.
+are listed apart. Their latency adds to the bank's own. The bank's rows
+come from ``make clock-report`` on the flow of ``77b1dc6``; the top's rows
+are those of ``3881bbd``.
 
 ========= ====== ========= ================ ======= ======= ======= =======
 Level     Corner Clock     Sinks            Count   Min     Mean    Skew
@@ -163,10 +169,10 @@ rx_steer  FF     clk_link  bank clock pins  4       121.6   123.1   2.8
 rx_steer  FF     clk_core  port registers   1,083   325.2   331.1   14.3
 rx_steer  FF     clk_core  bank clock pins  4       187.4   192.9   11.1
 rx_steer  FF     clk_axi   port registers   53      238.5   239.1   1.4
-rx_bank   SS     clk_link  port registers   1,422   166.3   170.2   8.2
-rx_bank   SS     clk_core  port registers   1,347   253.8   262.9   17.7
-rx_bank   FF     clk_link  port registers   1,422   97.1    100.5   7.4
-rx_bank   FF     clk_core  port registers   1,347   147.7   156.4   18.5
+rx_bank   SS     clk_link  port registers   1,421   159.5   171.5   21.8
+rx_bank   SS     clk_core  port registers   2,699   190.9   199.2   24.9
+rx_bank   FF     clk_link  port registers   1,421   90.8    99.5    19.9
+rx_bank   FF     clk_core  port registers   2,699   109.7   116.9   14.4
 ========= ====== ========= ================ ======= ======= ======= =======
 
 Note that clk_core reaches the top's port registers about 170 ps after
@@ -207,17 +213,21 @@ chains are listed below (``reports/scan_chains.txt`` of each level).
 =========== =========== ============ ===========================
 Chains      Clock       Flops each   Level
 =========== =========== ============ ===========================
-4N, 4N+1    clk_link    1,665        bank N (N = 0 to 3)
-4N+2, 4N+3  clk_core    3,701        bank N (N = 0 to 3)
-16, 17      clk_link    3,284        top
-18, 19      clk_core    2,048        top
-20          clk_axi     0            top; ``scan_out[20]`` is
-                                     tied low
+4N, 4N+1    clk_link    1,773        bank N (N = 0 to 3)
+4N+2, 4N+3  clk_core    3,874        bank N (N = 0 to 3)
+16, 17      clk_link    3,609        top
+18          clk_core    2,350        top
+19          clk_core    2,349        top
+20          clk_axi     101          top
 =========== =========== ============ ===========================
 
-Registers with an asynchronous reset are in no chain, so the clk_axi chain
-is empty. The chains invert between flops, since the scan flop has an
-inverted output only, and a pattern must allow for it.
+A register with an asynchronous reset is scanned through a scan
+multiplexer ahead of its data pin (562 a bank, 1,246 at the top,
+``reports/scan_chains.txt`` of the flow of ``77b1dc6``). No chain ends on a
+synchronizer's first stage. The chains invert between flops, since the scan flop has an
+inverted output only, and a pattern must allow for it. In shift mode each
+reset synchronizer passes its reset port through, so the tester holds the
+resets.
 
 In shift mode ``scan_en`` and ``test_mode`` are held at 1 and all three
 clocks run at 5 ns with 150 ps of setup uncertainty. The tester has a
@@ -255,10 +265,10 @@ M9 straps, so the chip's grid must feed every M9 strap at least as densely
 to hold it.
 
 Static IR drop is at most 3% on each rail, shared as 1% in the bank and 2%
-in the top. The bank reached 0.93% on VDD and 0.89% on VSS, and the top
-3.25% and 3.02%, mostly at the io buffer's register files (full sign-off
-runs of the bank and of the top, run record "Full sign-off runs"). The
-drop of the chip's grid comes on top.
+in the top. The bank reached 1.049% on VDD and 1.009% on VSS at a register
+file (full sign-off of the bank of ``06562f9``, same grid as ``77b1dc6``),
+and the top 3.25% and 3.02%, mostly at the io buffer's register files
+(full sign-off of ``3881bbd``). The drop of the chip's grid comes on top.
 
 7 Port budgets and loads
 ========================
@@ -342,7 +352,8 @@ next link reset (section 8.3 of the same document).
 and compares its worst slack with that of the final database with its own
 extraction, at each corner and in each mode. The two agree within 0.01 ps.
 The slacks are listed below in ps, from the timer of the layout flow with
-the banks' timing views at the top.
+the banks' timing views at the top: the bank's rows from the flow of
+``77b1dc6``, the top's from ``3881bbd``.
 
 ========= ====== ====== ========== ========
 Level     Mode   Corner Setup      Hold
@@ -352,11 +363,11 @@ rx_steer  func   FF     -21.2      -3.0
 rx_steer  func   TT     -85.7      5.3
 rx_steer  shift  SS     113.8      20.3
 rx_steer  shift  FF     371.3      -3.0
-rx_bank   func   SS     -171.6     6.2
-rx_bank   func   FF     -40.8      2.4
-rx_bank   func   TT     -85.8      5.1
-rx_bank   shift  SS     -104.0     6.2
-rx_bank   shift  FF     -28.2      2.4
+rx_bank   func   SS     9.8        25.5
+rx_bank   func   FF     64.5       8.8
+rx_bank   func   TT     47.5       15.8
+rx_bank   shift  SS     9.9        25.5
+rx_bank   shift  FF     64.5       8.8
 ========= ====== ====== ========== ========
 
 The checks of the views are listed below. Each fails on a faulty copy of
@@ -368,7 +379,8 @@ View         Check
 layout       one top cell of the level's name within the die, every bank
              merged with its own shapes
 abstract     size equal to the die, every port with the database's layer and
-             shape on an outline edge, supply pins on the named layers,
+             shape on an outline edge, or inside it where the floorplan
+             names area pins, supply pins on the named layers,
              obstructions over the outline and never over a notch
 timing       every port present, every clock a clock pin, every input with
              setup and hold arcs to a clock unless it is asynchronous, a
@@ -387,9 +399,14 @@ with a 10% derate either way, so every timing figure through a register
 file is an estimate. The register file has no layout and stays a black box
 in the GDS, in DRC and in LVS.
 
-Neither level is signed off. The bank is open on setup (``ch_ready`` into
-the channel output clock gates, and the message pass-through), and the top
-fails setup on the upper row's channel routes, its slew limit at the
-channel repeaters and its IR-drop share. The slacks of section 10 and the
-timing views show these misses as they are, and an integration that takes
-the views takes the misses with them.
+Neither level is signed off. The bank meets setup and hold at every corner
+(bank sign-off of ``06562f9``: +14.8 ps and +7.8 ps), and fails on reset
+crossings through its synchronizers' test bypass, IR drop (1.049%), one
+unbuffered message input and its die-area goal. The top's sign-off has not
+been run on the revised floorplan; on the previous one (``3881bbd``) it
+failed setup on the upper row's channel routes, its slew limit at the
+channel repeaters and its IR-drop share, and its flow report on the
+revised floorplan still misses setup (-141.6 ps, working build of
+``06562f9``). The slacks of section 10 and the timing views show these
+misses as they are, and an integration that takes the views takes the
+misses with them.
