@@ -24,11 +24,15 @@ meets setup and hold in both modes at every corner (+14.8 ps and +7.8 ps)
 and passes 23 checks, and fails on reset crossings, IR drop (1.049%
 against 1%), one port without a buffer, the die-area goal and its record
 table (since renewed), all listed in `signoff/pending`. The top level's
-global route now passes on the revised floorplan (16 edges over at commit
-`f2c75aa`), but its detailed route does not converge on that layout, so
-the test command fails at the top's flow on this commit (run record 15).
-The top's full sign-off has not been run on the revised floorplan.
-Figures marked `3881bbd` come from the previous floorplan.
+global route passes on the revised floorplan (16 edges over at commit
+`f2c75aa`), and CI's run of commit `77b1dc6` passed, so its detailed route
+closed there within the five router calls (CI's log of a passing run is
+not kept, so its call counts are not known). The top's full sign-off has
+not been run on the revised floorplan. Fixes of the bank's crossings and
+port buffer, tried in a working tree, give the bank SIGNOFF OPEN with none
+failed, but the top did not route on that bank, so they have not landed
+(run record 16). Figures marked `3881bbd` come from the previous
+floorplan.
 
 ## Targets and measured results
 
@@ -57,7 +61,7 @@ commit named, run in stages keyed on content; "sign-off" is the full
 | Hold, top | met | -2.2 ps at FF (1 end) | same |
 | Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
 | Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
-| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 on the layout of `06562f9` (working build, with a top netlist of an older bank view), 1,106 left on that of `f2c75aa` after three calls (2,464 and 1,871 after the first two) | run record 15 |
+| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 in CI of `77b1dc6` (five calls at most; a local run left 2,464, 1,871 and 1,187 after its first three) | CI of `77b1dc6`, run records 15 and 16 |
 | Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `3881bbd` |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
 | Port skew | within the clocks' limits | bank clk_core 8.4 ps, clk_link 4.0 ps; top clk_core 15.8 ps, clk_link 8.6 ps, clk_axi 1.1 ps (all at SS) | bank sign-off of `6aff477`, top sign-off of `3881bbd` |
@@ -101,25 +105,36 @@ Closed:
   wider broadcast bands, the upper row's channel ports spread over the free
   M7 tracks, global routes kept out of the gaps between banks and the
   bank's clock pins clear of the top's M7 straps (run record 15).
+- The top's detailed route on the revised floorplan: CI of `77b1dc6`
+  passed, through the top's flow to GDS.
 - Own scripts: equivalence of the final netlists, scan shift through every
   chain, four-state reset simulation, latencies on the routed netlists, flat
   timing across the hierarchy, layout metrics, and the routed-layout checks
   that CI runs. Each fails on a bad input.
+- Hand-off view checks on the revised bank: the bank's views of `77b1dc6`
+  pass all six parts of `make views-check` (its clock pins are area pins
+  inside the outline), and `make views-check-bad` catches all 11 faulty
+  copies. The bank's pin-order table and the integration notes' outline,
+  placement, scan and bank clock figures come from that flow.
 
 Open:
 
-- The top's detailed route on the layout of `f2c75aa` does not close: the
-  router left 2,464, 1,871 and 1,106 violations after its three calls,
-  most of them M7 shorts between upper-row channel routes along whole
-  tracks over the lower banks (run record 15). The detailed route stage
-  now makes up to five calls (commit after `8673ad2`); that run had not
-  finished when this was written, so whether it closes is not known. So the test command
-  fails at the top's flow on this commit. The layout of `06562f9`, whose
-  top netlist came from an older bank view, routed with none.
+- The top's detailed route is fragile: it closed in CI of `77b1dc6`, but
+  a local run of the same flow stood at 1,187 violations after three calls,
+  and on the bank of run record 16 four runs did not close. The violations
+  that stay are M7 shorts of a few upper-row channel routes that global
+  routing sent down a neighbour's column and the router then laid on the
+  neighbour's track for the whole 160 um (run record 16); the M7 demand in
+  the row channel is the next thing to mend.
 - The bank's full sign-off fails on reset crossings (630, through the test
   multiplexers that synthesis merged into complex gates), IR drop (1.049%
-  against 1%), one unbuffered port and the die-area goal; the bank of
-  `f2c75aa` (clock pin moved) has had only the flow's report.
+  against 1%), one unbuffered port and the die-area goal. A bypass through
+  its own gate and port buffers mended after each setup repair pass the
+  crossings and port-buffer checks in a working tree (run record 16, bank
+  SIGNOFF OPEN on IR and die area alone), not landed. Three attempts at
+  the IR drop with the register files' own M5 straps missed (run record
+  16). The bank of `f2c75aa` (clock pin moved) has had only the flow's
+  report.
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals.
 - The top's timing (setup -141.6 ps at SS in the flow report of `06562f9`),
