@@ -45,9 +45,10 @@ three parasitics files carry the same wires. The constraint files resolve
 the port budgets against the layout's clock arrivals at SS and keep the
 specification's driving cells.
 
-The outline, pins, placement, scan chains and the bank's clock figures
-come from the flow of ``77b1dc6``, on the revised floorplan (bank final
-database key ``aca64f2efc49``), measured by the targets named with them.
+The outline, pins, placement, scan chains, clocks and view slacks come
+from the flow of ``77b1dc6``, on the revised floorplan (final database
+keys ``aca64f2efc49`` in the bank and ``31097697d7c6`` at the top), measured by
+the targets named with them.
 Figures marked ``3881bbd`` come from the flow of the previous floorplan
 and have not been measured again on the revised one.
 
@@ -129,14 +130,14 @@ mode with extracted parasitics).
 =================== ======== ========== ========
 Path                Corner   Setup      Hold
 =================== ======== ========== ========
-clk_core to clk_axi SS       88.8       209.2
-clk_core to clk_axi FF       383.3      109.5
-clk_axi to clk_core SS       191.8      186.0
-clk_axi to clk_core FF       494.6      52.5
+clk_core to clk_axi SS       202.9      88.8
+clk_core to clk_axi FF       451.6      28.9
+clk_axi to clk_core SS       391.1      107.5
+clk_axi to clk_core FF       556.0      42.9
 =================== ======== ========== ========
 
-clk_axi may therefore arrive at its port at most 52 ps before or 109 ps
-after the matching clk_core edge. In scan shift the tester drives all three
+clk_axi may therefore arrive at its port at most 28 ps before or 42 ps
+after the matching clk_core edge (flow of ``77b1dc6``). In scan shift the tester drives all three
 clocks at 200 MHz as independent clocks.
 
 3.2 Insertion delay and skew
@@ -152,32 +153,34 @@ The clock arrival at the port registers of each level is listed below in
 ps, midway between early and late with the derates of the constraints.
 Port registers are those whose data pin a timed input reaches and those
 whose clock starts a path to an output. At the top the banks' clock pins
-are listed apart. Their latency adds to the bank's own. The bank's rows
-come from ``make clock-report`` on the flow of ``77b1dc6``; the top's rows
-are those of ``3881bbd``.
+are listed apart. Their latency adds to the bank's own. The rows come from
+``make clock-report`` on the flow of ``77b1dc6``. The top's clk_core
+reaches its port registers 403.5 ps after its port at SS, against 546.3 ps
+on the previous floorplan; the tree's targets were 340 ps for clk_link and
+440 ps for clk_core and clk_axi.
 
 ========= ====== ========= ================ ======= ======= ======= =======
 Level     Corner Clock     Sinks            Count   Min     Mean    Skew
 ========= ====== ========= ================ ======= ======= ======= =======
-rx_steer  SS     clk_link  port registers   1,046   374.8   387.2   17.5
-rx_steer  SS     clk_link  bank clock pins  4       199.9   203.8   7.8
-rx_steer  SS     clk_core  port registers   1,083   538.9   546.3   22.1
-rx_steer  SS     clk_core  bank clock pins  4       302.7   304.4   3.5
-rx_steer  SS     clk_axi   port registers   53      377.9   378.4   1.4
-rx_steer  FF     clk_link  port registers   1,046   225.7   234.3   10.8
-rx_steer  FF     clk_link  bank clock pins  4       121.6   123.1   2.8
-rx_steer  FF     clk_core  port registers   1,083   325.2   331.1   14.3
-rx_steer  FF     clk_core  bank clock pins  4       187.4   192.9   11.1
-rx_steer  FF     clk_axi   port registers   53      238.5   239.1   1.4
+rx_steer  SS     clk_link  port registers   1,046   328.1   334.8   9.3
+rx_steer  SS     clk_link  bank clock pins  4       189.7   192.4   5.4
+rx_steer  SS     clk_core  port registers   4,163   387.2   403.5   34.6
+rx_steer  SS     clk_core  bank clock pins  4       212.4   215.5   5.9
+rx_steer  SS     clk_axi   port registers   53      401.6   402.2   1.5
+rx_steer  FF     clk_link  port registers   1,046   191.3   200.9   14.2
+rx_steer  FF     clk_link  bank clock pins  4       121.0   126.5   10.9
+rx_steer  FF     clk_core  port registers   4,163   227.4   249.6   35.1
+rx_steer  FF     clk_core  bank clock pins  4       133.9   139.6   11.1
+rx_steer  FF     clk_axi   port registers   53      242.3   242.8   1.6
 rx_bank   SS     clk_link  port registers   1,421   159.5   171.5   21.8
 rx_bank   SS     clk_core  port registers   2,699   190.9   199.2   24.9
 rx_bank   FF     clk_link  port registers   1,421   90.8    99.5    19.9
 rx_bank   FF     clk_core  port registers   2,699   109.7   116.9   14.4
 ========= ====== ========= ================ ======= ======= ======= =======
 
-Note that clk_core reaches the top's port registers about 170 ps after
-clk_axi at SS, although the two clocks arrive aligned. The constraints time
-that difference on every path between them (section 3.1).
+clk_core and clk_axi reach the top's port registers within 1.3 ps of each
+other at SS. The constraints time the difference on every path between
+them (section 3.1).
 
 4 Resets
 ========
@@ -328,14 +331,14 @@ Port or path                   Clock     Budget
 
 The latencies are listed below with the specification's bounds. Both were
 measured by ``make latency-sim`` on the routed netlists of the flow of
-``3881bbd``, with each bank in its four places.
+``77b1dc6``, with each bank in its four places.
 
 =============================================== ============= =============
 Path                                            Bound         Measured
 =============================================== ============= =============
-flit input register to SRAM write, every bank   6 link cycles 6 in every
-                                                and equal     bank
-freeing read to credit output                   9 link cycles 5 to 7
+flit input register to register-file write,     6 link cycles 6 in every
+every bank                                      and equal     bank
+freeing read to credit output                   9 link cycles 5 (io) to 7
 =============================================== ============= =============
 
 9 Registers
@@ -352,17 +355,16 @@ next link reset (section 8.3 of the same document).
 and compares its worst slack with that of the final database with its own
 extraction, at each corner and in each mode. The two agree within 0.01 ps.
 The slacks are listed below in ps, from the timer of the layout flow with
-the banks' timing views at the top: the bank's rows from the flow of
-``77b1dc6``, the top's from ``3881bbd``.
+the banks' timing views at the top, from the flow of ``77b1dc6``.
 
 ========= ====== ====== ========== ========
 Level     Mode   Corner Setup      Hold
 ========= ====== ====== ========== ========
-rx_steer  func   SS     -228.6     20.3
-rx_steer  func   FF     -21.2      -3.0
-rx_steer  func   TT     -85.7      5.3
-rx_steer  shift  SS     113.8      20.3
-rx_steer  shift  FF     371.3      -3.0
+rx_steer  func   SS     -143.6     18.4
+rx_steer  func   FF     73.7       0.1
+rx_steer  func   TT     1.2        8.6
+rx_steer  shift  SS     418.0      18.4
+rx_steer  shift  FF     701.5      0.1
 rx_bank   func   SS     9.8        25.5
 rx_bank   func   FF     64.5       8.8
 rx_bank   func   TT     47.5       15.8
@@ -406,7 +408,7 @@ unbuffered message input and its die-area goal. The top's sign-off has not
 been run on the revised floorplan; on the previous one (``3881bbd``) it
 failed setup on the upper row's channel routes, its slew limit at the
 channel repeaters and its IR-drop share, and its flow report on the
-revised floorplan still misses setup (-141.6 ps, working build of
-``06562f9``). The slacks of section 10 and the timing views show these
+revised floorplan still misses setup (-143.6 ps at SS in the views'
+timing of ``77b1dc6``, section 10). The slacks of section 10 and the timing views show these
 misses as they are, and an integration that takes the views takes the
 misses with them.

@@ -154,6 +154,25 @@ held 7 to 8 M7 routes in the row channel (y 166 to 171 um), against about
 8 tracks, and 6 over the bank. Rerouted, it came back the same way, and the
 detailed router laid it on its neighbour's track for the whole 160 um.
 
-The next step is in the row channel: the M7 demand there, where the
-channel routes meet their repeaters and the clock taps, rather than over
-the banks.
+The upper-row channel routes drop to their repeaters in the row channel
+and climb to M7 again there, and routes that shift sideways to their port
+columns take short M7 hops in the channel besides: of the eight M7 routes
+in the row channel at x 275.88 um, three were such hops.
+
+6 Top: the row channel
+======================
+
+A fifth run, at 6 threads, added to the fourth a region adjustment of 0.3
+on M7 over the row channel (from the lower west bank's west edge to the
+die's east edge, between the rows' banks), so that the drops to the
+repeaters and the hops take M5 there. Its global route left 34 edges over
+(limit 60), setup -167.2 ps; the router left 1,150, 771 and then 0
+violations in its first three calls, and the ECO, fill and GDS followed
+with none. Final report (its own session): setup -187.3 ps, hold +1.3 ps,
+0 antenna violations.
+
+This run is at 6 threads, and CI runs the top at 8; at 8 threads the
+router's third call gave 1,106, 1,187 and 1,039 in three runs of the flow
+of ``77b1dc6``, so the counts are not repeatable past the second call. A
+run of the same settings at 8 threads had not finished when this record
+was written, so the change has not landed.

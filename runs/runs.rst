@@ -88,9 +88,11 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 16/4      bank   ECO (final)        +9.5      0.0        8.9      13           0      n/a     working tree on 77b1dc6
 16/5      top    detailed route     -180.7    -1.5       10.7     16           1,799  n/a     working tree on 77b1dc6
 16/6      top    detailed route     -168.1    -1.6       11.8     13           1,096  n/a     working tree on 77b1dc6
+16/7      top    ECO (final)        -187.3    -5.5       1.3      34           0      n/a     working tree on 77b1dc6
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
-Rows 16/1 to 16/6 are working trees of run record 16, none of which has
-landed: 16/2 to 16/4 are the bank's three IR attempts, and 16/5 and 16/6
-give the top's timing at global route and the router's count when the run
-was stopped in its second call.
+Rows 16/1 to 16/7 are working trees of run record 16, none of which has
+landed: 16/2 to 16/4 are the bank's three IR attempts, 16/5 and 16/6 give
+the top's timing at global route and the router's count when the run was
+stopped in its second call, and 16/7 is the row channel's M7 share at 6
+threads (its overflow is that of its global route).
