@@ -57,14 +57,15 @@ commit named, run in stages keyed on content; "sign-off" is the full
 | Column, channel, strips | column at least 45 um; channel at most 12 um; strips 5 to 8 um | column 45.25 um, row channel 11.904 um, strips 7.56 and 7.83 um | top floorplan, flow of `3881bbd` |
 | Setup, bank | met at SS in every mode | +14.8 ps func, +42.2 ps shift (SS); +2.0 ps in the flow report after the clock pin moved | bank sign-off of `06562f9`; flow of `f2c75aa` |
 | Hold, bank | met | +7.8 ps (FF, both modes); +8.7 ps in the flow report after the clock pin moved | bank sign-off of `06562f9`; flow of `f2c75aa` |
-| Setup, top | met at SS in every mode | -240.8 ps (63 ends, the upper row's channel inputs); output setup -161.7 ps (743 ends, its channel outputs) | top sign-off of `3881bbd` |
-| Hold, top | met | -2.2 ps at FF (1 end) | same |
+| Setup, top | met at SS in every mode | -143.6 ps at SS in func (shift +418.0 ps) on the revised floorplan; -240.8 ps (63 ends, the upper row's channel inputs) and output setup -161.7 ps at the previous floorplan's sign-off | `make views-check`, flow of `77b1dc6`; top sign-off of `3881bbd` |
+| Hold, top | met | +0.1 ps at FF on the revised floorplan; -2.2 ps at FF (1 end) at the previous floorplan's sign-off | same |
 | Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
 | Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
-| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 in CI of `77b1dc6` (five calls at most; a local run left 2,464, 1,871 and 1,187 after its first three) | CI of `77b1dc6`, run records 15 and 16 |
-| Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `3881bbd` |
+| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 in CI of `77b1dc6` and in a local run of it (2,464, 1,871, 1,039, 233 and 0 in five calls; an earlier local run stood at 1,187 after three) | CI and flow of `77b1dc6`, run records 15 and 16 |
+| Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `77b1dc6` |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
-| Port skew | within the clocks' limits | bank clk_core 8.4 ps, clk_link 4.0 ps; top clk_core 15.8 ps, clk_link 8.6 ps, clk_axi 1.1 ps (all at SS) | bank sign-off of `6aff477`, top sign-off of `3881bbd` |
+| Port skew | within the clocks' limits | bank clk_core 17.7 ps, clk_link 8.6 ps (sign-off, SS); spread of the arrivals at the port registers at SS: bank clk_core 24.9 ps, clk_link 21.8 ps, top clk_core 34.6 ps, clk_link 9.3 ps, clk_axi 1.5 ps | bank sign-off of `06562f9`; `make clock-report`, flow of `77b1dc6` |
+| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 334.8 ps, clk_core 403.5 ps (546.3 ps on the previous floorplan), clk_axi 402.2 ps; bank clk_link 171.5 ps, clk_core 199.2 ps | `make clock-report`, flow of `77b1dc6` |
 | Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file, `06562f9`); top VDD 3.25%, VSS 3.02% (at the io buffer's register files, `3881bbd`) | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
 | Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | `make bank-eq-final top-eq-final`, flow of `3881bbd` |
 | Scan chains | every chain shifts | bank 4 chains (10,732 flops) and top 21 chains (the banks' 16 shifted whole through the top) shift; the top's clk_axi chain is empty | `make scan-sim`, final netlists of `3881bbd` |
@@ -111,11 +112,11 @@ Closed:
   chain, four-state reset simulation, latencies on the routed netlists, flat
   timing across the hierarchy, layout metrics, and the routed-layout checks
   that CI runs. Each fails on a bad input.
-- Hand-off view checks on the revised bank: the bank's views of `77b1dc6`
-  pass all six parts of `make views-check` (its clock pins are area pins
-  inside the outline), and `make views-check-bad` catches all 11 faulty
-  copies. The bank's pin-order table and the integration notes' outline,
-  placement, scan and bank clock figures come from that flow.
+- Hand-off views on the revised floorplan: the views of both levels of
+  `77b1dc6` pass all six parts of `make views-check` (the bank's clock pins
+  are area pins inside the outline), and `make views-check-bad` catches all
+  11 faulty bank copies. The pin-order tables, the clock report, the
+  latencies and the integration notes' figures come from that flow.
 
 Open:
 
@@ -124,8 +125,11 @@ Open:
   and on the bank of run record 16 four runs did not close. The violations
   that stay are M7 shorts of a few upper-row channel routes that global
   routing sent down a neighbour's column and the router then laid on the
-  neighbour's track for the whole 160 um (run record 16); the M7 demand in
-  the row channel is the next thing to mend.
+  neighbour's track for the whole 160 um (run record 16). With an M7 share
+  of 0.3 over the row channel, where those routes drop to their repeaters,
+  the top on the fixed bank routed in three calls at 6 threads (run record
+  16, section 6); a run at CI's 8 threads had not finished, so it has not
+  landed.
 - The bank's full sign-off fails on reset crossings (630, through the test
   multiplexers that synthesis merged into complex gates), IR drop (1.049%
   against 1%), one unbuffered port and the die-area goal. A bypass through
@@ -137,10 +141,15 @@ Open:
   report.
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals.
-- The top's timing (setup -141.6 ps at SS in the flow report of `06562f9`),
-  its sign-off on the revised floorplan, clock trees, IR drop, closure by
-  class and the hand-off release: views, latencies and the integration
-  notes' figures are not yet made on the revised layouts.
+- The top's timing (setup -143.6 ps at SS in the views' timing of
+  `77b1dc6`, -163.5 ps in its flow report), its full sign-off on the
+  revised floorplan (a partial run of `77b1dc6` fails crossings: 1,309
+  reset crossings through the same synchronizer bypass as the bank's),
+  IR drop, closure by class, flat timing and `make signoff`.
+- The hand-off release 1.0: on `77b1dc6` the views of both levels pass
+  `make views-check`, the pin-order tables, clock report and latencies
+  are made and in the integration notes, but neither level is signed off
+  and `make signoff` has not been run from a clean checkout.
 - Every row of `signoff/pending`.
 
 ## Using the repository
