@@ -275,7 +275,12 @@ P1      closed
 P2      closed
 P3      closed
 P4      closed    on the pipeline model; no port-level test can reach it
-RV1     open      clock report on the revised floorplan
+RV1     open      clock report made on the flow of ``77b1dc6`` (top
+                  clk_core 403.5 ps at SS, was 546.3); the hold-buffer
+                  counts before and after are not yet in a run record
 RV2     open      testbench runs on the revised output stages
-RV3     open      crossings group after the scan change
+RV3     open      crossings fail at both levels (630 in the bank, 1,309 at
+                  the top); the bypass through a gate of its own passed the
+                  bank's crossings check in a working tree, not landed
+                  (run record 16)
 ======= ========= ============================================================
