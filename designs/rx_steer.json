@@ -65,6 +65,7 @@
  "bench": {
   "top": "rx_steer_tb",
   "files": [
+   "tb/models/AND2x2_ASAP7_75t_R.sv",
    "tb/models/ICGx1_ASAP7_75t_R.sv",
    "tb/rx_steer_tb.sv"
   ],

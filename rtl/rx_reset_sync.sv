@@ -11,6 +11,7 @@ module rx_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic bypass_n;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -23,7 +24,19 @@ module rx_reset_sync (
   end
 
   // In test mode the reset port drives the resets directly, so that the
-  // tester controls them while the scan flops shift.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // tester controls them while the scan flops shift. The port passes through
+  // a gate of its own, whose output is constant while test_mode is 0: the
+  // timer's case analysis then cuts the port's arc there. Written as logic,
+  // synthesis merged the selection with the reset gating downstream into
+  // complex gates that kept a redundant term of the port (OA222), so the
+  // port's arc stayed timed in the functional mode (crossings check of the
+  // bank's sign-off; design review row RV3).
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (rst_in_n),
+    .B (test_mode),
+    .Y (bypass_n)
+  );
+
+  assign rst_out_n = bypass_n | (stage2 & ~test_mode);
 
 endmodule

@@ -23,6 +23,7 @@ rtl/rx_steer.sv
 rtl/rx_steer_dispatch.sv
 rtl/rx_sync.sv
 rtl/rx_unpack.sv
+tb/models/AND2x2_ASAP7_75t_R.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
 tb/models/fakeregfile_128x64.sv
 tb/rx_steer_tb.sv

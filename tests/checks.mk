@@ -130,7 +130,7 @@ scan-sim-bad: sim-models
 # with the synthesized banks.
 RESET          := $(CHECKS)/reset
 RESET_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/rx_steer.json)
-RESET_MODELS   := tb/models/ICGx1_ASAP7_75t_R.sv $(REGFILE_MODEL)
+RESET_MODELS   := tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(REGFILE_MODEL)
 RESET_TRAFFIC  ?= 1500
 
 # $(call reset_run,DIR,FILES,RUN,CELL_LIST): RUN is sim_rtl or sim_netlist

@@ -1,0 +1,13 @@
+// ----------------------------------------------------------------------------
+// AND2x2_ASAP7_75t_R.sv : simulation model of the two-input AND cell
+// ----------------------------------------------------------------------------
+
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule
