@@ -269,3 +269,42 @@ proc report_stage {name} {
         -format end -digits 1 > $build/reports/$name.endpoints.txt
     puts $summary
 }
+
+# Input ports whose net reaches more than one cell, or a cell other than a
+# buffer or an inverter, get a buffer of their own again. The ports are
+# buffered after global placement, but setup repair may take such a buffer
+# out later: on the bank of 06562f9, msg_in_chunk_word[655] drove a
+# pass-through buffer and a register directly at sign-off (its port buffer
+# check). Clock ports and nets that the flow leaves to their pins are passed
+# over. Returns the number of buffers put in.
+proc mend_port_buffers {{cell BUFx4_ASAP7_75t_R}} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set mended 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1
+            && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_mend
+        incr mended
+    }
+    puts "input ports buffered again: $mended"
+    return $mended
+}

@@ -169,6 +169,7 @@ if {[llength $astray]} {
 if {![info exists setup_repair_placed] || $setup_repair_placed} {
     repair_timing -setup
 }
+mend_port_buffers
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -110,6 +110,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {$limit_misses > 0} {
             repair_design
         }
+    }
+    # Setup repair may have taken a port's buffer out.
+    if {[mend_port_buffers] > 0 || $setup_misses > 0} {
         set hold_misses [hold_misses]
         puts "round $round after setup repair: [llength $hold_misses] hold ends miss"
     }

@@ -21,6 +21,7 @@ file copy -force $build/reports/5_1_grt.congestion.rpt $build/reports/5_1_grt.be
 global_route -start_incremental
 repair_design
 repair_timing -setup
+mend_port_buffers
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -9,6 +9,7 @@ repair_design
 if {![info exists setup_repair_placed] || $setup_repair_placed} {
     repair_timing -setup
 }
+mend_port_buffers
 
 detailed_placement
 check_placement -verbose
