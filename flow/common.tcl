@@ -145,6 +145,18 @@ proc set_routing_adjustments {} {
             }
         }
     }
+    # The row channel, between the rows' banks, where every upper-row
+    # channel route drops to its repeater and climbs to M7 again
+    global grt_channel_adjustment
+    if {[info exists grt_channel_adjustment] && [dict exists $rows lower] && [dict exists $rows upper]} {
+        set lower [[dict get $rows lower west] getBBox]
+        set upper [[dict get $rows upper west] getBBox]
+        set region [list [ord::dbu_to_microns [$lower xMin]] [ord::dbu_to_microns [$lower yMax]] \
+                        $die_x [ord::dbu_to_microns [$upper yMin]]]
+        foreach {layer share} $grt_channel_adjustment {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+        }
+    }
 }
 
 proc save_stage {name} {

@@ -8,6 +8,27 @@ source flow/common.tcl
 source flow/knots.tcl
 open_layout 5_1_grt
 
+# The nets that a knot opens are routed globally again between calls, with
+# the capacities of the global route stage. Without them that reroute used
+# every layer's full capacity and the bank gaps: on the top of the bank fixes
+# (run record 16) the 947 nets of the first call's 870 violations came back
+# with 4,950 tracks over, and the second call ended at 1,799.
+set_routing_adjustments
+
+# With many violations left, opening every net they name did more harm
+# than good on the top: with the capacities above, the 506 nets of the first
+# call's 802 violations came back with 2,314 tracks over and the second
+# call stood at 13,000 shorts on M7 after five rounds; going on from the
+# wires instead rose from 869 to 1,800 (run record 16). Above knot_limit
+# violations only the nets named in knot_heavy violations or more are
+# opened: there, seven channel routes stacked along whole M7 tracks made
+# 1,574 of 1,747. The level's settings name the limit; the bank, which
+# has none, opens every net named.
+if {![info exists knot_limit]} {
+    set knot_limit 1000000000
+}
+set knot_heavy 10
+
 file mkdir $build/reports
 # Without a time limit the router stops after its first round, with the
 # bank's last violations at the register files' pins; with one it makes new
@@ -25,7 +46,11 @@ for {set call 1} {$call <= $route_calls} {incr call} {
     if {$violations == 0 || $call == $route_calls} {
         break
     }
-    puts "nets routed again: [open_knots $report]"
+    if {$violations <= $knot_limit} {
+        puts "nets routed again: [open_knots $report]"
+    } else {
+        puts "nets routed again: [open_knots $report $knot_heavy]"
+    }
 }
 
 # The database and DEF are written before extraction, which drops the

@@ -13,7 +13,10 @@
 set knot_margin 1.0
 set knot_neighbours 20
 
-proc open_knots {report} {
+# With least_count above 1, only the nets named in that many violations or
+# more are opened, and their neighbours stay; with none such, every net
+# named is.
+proc open_knots {report {least_count 1}} {
     global knot_margin knot_neighbours
     set file [open $report]
     set text [read $file]
@@ -31,14 +34,21 @@ proc open_knots {report} {
         error "no violation found in $report"
     }
 
-    set nets [dict create]
+    set counts [dict create]
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        dict incr counts $name
+    }
+    set nets [dict create]
+    dict for {name count} $counts {
         set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {$count >= $least_count && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             dict set nets $name $net
         }
     }
-    if {[llength $boxes] <= $knot_neighbours} {
+    if {![dict size $nets] && $least_count > 1} {
+        return [open_knots $report 1]
+    }
+    if {$least_count <= 1 && [llength $boxes] <= $knot_neighbours} {
         foreach net [$block getNets] {
             set wire [$net getWire]
             if {[$net isSpecial] || $wire eq "NULL"} {

@@ -196,12 +196,25 @@ set insertion_target {clk_link 340 clk_core 440 clk_axi 440}
 # router; the lower layers lose more to the cells' pins. M7 over the banks
 # carries only the channel routes and the straps, and no pins: with 0.05
 # left there, 293 of the 2,560 channel routes of the upper row left M7 for
-# the gaps and strips and missed timing (run record 10).
-set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.0}
+# the gaps and strips and missed timing (run record 10). The gaps and strips
+# are now closed to them (below), and with no share left on M7 the detailed
+# router found fewer tracks over the lower banks than global routing had
+# counted: after its first call 1,574 of the 1,747 violations were M7
+# shorts of seven channel routes stacked along three whole tracks (run
+# record 16). A share of 0.05 leaves each gcell column a track in hand.
+set grt_adjustment  {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 # Edges that may end within that share at the notch corner, where the row
 # channel opens into the column beside the west banks' message pins: 28 to
 # 54 stayed there with no edge short of tracks (run record 10).
 set grt_reserve_edges 60
+# M7 in the row channel: with the share of the whole die, a gcell column
+# there held 7 to 8 M7 routes against about 8 tracks (6 over the banks),
+# and global routing sent channel routes down a neighbour's column (run
+# record 16). The drops to the repeaters and back take M5 there instead.
+set grt_channel_adjustment {M7 0.3}
+# Between router calls, above this many violations only the nets named in
+# many of them are routed again (detailed route stage).
+set knot_limit 100
 # The gap between the banks of a row (1.3 um) and the strip east of the east
 # banks hold no vertical route: global routing sent 45 to 57 of the upper
 # row's channel routes down them on M3 and M5, which the detailed router
