@@ -241,7 +241,12 @@ The findings are listed below.
      - minor
      - The functional mode holds ``scan_en`` and ``test_mode`` at 0 by case
        analysis in the constraints that the crossing check reads, and the
-       crossing entries give that reason.
+       crossing entries give that reason. The reset synchronizer's test
+       bypass passes the reset port through a gate of its own, an AND with
+       ``test_mode``, whose output case analysis holds at 0: written as
+       logic, synthesis had merged the bypass with the reset gating into
+       complex gates that kept a redundant term of the port, and the bank's
+       sign-off of ``06562f9`` reported 630 reset crossings through them.
      - Sign-off crossings group at both levels after the scan change.
 
 2 Status
@@ -279,8 +284,7 @@ RV1     open      clock report made on the flow of ``77b1dc6`` (top
                   clk_core 403.5 ps at SS, was 546.3); the hold-buffer
                   counts before and after are not yet in a run record
 RV2     open      testbench runs on the revised output stages
-RV3     open      crossings fail at both levels (630 in the bank, 1,309 at
-                  the top); the bypass through a gate of its own passed the
-                  bank's crossings check in a working tree, not landed
-                  (run record 16)
+RV3     open      the bank's crossings pass with the bypass of ``e280a09``
+                  (run record 16); the top's (1,309 before it) are not run
+                  on it yet
 ======= ========= ============================================================

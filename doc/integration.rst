@@ -401,10 +401,11 @@ with a 10% derate either way, so every timing figure through a register
 file is an estimate. The register file has no layout and stays a black box
 in the GDS, in DRC and in LVS.
 
-Neither level is signed off. The bank meets setup and hold at every corner
-(bank sign-off of ``06562f9``: +14.8 ps and +7.8 ps), and fails on reset
-crossings through its synchronizers' test bypass, IR drop (1.049%), one
-unbuffered message input and its die-area goal. The top's sign-off has not
+Neither level is signed off. The bank's full sign-off (run record 16, on
+the bank of ``08ac08f``, after the flow of ``77b1dc6`` that the figures
+above come from) is SIGNOFF OPEN: it meets setup and hold at every corner
+(+14.8 ps and +8.9 ps) and stays open on IR drop (1.049%) and its die-area
+goal. The top's sign-off has not
 been run on the revised floorplan; on the previous one (``3881bbd``) it
 failed setup on the upper row's channel routes, its slew limit at the
 channel repeaters and its IR-drop share, and its flow report on the

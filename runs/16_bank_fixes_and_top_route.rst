@@ -7,13 +7,12 @@ Run record 16: the bank's sign-off fixes and the top's router calls
 ===================================================================
 
 Flows of working trees on ``77b1dc6`` with the changes named in each
-section, run in stages: the bank at 6 threads, the top at 8. **None of the
-changes of this record has landed.** They change the bank, and so the
-top's netlist, and on that netlist the top's detailed route did not close
-in four runs (section 5); the test command runs the top's detailed route,
-so they wait for a route that closes. The layout and the figures of the
-repository stay those of ``77b1dc6``, whose CI run passed: there the top's
-detailed route closed within its five router calls.
+section, run in stages: the bank at 6 threads, the top at 8. The reset
+bypass (section 1) landed as ``e280a09``, the port buffers (section 2) as
+``08ac08f`` and the row channel's M7 share with the router calls' changes
+(sections 5 and 6) as ``00e0a96``; the register files' own straps
+(section 3) did not. The hand-off figures of the integration notes come
+from the flow of ``77b1dc6``, before these commits.
 
 1 Reset crossings
 =================
@@ -28,7 +27,7 @@ The third term is redundant, but it keeps an arc from the port that case
 analysis on ``test_mode = 0`` does not cut, so the port's reset reached
 every register that the synchronizer resets (design review row RV3).
 
-In the working tree the bypass passes the port through a gate of its own,
+The bypass now passes the port through a gate of its own,
 the kit's AND2x2 with ``test_mode``, whose output case analysis holds at 0
 in the functional mode; the selection is ``bypass | (stage2 & ~test_mode)``.
 The bank's full sign-off on that tree (section 4) passes its crossings
@@ -40,9 +39,9 @@ check.
 The same sign-off found ``msg_in_chunk_word[655]`` driving a pass-through
 buffer and a register directly: setup repair on the placement had taken
 its port buffer out (in the first trial of this record it removed 2,138
-buffers). The bank of ``f2c75aa``, which the repository builds, has the
-same fault at ``msg_in_chunk_word[20]`` (read off its final DEF). In the
-working tree, after each setup repair (placement repair, tree,
+buffers). The bank of ``f2c75aa`` had the same fault at
+``msg_in_chunk_word[20]`` (read off its final DEF). Now, after each setup
+repair (placement repair, tree,
 global route and every ECO round) an input port whose net reaches more than
 one cell, or a cell other than a buffer or inverter, gets a buffer again.
 The first trial's placement repair put 2 back; on the tree of section 4 no
@@ -85,14 +84,16 @@ one row's VSS rail beside ``g_hdr_lane[1].u_lane.g_macro[1]`` with no via
 up over two strap pitches. The first row, the core's grid alone, is the
 one kept, and the drop stays a listed miss with its figures.
 
-4 Bank sign-off of the working tree
-===================================
+4 Bank sign-off
+===============
 
 ``signoff run signoff/rx_bank.toml`` on the bank of sections 1 to 3 (the
 core's grid alone, with the crossings and port buffer rows taken out of
 the pending list): **SIGNOFF OPEN**, 26 checks passed, open on IR drop and
 the die-area goal, nothing failed. The same bank, rebuilt from synthesis in
-a second build folder, gave a final DEF equal to the first.
+a second build folder, gave a final DEF equal to the first, and so did the
+flow of ``00e0a96`` at 8 threads (section 6): the bank that the
+repository builds is the one signed off here.
 
 =============================== =============================================
 Item                            Figure
@@ -173,6 +174,8 @@ with none. Final report (its own session): setup -187.3 ps, hold +1.3 ps,
 
 This run is at 6 threads, and CI runs the top at 8; at 8 threads the
 router's third call gave 1,106, 1,187 and 1,039 in three runs of the flow
-of ``77b1dc6``, so the counts are not repeatable past the second call. A
-run of the same settings at 8 threads had not finished when this record
-was written, so the change has not landed.
+of ``77b1dc6``, so the counts are not repeatable past the second call. The
+same settings at 8 threads, from synthesis in a clean build folder, left
+1,079, 653 and 0 violations, and its ECO routed with none; its global
+route equalled the 6-thread run's (34 edges, -167.2 ps), and its final
+report read setup -185.8 ps and hold +1.2 ps. That flow is ``00e0a96``.

@@ -82,17 +82,20 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 15/3      top    global route       n/a       n/a        n/a      864          n/a    n/a     CI clone of 06562f9
 15/4      bank   ECO (final)        +2.0      0.0        8.7      n/a          0      n/a     f2c75aa
 15/5      top    detailed route     n/a       n/a        n/a      16           1,106  n/a     f2c75aa
-16/1      bank   ECO (final)        +2.7      0.0        8.9      20           0      n/a     working tree on 77b1dc6
+16/1      bank   ECO (final)        +2.7      0.0        8.9      20           0      n/a     08ac08f, 6 and 8 threads
 16/2      bank   ECO (final)        -97.4     -0.2       4.2      20           0      n/a     working tree on 77b1dc6
 16/3      bank   global route       n/a       n/a        n/a      125          n/a    n/a     working tree on 77b1dc6
 16/4      bank   ECO (final)        +9.5      0.0        8.9      13           0      n/a     working tree on 77b1dc6
 16/5      top    detailed route     -180.7    -1.5       10.7     16           1,799  n/a     working tree on 77b1dc6
 16/6      top    detailed route     -168.1    -1.6       11.8     13           1,096  n/a     working tree on 77b1dc6
 16/7      top    ECO (final)        -187.3    -5.5       1.3      34           0      n/a     working tree on 77b1dc6
+16/8      top    ECO (final)        -185.8    -5.7       1.2      34           0      n/a     00e0a96, 8 threads
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
-Rows 16/1 to 16/7 are working trees of run record 16, none of which has
-landed: 16/2 to 16/4 are the bank's three IR attempts, 16/5 and 16/6 give
+Rows 16/1 to 16/8 come from run record 16: 16/1 is the bank of
+``e280a09`` and ``08ac08f``, 16/8 the top of ``00e0a96``, run from
+synthesis in a clean build folder; 16/2 to 16/4 are the bank's three IR
+attempts, which did not land, 16/5 and 16/6 give
 the top's timing at global route and the router's count when the run was
 stopped in its second call, and 16/7 is the row channel's M7 share at 6
-threads (its overflow is that of its global route).
+threads (the overflow of 16/7 and 16/8 is that of their global route).

@@ -19,20 +19,19 @@ block. The partition `rx_bank` is hardened once and placed four times.
 
 **The design is not signed off.** The bank (57.9% starting utilization,
 129.168 x 157.440 um) goes from synthesis to GDS and its views with no
-router violation; its full sign-off (run on the bank of commit `06562f9`)
-meets setup and hold in both modes at every corner (+14.8 ps and +7.8 ps)
-and passes 23 checks, and fails on reset crossings, IR drop (1.049%
-against 1%), one port without a buffer, the die-area goal and its record
-table (since renewed), all listed in `signoff/pending`. The top level's
-global route passes on the revised floorplan (16 edges over at commit
-`f2c75aa`), and CI's run of commit `77b1dc6` passed, so its detailed route
-closed there within the five router calls (CI's log of a passing run is
-not kept, so its call counts are not known). The top's full sign-off has
-not been run on the revised floorplan. Fixes of the bank's crossings and
-port buffer, tried in a working tree, give the bank SIGNOFF OPEN with none
-failed, but the top did not route on that bank, so they have not landed
-(run record 16). Figures marked `3881bbd` come from the previous
-floorplan.
+router violation. Its full sign-off, run on the bank that this commit
+builds (reset bypass `e280a09`, port buffers `08ac08f`; run record 16),
+is SIGNOFF OPEN: 26 checks pass, setup and hold are met in both modes at
+every corner (+14.8 ps and +8.9 ps), and only IR drop (1.049% against 1%,
+three attempts missed) and the die-area goal stay open, both listed in
+`signoff/pending`. The top level routes on the revised floorplan: with the
+row channel's M7 share (`00e0a96`) the router left 1,079, 653 and 0
+violations at CI's 8 threads, and the flow of `77b1dc6` closed in five
+calls. The top's full sign-off has not been run on the revised floorplan;
+a partial run of `77b1dc6` failed its crossings (the reset bypass, mended
+since). The hand-off figures of the integration notes come from the flow
+of `77b1dc6`, before the three commits above. Figures marked `3881bbd`
+come from the previous floorplan.
 
 ## Targets and measured results
 
@@ -44,8 +43,8 @@ commit named, run in stages keyed on content; "sign-off" is the full
 |---|---|---|---|
 | Sustained rate | at most 2.0 link cycles per flit | 2.000 | testbench `test=workload`, bank sign-off of `6aff477` |
 | Testbench | every run passes | 12 of 12 at each level's bench check | CI of `6422e12` |
-| Coverage | 90% of lines and branches | bank 100% and 99.3%, top 99.6% and 98.7% | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
-| Mutants, bank | 26 of 30 and 14 of 20 | 90% and 90% of the mutants caught | bank sign-off of `06562f9` |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.7% | bank sign-off (run record 16), top sign-off of `3881bbd` |
+| Mutants, bank | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 caught; one survivor, `test_mode` stuck at 0 in the reset bypass, is equivalent by reasoning and not proved (run record 16) | bank sign-off (run record 16) |
 | Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top sign-off of `3881bbd` |
 | Cells, bank | about 55,000 | 32,942 synthesized, 46,073 routed | bank sign-off of `6aff477`; layout metrics, flow of `3881bbd` |
 | Cells, all levels | about 258,000 | 252,291 routed (4 x bank + top) | layout metrics, flow of `3881bbd` |
@@ -55,18 +54,18 @@ commit named, run in stages keyed on content; "sign-off" is the full
 | Utilization | | bank 65.5%, top 68.2% of its core less the notch (macros included), outline 46.4% | layout metrics, flow of `3881bbd` |
 | Outline | L, 1.5:1 box, notch 40% x 50% | 524.1 x 349.4 um, notch 209.6 x 174.7 um; bank 132.2 x 159.9 um | top floorplan, flow of `3881bbd` |
 | Column, channel, strips | column at least 45 um; channel at most 12 um; strips 5 to 8 um | column 45.25 um, row channel 11.904 um, strips 7.56 and 7.83 um | top floorplan, flow of `3881bbd` |
-| Setup, bank | met at SS in every mode | +14.8 ps func, +42.2 ps shift (SS); +2.0 ps in the flow report after the clock pin moved | bank sign-off of `06562f9`; flow of `f2c75aa` |
-| Hold, bank | met | +7.8 ps (FF, both modes); +8.7 ps in the flow report after the clock pin moved | bank sign-off of `06562f9`; flow of `f2c75aa` |
-| Setup, top | met at SS in every mode | -143.6 ps at SS in func (shift +418.0 ps) on the revised floorplan; -240.8 ps (63 ends, the upper row's channel inputs) and output setup -161.7 ps at the previous floorplan's sign-off | `make views-check`, flow of `77b1dc6`; top sign-off of `3881bbd` |
-| Hold, top | met | +0.1 ps at FF on the revised floorplan; -2.2 ps at FF (1 end) at the previous floorplan's sign-off | same |
+| Setup, bank | met at SS in every mode | +14.8 ps func, +326.6 ps shift (SS); +2.7 ps in the flow report | bank sign-off and flow, run record 16 |
+| Hold, bank | met | +8.9 ps (FF, both modes); +8.9 ps in the flow report | same |
+| Setup, top | met at SS in every mode | -185.8 ps in the flow report of `00e0a96` (run record 16); -143.6 ps at SS in func (shift +418.0 ps) in the views' timing of `77b1dc6`; -240.8 ps (63 ends, the upper row's channel inputs) and output setup -161.7 ps at the previous floorplan's sign-off | `make views-check`, flow of `77b1dc6`; top sign-off of `3881bbd` |
+| Hold, top | met | +1.2 ps in the flow report of `00e0a96`; +0.1 ps at FF in the views' timing of `77b1dc6`; -2.2 ps at FF (1 end) at the previous floorplan's sign-off | same |
 | Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
 | Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
-| Routing | no router violation | bank 0 (flow of `f2c75aa`); top 0 in CI of `77b1dc6` and in a local run of it (2,464, 1,871, 1,039, 233 and 0 in five calls; an earlier local run stood at 1,187 after three) | CI and flow of `77b1dc6`, run records 15 and 16 |
+| Routing | no router violation | bank 0 (run record 16); top 0 with the row channel's M7 share (1,079, 653 and 0 in three calls at 8 threads), and 0 in CI of `77b1dc6` and in a local run of it (2,464, 1,871, 1,039, 233 and 0) | flow of `00e0a96` in a clean build folder, CI and flow of `77b1dc6`, run records 15 and 16 |
 | Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `77b1dc6` |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
 | Port skew | within the clocks' limits | bank clk_core 17.7 ps, clk_link 8.6 ps (sign-off, SS); spread of the arrivals at the port registers at SS: bank clk_core 24.9 ps, clk_link 21.8 ps, top clk_core 34.6 ps, clk_link 9.3 ps, clk_axi 1.5 ps | bank sign-off of `06562f9`; `make clock-report`, flow of `77b1dc6` |
 | Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 334.8 ps, clk_core 403.5 ps (546.3 ps on the previous floorplan), clk_axi 402.2 ps; bank clk_link 171.5 ps, clk_core 199.2 ps | `make clock-report`, flow of `77b1dc6` |
-| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file, `06562f9`); top VDD 3.25%, VSS 3.02% (at the io buffer's register files, `3881bbd`) | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
+| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file; bank sign-off, run record 16); top VDD 3.25%, VSS 3.02% (at the io buffer's register files, `3881bbd`) | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
 | Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | `make bank-eq-final top-eq-final`, flow of `3881bbd` |
 | Scan chains | every chain shifts | bank 4 chains (10,732 flops) and top 21 chains (the banks' 16 shifted whole through the top) shift; the top's clk_axi chain is empty | `make scan-sim`, final netlists of `3881bbd` |
 | Reset, four states | no control output unknown | 0 misses, RTL and synthesized netlists, each domain's reset alone too | `make reset-sim`, `3881bbd` |
@@ -107,7 +106,11 @@ Closed:
   M7 tracks, global routes kept out of the gaps between banks and the
   bank's clock pins clear of the top's M7 straps (run record 15).
 - The top's detailed route on the revised floorplan: CI of `77b1dc6`
-  passed, through the top's flow to GDS.
+  passed, through the top's flow to GDS, and with the row channel's M7
+  share (`00e0a96`) the router closes in three calls at 8 threads (run
+  record 16, section 6).
+- The bank's reset crossings and port buffers: the bank's full sign-off of
+  this commit's bank passes both (run record 16).
 - Own scripts: equivalence of the final netlists, scan shift through every
   chain, four-state reset simulation, latencies on the routed netlists, flat
   timing across the hierarchy, layout metrics, and the routed-layout checks
@@ -120,25 +123,12 @@ Closed:
 
 Open:
 
-- The top's detailed route is fragile: it closed in CI of `77b1dc6`, but
-  a local run of the same flow stood at 1,187 violations after three calls,
-  and on the bank of run record 16 four runs did not close. The violations
-  that stay are M7 shorts of a few upper-row channel routes that global
-  routing sent down a neighbour's column and the router then laid on the
-  neighbour's track for the whole 160 um (run record 16). With an M7 share
-  of 0.3 over the row channel, where those routes drop to their repeaters,
-  the top on the fixed bank routed in three calls at 6 threads (run record
-  16, section 6); a run at CI's 8 threads had not finished, so it has not
-  landed.
-- The bank's full sign-off fails on reset crossings (630, through the test
-  multiplexers that synthesis merged into complex gates), IR drop (1.049%
-  against 1%), one unbuffered port and the die-area goal. A bypass through
-  its own gate and port buffers mended after each setup repair pass the
-  crossings and port-buffer checks in a working tree (run record 16, bank
-  SIGNOFF OPEN on IR and die area alone), not landed. Three attempts at
-  the IR drop with the register files' own M5 straps missed (run record
-  16). The bank of `f2c75aa` (clock pin moved) has had only the flow's
-  report.
+- The top's detailed route counts are not repeatable past the second
+  router call at 8 threads (1,106, 1,187 and 1,039 after the third call in
+  three runs of `77b1dc6`); the flow of `00e0a96` closed in its third call
+  in the one run at 8 threads and one at 6.
+- The bank's IR drop (1.049% against 1%): three attempts with the register
+  files' own M5 straps missed (run record 16).
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals.
 - The top's timing (setup -143.6 ps at SS in the views' timing of
