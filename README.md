@@ -131,11 +131,14 @@ Open:
   files' own M5 straps missed (run record 16).
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals.
-- The top's timing (setup -143.6 ps at SS in the views' timing of
-  `77b1dc6`, -163.5 ps in its flow report), its full sign-off on the
-  revised floorplan (a partial run of `77b1dc6` fails crossings: 1,309
-  reset crossings through the same synchronizer bypass as the bank's),
-  IR drop, closure by class, flat timing and `make signoff`.
+- The top's timing (setup -185.8 ps in the flow report of `00e0a96`;
+  -143.6 ps at SS in the views' timing of `77b1dc6`), its full sign-off on
+  the revised floorplan (a partial run of `77b1dc6` failed crossings:
+  1,309 reset crossings through the synchronizer bypass that `e280a09`
+  mends; not run since), IR drop, closure by class, flat timing and
+  `make signoff`.
+- The hand-off figures come from the layout of `77b1dc6`, before the
+  three fixes; they have not been made again on the layout of `00e0a96`.
 - The hand-off release 1.0: on `77b1dc6` the views of both levels pass
   `make views-check`, the pin-order tables, clock report and latencies
   are made and in the integration notes, but neither level is signed off
