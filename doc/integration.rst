@@ -45,12 +45,11 @@ three parasitics files carry the same wires. The constraint files resolve
 the port budgets against the layout's clock arrivals at SS and keep the
 specification's driving cells.
 
-The outline, pins, placement, scan chains, clocks and view slacks come
-from the flow of ``77b1dc6``, on the revised floorplan (final database
-keys ``aca64f2efc49`` in the bank and ``31097697d7c6`` at the top), measured by
-the targets named with them.
-Figures marked ``3881bbd`` come from the flow of the previous floorplan
-and have not been measured again on the revised one.
+The figures come from the flow of ``00e0a96`` on the revised floorplan
+(final database keys ``4f199e7cb591`` in the bank and ``8f9bce96861b`` at the
+top), measured by the targets named with them. Figures marked
+``3881bbd`` come from the flow of the previous floorplan and have not been
+measured again on the revised one.
 
 2 Outline and pins
 ==================
@@ -130,14 +129,14 @@ mode with extracted parasitics).
 =================== ======== ========== ========
 Path                Corner   Setup      Hold
 =================== ======== ========== ========
-clk_core to clk_axi SS       202.9      88.8
-clk_core to clk_axi FF       451.6      28.9
-clk_axi to clk_core SS       391.1      107.5
-clk_axi to clk_core FF       556.0      42.9
+clk_core to clk_axi SS       304.6      29.5
+clk_core to clk_axi FF       498.7      6.2
+clk_axi to clk_core SS       240.8      230.6
+clk_axi to clk_core FF       489.8      102.8
 =================== ======== ========== ========
 
-clk_axi may therefore arrive at its port at most 28 ps before or 42 ps
-after the matching clk_core edge (flow of ``77b1dc6``). In scan shift the tester drives all three
+clk_axi may therefore arrive at its port at most 6 ps before or 102 ps
+after the matching clk_core edge (flow of ``00e0a96``). In scan shift the tester drives all three
 clocks at 200 MHz as independent clocks.
 
 3.2 Insertion delay and skew
@@ -154,32 +153,31 @@ ps, midway between early and late with the derates of the constraints.
 Port registers are those whose data pin a timed input reaches and those
 whose clock starts a path to an output. At the top the banks' clock pins
 are listed apart. Their latency adds to the bank's own. The rows come from
-``make clock-report`` on the flow of ``77b1dc6``. The top's clk_core
-reaches its port registers 403.5 ps after its port at SS, against 546.3 ps
+``make clock-report`` on the flow of ``00e0a96``. The top's clk_core
+reaches its port registers 375.1 ps after its port at SS, against 546.3 ps
 on the previous floorplan; the tree's targets were 340 ps for clk_link and
 440 ps for clk_core and clk_axi.
 
 ========= ====== ========= ================ ======= ======= ======= =======
 Level     Corner Clock     Sinks            Count   Min     Mean    Skew
 ========= ====== ========= ================ ======= ======= ======= =======
-rx_steer  SS     clk_link  port registers   1,046   328.1   334.8   9.3
-rx_steer  SS     clk_link  bank clock pins  4       189.7   192.4   5.4
-rx_steer  SS     clk_core  port registers   4,163   387.2   403.5   34.6
-rx_steer  SS     clk_core  bank clock pins  4       212.4   215.5   5.9
-rx_steer  SS     clk_axi   port registers   53      401.6   402.2   1.5
-rx_steer  FF     clk_link  port registers   1,046   191.3   200.9   14.2
-rx_steer  FF     clk_link  bank clock pins  4       121.0   126.5   10.9
-rx_steer  FF     clk_core  port registers   4,163   227.4   249.6   35.1
-rx_steer  FF     clk_core  bank clock pins  4       133.9   139.6   11.1
-rx_steer  FF     clk_axi   port registers   53      242.3   242.8   1.6
-rx_bank   SS     clk_link  port registers   1,421   159.5   171.5   21.8
-rx_bank   SS     clk_core  port registers   2,699   190.9   199.2   24.9
-rx_bank   FF     clk_link  port registers   1,421   90.8    99.5    19.9
-rx_bank   FF     clk_core  port registers   2,699   109.7   116.9   14.4
+rx_steer  SS     clk_link  port registers   1,047   311.8   329.5   22.4
+rx_steer  SS     clk_link  bank clock pins  4       210.6   212.0   3.2
+rx_steer  SS     clk_core  port registers   4,163   363.9   375.1   23.9
+rx_steer  SS     clk_core  bank clock pins  4       235.5   239.9   9.0
+rx_steer  SS     clk_axi   port registers   54      411.8   412.6   5.8
+rx_steer  FF     clk_link  port registers   1,047   184.2   192.3   14.3
+rx_steer  FF     clk_link  bank clock pins  4       132.7   136.4   7.0
+rx_steer  FF     clk_core  port registers   4,163   218.2   224.9   11.0
+rx_steer  FF     clk_core  bank clock pins  4       147.0   153.7   13.5
+rx_steer  FF     clk_axi   port registers   54      243.1   244.8   2.3
+rx_bank   SS     clk_link  port registers   1,422   150.6   154.4   15.9
+rx_bank   SS     clk_core  port registers   2,699   192.9   204.1   23.9
+rx_bank   FF     clk_link  port registers   1,422   83.3    90.4    16.8
+rx_bank   FF     clk_core  port registers   2,699   114.3   119.9   13.4
 ========= ====== ========= ================ ======= ======= ======= =======
 
-clk_core and clk_axi reach the top's port registers within 1.3 ps of each
-other at SS. The constraints time the difference on every path between
+clk_axi reaches the top's port registers 37.5 ps after clk_core at SS. The constraints time the difference on every path between
 them (section 3.1).
 
 4 Resets
@@ -226,7 +224,7 @@ Chains      Clock       Flops each   Level
 
 A register with an asynchronous reset is scanned through a scan
 multiplexer ahead of its data pin (562 a bank, 1,246 at the top,
-``reports/scan_chains.txt`` of the flow of ``77b1dc6``). No chain ends on a
+``reports/scan_chains.txt`` of the flow of ``00e0a96``). No chain ends on a
 synchronizer's first stage. The chains invert between flops, since the scan flop has an
 inverted output only, and a pattern must allow for it. In shift mode each
 reset synchronizer passes its reset port through, so the tester holds the
@@ -269,7 +267,7 @@ to hold it.
 
 Static IR drop is at most 3% on each rail, shared as 1% in the bank and 2%
 in the top. The bank reached 1.049% on VDD and 1.009% on VSS at a register
-file (full sign-off of the bank of ``06562f9``, same grid as ``77b1dc6``),
+file (the bank's full sign-off, run record 16),
 and the top 3.25% and 3.02%, mostly at the io buffer's register files
 (full sign-off of ``3881bbd``). The drop of the chip's grid comes on top.
 
@@ -330,8 +328,9 @@ Port or path                   Clock     Budget
 ===========
 
 The latencies are listed below with the specification's bounds. Both were
-measured by ``make latency-sim`` on the routed netlists of the flow of
-``77b1dc6``, with each bank in its four places.
+measured by ``make latency-sim`` on the routed netlists of the flows of
+``77b1dc6`` and ``00e0a96`` (the same cycles), with each bank in its four
+places.
 
 =============================================== ============= =============
 Path                                            Bound         Measured
@@ -355,21 +354,21 @@ next link reset (section 8.3 of the same document).
 and compares its worst slack with that of the final database with its own
 extraction, at each corner and in each mode. The two agree within 0.01 ps.
 The slacks are listed below in ps, from the timer of the layout flow with
-the banks' timing views at the top, from the flow of ``77b1dc6``.
+the banks' timing views at the top, from the flow of ``00e0a96``.
 
 ========= ====== ====== ========== ========
 Level     Mode   Corner Setup      Hold
 ========= ====== ====== ========== ========
-rx_steer  func   SS     -143.6     18.4
-rx_steer  func   FF     73.7       0.1
-rx_steer  func   TT     1.2        8.6
-rx_steer  shift  SS     418.0      18.4
-rx_steer  shift  FF     701.5      0.1
-rx_bank   func   SS     9.8        25.5
-rx_bank   func   FF     64.5       8.8
-rx_bank   func   TT     47.5       15.8
-rx_bank   shift  SS     9.9        25.5
-rx_bank   shift  FF     64.5       8.8
+rx_steer  func   SS     -164.0     13.2
+rx_steer  func   FF     53.5       1.2
+rx_steer  func   TT     9.3        6.8
+rx_steer  shift  SS     438.4      13.2
+rx_steer  shift  FF     754.8      1.2
+rx_bank   func   SS     2.1        25.4
+rx_bank   func   FF     51.9       8.9
+rx_bank   func   TT     31.7       16.2
+rx_bank   shift  SS     2.1        25.4
+rx_bank   shift  FF     51.9       8.9
 ========= ====== ====== ========== ========
 
 The checks of the views are listed below. Each fails on a faulty copy of
@@ -402,14 +401,14 @@ file is an estimate. The register file has no layout and stays a black box
 in the GDS, in DRC and in LVS.
 
 Neither level is signed off. The bank's full sign-off (run record 16, on
-the bank of ``08ac08f``, after the flow of ``77b1dc6`` that the figures
-above come from) is SIGNOFF OPEN: it meets setup and hold at every corner
+the bank of ``08ac08f``, the same as that of ``00e0a96``) is SIGNOFF
+OPEN: it meets setup and hold at every corner
 (+14.8 ps and +8.9 ps) and stays open on IR drop (1.049%) and its die-area
 goal. The top's sign-off has not
 been run on the revised floorplan; on the previous one (``3881bbd``) it
 failed setup on the upper row's channel routes, its slew limit at the
 channel repeaters and its IR-drop share, and its flow report on the
-revised floorplan still misses setup (-143.6 ps at SS in the views'
-timing of ``77b1dc6``, section 10). The slacks of section 10 and the timing views show these
+revised floorplan still misses setup (-164.0 ps at SS in the views'
+timing of ``00e0a96``, section 10). The slacks of section 10 and the timing views show these
 misses as they are, and an integration that takes the views takes the
 misses with them.

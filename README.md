@@ -30,8 +30,8 @@ violations at CI's 8 threads, and the flow of `77b1dc6` closed in five
 calls. The top's full sign-off has not been run on the revised floorplan;
 a partial run of `77b1dc6` failed its crossings (the reset bypass, mended
 since). The hand-off figures of the integration notes come from the flow
-of `77b1dc6`, before the three commits above. Figures marked `3881bbd`
-come from the previous floorplan.
+of `00e0a96`, run from synthesis in a clean build folder at 8 threads.
+Figures marked `3881bbd` come from the previous floorplan.
 
 ## Targets and measured results
 
@@ -56,15 +56,15 @@ commit named, run in stages keyed on content; "sign-off" is the full
 | Column, channel, strips | column at least 45 um; channel at most 12 um; strips 5 to 8 um | column 45.25 um, row channel 11.904 um, strips 7.56 and 7.83 um | top floorplan, flow of `3881bbd` |
 | Setup, bank | met at SS in every mode | +14.8 ps func, +326.6 ps shift (SS); +2.7 ps in the flow report | bank sign-off and flow, run record 16 |
 | Hold, bank | met | +8.9 ps (FF, both modes); +8.9 ps in the flow report | same |
-| Setup, top | met at SS in every mode | -185.8 ps in the flow report of `00e0a96` (run record 16); -143.6 ps at SS in func (shift +418.0 ps) in the views' timing of `77b1dc6`; -240.8 ps (63 ends, the upper row's channel inputs) and output setup -161.7 ps at the previous floorplan's sign-off | `make views-check`, flow of `77b1dc6`; top sign-off of `3881bbd` |
-| Hold, top | met | +1.2 ps in the flow report of `00e0a96`; +0.1 ps at FF in the views' timing of `77b1dc6`; -2.2 ps at FF (1 end) at the previous floorplan's sign-off | same |
+| Setup, top | met at SS in every mode | -185.8 ps in the flow report of `00e0a96` (run record 16), -164.0 ps at SS in func (shift +438.4 ps) in its views' timing; -240.8 ps (63 ends, the upper row's channel inputs) and output setup -161.7 ps at the previous floorplan's sign-off | flow and `make views-check` of `00e0a96`; top sign-off of `3881bbd` |
+| Hold, top | met | +1.2 ps in the flow report of `00e0a96` and at FF in its views' timing; -2.2 ps at FF (1 end) at the previous floorplan's sign-off | same |
 | Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
 | Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
 | Routing | no router violation | bank 0 (run record 16); top 0 with the row channel's M7 share (1,079, 653 and 0 in three calls at 8 threads), and 0 in CI of `77b1dc6` and in a local run of it (2,464, 1,871, 1,039, 233 and 0) | flow of `00e0a96` in a clean build folder, CI and flow of `77b1dc6`, run records 15 and 16 |
-| Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `77b1dc6` |
+| Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `77b1dc6` and `00e0a96` |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
-| Port skew | within the clocks' limits | bank clk_core 17.7 ps, clk_link 8.6 ps (sign-off, SS); spread of the arrivals at the port registers at SS: bank clk_core 24.9 ps, clk_link 21.8 ps, top clk_core 34.6 ps, clk_link 9.3 ps, clk_axi 1.5 ps | bank sign-off of `06562f9`; `make clock-report`, flow of `77b1dc6` |
-| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 334.8 ps, clk_core 403.5 ps (546.3 ps on the previous floorplan), clk_axi 402.2 ps; bank clk_link 171.5 ps, clk_core 199.2 ps | `make clock-report`, flow of `77b1dc6` |
+| Port skew | within the clocks' limits | bank clk_core 17.7 ps, clk_link 8.6 ps (sign-off, SS); spread of the arrivals at the port registers at SS: bank clk_core 23.9 ps, clk_link 15.9 ps, top clk_core 23.9 ps, clk_link 22.4 ps, clk_axi 5.8 ps | bank sign-off of `06562f9`; `make clock-report`, flow of `00e0a96` |
+| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 329.5 ps, clk_core 375.1 ps (546.3 ps on the previous floorplan), clk_axi 412.6 ps; bank clk_link 154.4 ps, clk_core 204.1 ps | `make clock-report`, flow of `00e0a96` |
 | Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file; bank sign-off, run record 16); top VDD 3.25%, VSS 3.02% (at the io buffer's register files, `3881bbd`) | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
 | Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | `make bank-eq-final top-eq-final`, flow of `3881bbd` |
 | Scan chains | every chain shifts | bank 4 chains (10,732 flops) and top 21 chains (the banks' 16 shifted whole through the top) shift; the top's clk_axi chain is empty | `make scan-sim`, final netlists of `3881bbd` |
@@ -116,10 +116,12 @@ Closed:
   timing across the hierarchy, layout metrics, and the routed-layout checks
   that CI runs. Each fails on a bad input.
 - Hand-off views on the revised floorplan: the views of both levels of
-  `77b1dc6` pass all six parts of `make views-check` (the bank's clock pins
-  are area pins inside the outline), and `make views-check-bad` catches all
-  11 faulty bank copies. The pin-order tables, the clock report, the
-  latencies and the integration notes' figures come from that flow.
+  `00e0a96` (run from synthesis in a clean build folder) pass all six
+  parts of `make views-check` (the bank's clock pins are area pins inside
+  the outline), and `make views-check-bad` catches all 11 faulty bank
+  copies (run on the views of `77b1dc6`). The pin-order tables, the clock
+  report, the latencies and the integration notes' figures come from that
+  flow.
 
 Open:
 
@@ -131,15 +133,13 @@ Open:
   files' own M5 straps missed (run record 16).
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals.
-- The top's timing (setup -185.8 ps in the flow report of `00e0a96`;
-  -143.6 ps at SS in the views' timing of `77b1dc6`), its full sign-off on
+- The top's timing (setup -185.8 ps in the flow report of `00e0a96`,
+  -164.0 ps at SS in its views' timing), its full sign-off on
   the revised floorplan (a partial run of `77b1dc6` failed crossings:
   1,309 reset crossings through the synchronizer bypass that `e280a09`
   mends; not run since), IR drop, closure by class, flat timing and
   `make signoff`.
-- The hand-off figures come from the layout of `77b1dc6`, before the
-  three fixes; they have not been made again on the layout of `00e0a96`.
-- The hand-off release 1.0: on `77b1dc6` the views of both levels pass
+- The hand-off release 1.0: on `00e0a96` the views of both levels pass
   `make views-check`, the pin-order tables, clock report and latencies
   are made and in the integration notes, but neither level is signed off
   and `make signoff` has not been run from a clean checkout.
