@@ -112,8 +112,8 @@ reason = "each bank's ready is a register in the bank on clk_core; the west bank
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_link_n", "rst_core_n", "rst_axi_n", "u_link_reset.stage2"]
-reason = "in shift each reset synchronizer passes its reset port through, so the tester drives every asynchronous reset directly and holds it released while the chains shift"
+from   = ["rst_link_n", "rst_core_n", "rst_axi_n"]
+reason = "in shift each reset synchronizer passes its reset port through, so the tester drives every asynchronous reset directly and holds it released while the chains shift; since the bypass goes through a gate of its own, the link synchronizer's output is held off in shift and starts no crossing there"
 
 [[crossing]]
 scheme = "reset"
