@@ -256,6 +256,14 @@ $(BUILD)/%/placed.png: $(BUILD)/%/3_4_place_repair.odb flow/picture.tcl
 	    LEVEL=$* BUILD_DIR=$(BUILD)/$* LEF_FILES="$(LEF_FILES_$*)" DEF_FILE=$(BUILD)/$*/3_4_place_repair.def \
 	    IMAGE_FILE=$@ $(VIEWER_RUN) flow/picture.tcl)
 
+# The routed GDS (the top's with the banks merged in), metal layers M1 to M7
+# at full depth: the picture shows the wires and the cells, not only the
+# macros' outlines.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/%/gds.png: $(BUILD)/%/final.gds flow/gds_picture.py
+	$(call timed,$(BUILD)/$*/logs/gds_picture.log, \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) flow/gds_picture.py $(BUILD)/$*/final.gds $@ 1400)
+
 # The notch corner's map: the edges the flow's global route left over the
 # adjusted capacity (its congestion report), drawn on the global route's
 # placement, which the global route stage writes also when it fails on
@@ -271,7 +279,7 @@ $(TOP)/congestion.png: $(TOP)/4_1_cts.odb flow/congestion_map.py
 # Committed pictures: downscaled copies under doc/images
 doc/images/rx_bank_routed.png: $(BANK)/layout.png flow/shrink_image.py
 doc/images/rx_steer_placed.png: $(TOP)/placed.png flow/shrink_image.py
-doc/images/rx_steer_routed.png: $(TOP)/layout.png flow/shrink_image.py
+doc/images/rx_steer_routed.png: $(TOP)/gds.png flow/shrink_image.py
 doc/images/rx_steer_congestion.png: $(TOP)/congestion.png flow/shrink_image.py
 doc/images/%.png:
 	@mkdir -p doc/images
