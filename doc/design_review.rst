@@ -280,11 +280,18 @@ P1      closed
 P2      closed
 P3      closed
 P4      closed    on the pipeline model; no port-level test can reach it
-RV1     open      clock report made on the flow of ``77b1dc6`` (top
-                  clk_core 403.5 ps at SS, was 546.3); the hold-buffer
-                  counts before and after are not yet in a run record
-RV2     open      testbench runs on the revised output stages
-RV3     open      the bank's crossings pass with the bypass of ``e280a09``
-                  (run record 16); the top's (1,309 before it) are not run
-                  on it yet
+RV1     closed    insertion at the top's port registers at SS within the
+                  targets (clk_link 329.5 ps, clk_core 375.1 ps, was 546.3;
+                  clk_axi 412.6 ps; ``make clock-report`` on the flow of
+                  ``00e0a96``); the hold buffers did not fall (15,745 at the
+                  top, 15,230 before; mostly scan hops in the io path, run
+                  record 17), a listed weakness
+RV2     closed    ``ready_extremes``, ``stall_link_reset`` and
+                  ``stall_core_reset`` pass in the bench check of both
+                  levels in the release run (run record 17), with mutants
+                  and coverage run again there
+RV3     closed    the bank's crossings pass with the bypass of ``e280a09``
+                  (run record 16); the top's pass on the release layout
+                  once the shift-mode entry no longer names the link
+                  synchronizer's output (``0fd08ec``, run record 17)
 ======= ========= ============================================================

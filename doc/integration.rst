@@ -47,7 +47,12 @@ specification's driving cells.
 
 The figures come from the flow of ``00e0a96`` on the revised floorplan
 (final database keys ``4f199e7cb591`` in the bank and ``8f9bce96861b`` at the
-top), measured by the targets named with them. Figures marked
+top), measured by the targets named with them. The release run (``make signoff``
+in a clean clone of ``87cdd30``, which builds the same flow) gave the same
+bank database and a top routed in four router calls; on it the views of
+both levels pass ``make views-check``, the pin-order tables come out equal
+row for row, and the clock report gives the same insertion and skew.
+Figures marked
 ``3881bbd`` come from the flow of the previous floorplan and have not been
 measured again on the revised one.
 
@@ -266,10 +271,12 @@ M9 straps, so the chip's grid must feed every M9 strap at least as densely
 to hold it.
 
 Static IR drop is at most 3% on each rail, shared as 1% in the bank and 2%
-in the top. The bank reached 1.049% on VDD and 1.009% on VSS at a register
-file (the bank's full sign-off, run record 16),
-and the top 3.25% and 3.02%, mostly at the io buffer's register files
-(full sign-off of ``3881bbd``). The drop of the chip's grid comes on top.
+in the top. In the release run (``make signoff`` of ``87cdd30``, run record
+17) the bank reached 1.049% on VDD and 1.009% on VSS at a register file,
+and the top 5.85% and 5.84% at the banks, where the sign-off counts each
+bank's 197.9 mW at one terminal at its outline's centre; before the banks'
+power was counted, the top read 1.20% (flow of ``77b1dc6``). Neither level
+meets its share. The drop of the chip's grid comes on top.
 
 7 Port budgets and loads
 ========================
@@ -400,15 +407,13 @@ with a 10% derate either way, so every timing figure through a register
 file is an estimate. The register file has no layout and stays a black box
 in the GDS, in DRC and in LVS.
 
-Neither level is signed off. The bank's full sign-off (run record 16, on
-the bank of ``08ac08f``, the same as that of ``00e0a96``) is SIGNOFF
-OPEN: it meets setup and hold at every corner
-(+14.8 ps and +8.9 ps) and stays open on IR drop (1.049%) and its die-area
-goal. The top's sign-off has not
-been run on the revised floorplan; on the previous one (``3881bbd``) it
-failed setup on the upper row's channel routes, its slew limit at the
-channel repeaters and its IR-drop share, and its flow report on the
-revised floorplan still misses setup (-164.0 ps at SS in the views'
-timing of ``00e0a96``, section 10). The slacks of section 10 and the timing views show these
+Neither level is signed off. In the release run (``make signoff`` in a
+clean clone of ``87cdd30``, run record 17) the bank is SIGNOFF OPEN: it
+meets setup and hold at every corner (+14.8 ps and +8.9 ps) and stays
+open on IR drop (1.049%) and its die-area goal. The top misses setup at SS
+in func by 146.7 ps (76 ends, the banks' error returns into the register
+block) and its output budget by 42.1 ps (21 upper-row channel outputs),
+misses its IR-drop share (5.85%), and its levels check cannot pass while
+the bank is open. The slacks of section 10 and the timing views show these
 misses as they are, and an integration that takes the views takes the
 misses with them.

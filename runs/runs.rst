@@ -90,6 +90,13 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 16/6      top    detailed route     -168.1    -1.6       11.8     13           1,096  n/a     working tree on 77b1dc6
 16/7      top    ECO (final)        -187.3    -5.5       1.3      34           0      n/a     working tree on 77b1dc6
 16/8      top    ECO (final)        -185.8    -5.7       1.2      34           0      n/a     00e0a96, 8 threads
+17/1      bank   ECO (final)        +2.7      0.0        8.9      20           0      n/a     87cdd30 (release run)
+17/2      top    ECO (final)        -186.0    -5.6       1.2      34           0      n/a     87cdd30 (release run)
+17/3      bank   ECO (final)        -32.7     -0.07      5.2      21           0      n/a     working tree on 87cdd30
+17/4      bank   ECO (final)        -8.7      -0.05      10.1     21           0      n/a     working tree on 87cdd30
+17/5      top    ECO (final)        -91.5     -4.7       1.2      34           0      n/a     working tree on 87cdd30
+17/6      top    ECO (final)        -166.1    -121.3     0.2      20           0      n/a     working tree on 87cdd30
+17/7      top    global route       -237.1    -6.6       n/a      27           n/a    n/a     working tree on 87cdd30
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
 Rows 16/1 to 16/8 come from run record 16: 16/1 is the bank of
@@ -99,3 +106,12 @@ attempts, which did not land, 16/5 and 16/6 give
 the top's timing at global route and the router's count when the run was
 stopped in its second call, and 16/7 is the row channel's M7 share at 6
 threads (the overflow of 16/7 and 16/8 is that of their global route).
+
+Rows 17/1 to 17/7 come from run record 17: 17/1 and 17/2 are the layout
+of ``make signoff`` in a clean clone of the release commit ``87cdd30``;
+17/3 and 17/4 the bank with 0.216 um M5 straps (the fourth IR attempt),
+with the ECO as committed and with the tools' router-aware repair; 17/5
+the ECO on the routed top of ``00e0a96`` under the flow's new bound on the
+test controls; 17/6 the top flow with that bound and an area price of 20%
+in every stage; 17/7 the bound alone at global route (its detailed route
+was stopped to free the cores for the release run).

@@ -15,65 +15,73 @@ return to the link controller as credits. The top level `rx_steer` holds the
 flit input, unpacker, steering, io path, credit return and AXI4-Lite register
 block. The partition `rx_bank` is hardened once and placed four times.
 
-![Routed top level, macros and blockages only: notch (upper left, blocked), hub with the 17 io buffer macros, the column, and the four banks in two rows](doc/images/rx_steer_routed.png)
+![Routed top level of the release layout, from its GDS with the banks merged in, metal layers M1 to M7: the notch (upper left, empty), the hub with the io buffer's register files, the column, and the four banks in two rows with their register-file columns; the upper row's channel routes cross the lower banks on M7](doc/images/rx_steer_routed.png)
 
-**The design is not signed off.** The bank (57.9% starting utilization,
-129.168 x 157.440 um) goes from synthesis to GDS and its views with no
-router violation. Its full sign-off, run on the bank that this commit
-builds (reset bypass `e280a09`, port buffers `08ac08f`; run record 16),
-is SIGNOFF OPEN: 26 checks pass, setup and hold are met in both modes at
-every corner (+14.8 ps and +8.9 ps), and only IR drop (1.049% against 1%,
-three attempts missed) and the die-area goal stay open, both listed in
-`signoff/pending`. The top level routes on the revised floorplan: with the
-row channel's M7 share (`00e0a96`) the router left 1,079, 653 and 0
-violations at CI's 8 threads, and the flow of `77b1dc6` closed in five
-calls. The top's full sign-off has not been run on the revised floorplan;
-a partial run of `77b1dc6` failed its crossings (the reset bypass, mended
-since). The hand-off figures of the integration notes come from the flow
-of `00e0a96`, run from synthesis in a clean build folder at 8 threads.
-Figures marked `3881bbd` come from the previous floorplan.
+## Release 1.0
+
+Release 1.0 is commit `87cdd30` (tag `v1.0` where tags are kept).
+`make signoff` ran in a clean clone of it (run record 17): both levels from
+the committed files to GDS at 8 threads, the sign-off command on each level
+at 8 cores, and the project's own scripts. CI passed on that commit.
+
+**The design is not signed off.** Verdicts of the release run:
+
+| Level | Verdict | Passed | Not passed, with the figure |
+|---|---|---|---|
+| `rx_bank` | SIGNOFF OPEN | 27 checks | IR drop VDD 1.049%, VSS 1.009% (limit 1%, four attempts, run records 16 and 17); die area 20,336 um2 against the goal of 18,650 |
+| `rx_steer` | SIGNOFF FAIL | 21 checks | setup at SS in func -146.7 ps (76 ends, the banks' error returns into the register block) and output setup -42.1 ps (21 upper-row channel outputs); IR drop 5.85% (share 2%); levels (the bank is OPEN); die area 178,040 um2 against 163,600; the RTL check stopped with an error in the sign-off's own reading of the RTL (a `tool:` row, the project's equivalence stands in); crossings, electrical and routing failed only on entries of this repository that the release layout no longer needs (mended in `0fd08ec` and later commits, and the crossings then pass on the release layout); the record table held the previous floorplan's figures |
+
+Own scripts of the release run: scan shift through all 21 chains, the
+four-state reset simulation (RTL and netlist), latencies (6 link cycles in
+every bank, credit return 5 to 7) and layout metrics pass; flat timing
+fails (setup func SS -105.7 ps, hold FF -27.4 ps).
+
+The bank (57.9% starting utilization, 129.168 x 157.440 um) meets setup
+and hold at every corner in both modes (+14.8 ps, +8.9 ps). The top routes
+with no router violation (885, 428, 721 and 0 in four router calls in the
+release run) and passes DRC, LVS, clocks, power and constraints; its
+timing, IR drop and die area are open. Run record 17 has every figure.
 
 ## Targets and measured results
 
-Each figure names the run that made it. "Flow" is the layout flow of the
-commit named, run in stages keyed on content; "sign-off" is the full
-`signoff run` on that layout. Run records are in `runs/`.
+Each figure names the run that made it. "Release run" is `make signoff`
+in a clean clone of `87cdd30` (run record 17): the flow of both levels, the
+full `signoff run` of each and the project's own scripts. Other runs are
+named by their commit; run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 2.0 link cycles per flit | 2.000 | testbench `test=workload`, bank sign-off of `6aff477` |
-| Testbench | every run passes | 12 of 12 at each level's bench check | CI of `6422e12` |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.7% | bank sign-off (run record 16), top sign-off of `3881bbd` |
-| Mutants, bank | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 caught; one survivor, `test_mode` stuck at 0 in the reset bypass, is equivalent by reasoning and not proved (run record 16) | bank sign-off (run record 16) |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | top sign-off of `3881bbd` |
-| Cells, bank | about 55,000 | 32,942 synthesized, 46,073 routed | bank sign-off of `6aff477`; layout metrics, flow of `3881bbd` |
-| Cells, all levels | about 258,000 | 252,291 routed (4 x bank + top) | layout metrics, flow of `3881bbd` |
-| SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | flow of `3881bbd` |
-| SLVT share | at most 35% a level | bank 23.6%, top 16.4% | layout metrics, flow of `3881bbd` |
-| Bank starting utilization | 63% | 57.9% of the synthesized area (129.168 x 157.440 um, 20,336 um2 against a goal of 18,650); 63% did not route in three floorplans (run record 12) | bank sign-off of `06562f9` |
-| Utilization | | bank 65.5%, top 68.2% of its core less the notch (macros included), outline 46.4% | layout metrics, flow of `3881bbd` |
-| Outline | L, 1.5:1 box, notch 40% x 50% | 524.1 x 349.4 um, notch 209.6 x 174.7 um; bank 132.2 x 159.9 um | top floorplan, flow of `3881bbd` |
-| Column, channel, strips | column at least 45 um; channel at most 12 um; strips 5 to 8 um | column 45.25 um, row channel 11.904 um, strips 7.56 and 7.83 um | top floorplan, flow of `3881bbd` |
-| Setup, bank | met at SS in every mode | +14.8 ps func, +326.6 ps shift (SS); +2.7 ps in the flow report | bank sign-off and flow, run record 16 |
-| Hold, bank | met | +8.9 ps (FF, both modes); +8.9 ps in the flow report | same |
-| Setup, top | met at SS in every mode | -185.8 ps in the flow report of `00e0a96` (run record 16), -164.0 ps at SS in func (shift +438.4 ps) in its views' timing; -240.8 ps (63 ends, the upper row's channel inputs) and output setup -161.7 ps at the previous floorplan's sign-off | flow and `make views-check` of `00e0a96`; top sign-off of `3881bbd` |
-| Hold, top | met | +1.2 ps in the flow report of `00e0a96` and at FF in its views' timing; -2.2 ps at FF (1 end) at the previous floorplan's sign-off | same |
-| Slew, top | at most 0.32 ns | 0.544 ns at 352 pins (channel repeaters' inputs) | same |
-| Flat timing | both levels, every mode | setup func SS -228.8 ps (535 ends), hold FF -3.0 ps (1 end); shift setup met | `make flat-timing`, flow of `3881bbd` |
-| Routing | no router violation | bank 0 (run record 16); top 0 with the row channel's M7 share (1,079, 653 and 0 in three calls at 8 threads), and 0 in CI of `77b1dc6` and in a local run of it (2,464, 1,871, 1,039, 233 and 0) | flow of `00e0a96` in a clean build folder, CI and flow of `77b1dc6`, run records 15 and 16 |
-| Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, routed netlists of `77b1dc6` and `00e0a96` |
+| Sustained rate | at most 2.0 link cycles per flit | 2.000 | testbench `test=workload`, bank and top bench checks, release run (run record 17) |
+| Testbench | every run passes | 12 of 12 runs (16 and 17 bench items) at each level | bench checks, release run (run record 17) |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.6% and 98.7% | release run (run record 17) |
+| Mutants, bank | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 caught; one survivor, `test_mode` stuck at 0 in the reset bypass, is equivalent by reasoning and not proved (run record 16) | release run (run record 17) |
+| Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | release run (run record 17) |
+| Cells, bank | about 55,000 | 33,677 synthesized, 46,620 routed | release run (run record 17) |
+| Cells, all levels | about 258,000 | 258,190 routed (4 x bank + top) | layout metrics, release run (run record 17) |
+| SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | release run (run record 17) |
+| SLVT share | at most 35% a level | bank 20.3%, top 18.0% | layout metrics, release run (run record 17) |
+| Bank starting utilization | 63% | 57.9% of the synthesized area (129.168 x 157.440 um, 20,336 um2 against a goal of 18,650); 63% did not route in three floorplans (run record 12) | release run (run record 17) |
+| Die area, top | bounding box at most 163,600 um2 | 178,040 um2 (516.780 x 344.520 um) | release run (run record 17) |
+| Utilization | | bank 68.0%, top 68.2% of its core less the notch (macros included), outline 48.1% | layout metrics, release run (run record 17) |
+| Outline | L, 1.5:1 box, notch 40% x 50% | 516.780 x 344.520 um, notch 206.712 x 172.260 um at the upper left; bank 129.168 x 157.440 um | release run (run record 17) |
+| Setup, bank | met at SS in every mode | +14.8 ps func, +38.6 ps shift (SS); +2.7 ps in the flow report | release run (run record 17) |
+| Hold, bank | met | +8.9 ps (FF, both modes); +8.9 ps in the flow report | release run (run record 17) |
+| Setup, top | met at SS in every mode | func -146.7 ps (76 ends, the banks' error returns into the register block), output setup -42.1 ps (21 upper-row channel outputs); shift +442.0 ps; -186.0 ps in the flow report | release run (run record 17) |
+| Hold, top | met | +2.8 ps (FF, both modes); +1.2 ps in the flow report | release run (run record 17) |
+| Slew, top | at most 0.32 ns | 0 pins over, worst 0.310 ns at SS | release run (run record 17) |
+| Flat timing | both levels, every mode | setup func SS -105.7 ps (209 ends), hold FF -27.4 ps (513 ends; -2.4 ps across a bank boundary); shift setup +319.9 ps | `make flat-timing`, release run (run record 17) |
+| Routing | no router violation | bank 0 (228, then 0); top 0 (885, 428, 721, then 0); routing check passes at both levels | release run (run record 17) |
+| DRC, LVS | clean | both levels pass (LVS traces metal to the cells' pins; ASAP7 has no LVS deck) | release run (run record 17) |
+| Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, release run (run record 17) |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
-| Port skew | within the clocks' limits | bank clk_core 17.7 ps, clk_link 8.6 ps (sign-off, SS); spread of the arrivals at the port registers at SS: bank clk_core 23.9 ps, clk_link 15.9 ps, top clk_core 23.9 ps, clk_link 22.4 ps, clk_axi 5.8 ps | bank sign-off of `06562f9`; `make clock-report`, flow of `00e0a96` |
-| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 329.5 ps, clk_core 375.1 ps (546.3 ps on the previous floorplan), clk_axi 412.6 ps; bank clk_link 154.4 ps, clk_core 204.1 ps | `make clock-report`, flow of `00e0a96` |
-| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file; bank sign-off, run record 16); top VDD 3.25%, VSS 3.02% (at the io buffer's register files, `3881bbd`) | bank sign-off of `06562f9`, top sign-off of `3881bbd` |
-| Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | `make bank-eq-final top-eq-final`, flow of `3881bbd` |
-| Scan chains | every chain shifts | bank 4 chains (10,732 flops) and top 21 chains (the banks' 16 shifted whole through the top) shift; the top's clk_axi chain is empty | `make scan-sim`, final netlists of `3881bbd` |
-| Reset, four states | no control output unknown | 0 misses, RTL and synthesized netlists, each domain's reset alone too | `make reset-sim`, `3881bbd` |
-
-The figures of the flow of `3881bbd` come from its constraints, in which
-the scan ports took 0 ps outside the block in func mode; commit `6e5b9b7`
-gives them a nominal 10 ps, which sign-off's constraint check requires, and
-has been run only by CI.
+| Port skew | within the clocks' limits | bank 16.0 ps; top clk_core 16.5 ps, clk_link 15.6 ps, clk_axi 4.1 ps (SS) | release run (run record 17) |
+| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 329.5 ps, clk_core 375.1 ps (546.3 ps on the previous floorplan), clk_axi 412.6 ps; bank clk_link 154.4 ps, clk_core 204.1 ps | `make clock-report` on the release layout (run record 17) |
+| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file); top VDD 5.85%, VSS 5.84% (at the banks, each counted at its own 197.9 mW) | release run (run record 17) |
+| Power | | bank 197.9 mW, top 975.1 mW with the banks (TT, workload) | release run (run record 17) |
+| Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | equiv check of both levels, release run (run record 17); `make top-eq-final` on the release layout (run record 17) |
+| Scan chains | every chain shifts | 21 chains at the top (the banks' 16 shifted whole through it, 57,194 flops compared after 3,938 shift cycles) and 4 in the bank | `make scan-sim`, release run (run record 17) |
+| Reset, four states | no control output unknown | 0 misses, RTL and final netlist, each domain's reset alone too | `make reset-sim`, release run (run record 17) |
+| Hand-off views | each view checked | both levels pass all six parts of `make views-check` | release layout (run record 17) |
 
 ## RTL freeze
 
@@ -84,66 +92,68 @@ failing test, named in its commit message.
 
 ## Status
 
+Figures in this section come from the release run of `87cdd30` unless a
+commit or run record is named. Commits after the release change only the
+sign-off configuration's entries, the pending list and documents.
+
 Closed:
 
 - Specification in `doc/`: the datasheet, the interface (ports, flit format,
   word layouts, resets, registers), the review table and the budget notes.
 - Two protocol models (`make model`, outside CI), whose findings are rows P1
-  to P4 of the review table; P4 (the discard steps a bank's lanes in link
-  order) is fixed in the RTL.
+  to P4 of the review table; P4 is fixed in the RTL.
 - RTL of both levels at full size, and a self-checking testbench of twelve
   runs written from the specification with a transaction-level reference
-  model. Mutants and coverage run in CI.
-- The bank from synthesis to GDS on the revised floorplan: scan insertion,
-  placement, clock tree, repair, global and detailed routing with no router
-  violation, fill, an ECO stage on the routed database that repairs setup,
-  hold and limits in two rounds, and its views (LEF, Liberty one corner a
-  session, netlist). Its full sign-off (bank of `06562f9`) meets setup and
-  hold in both modes and passes 23 checks.
-- The top's global route on the revised floorplan: 16 gcell edges over the
-  adjusted capacity at commit `f2c75aa` (was 1,303 at `9705c87`), from the
-  wider broadcast bands, the upper row's channel ports spread over the free
-  M7 tracks, global routes kept out of the gaps between banks and the
-  bank's clock pins clear of the top's M7 straps (run record 15).
-- The top's detailed route on the revised floorplan: CI of `77b1dc6`
-  passed, through the top's flow to GDS, and with the row channel's M7
-  share (`00e0a96`) the router closes in three calls at 8 threads (run
-  record 16, section 6).
-- The bank's reset crossings and port buffers: the bank's full sign-off of
-  this commit's bank passes both (run record 16).
+  model, including the revision's output-stage runs (review row RV2).
+  Mutants and coverage run in CI and in the release run.
+- Both levels from synthesis to GDS on the revised floorplan with no
+  router violation, an ECO stage on the routed database, fill and the
+  top's GDS with the banks merged; DRC, LVS, clocks, power, constraints,
+  exceptions and the routing check pass at both levels.
+- The bank meets setup and hold at every corner in both modes.
+- Reset crossings at both levels (the bypass gate of `e280a09`; the top's
+  once its entries name only existing crossings, `0fd08ec`) and the port
+  buffers; the top's slew limit (0 pins over, was 352).
 - Own scripts: equivalence of the final netlists, scan shift through every
-  chain, four-state reset simulation, latencies on the routed netlists, flat
-  timing across the hierarchy, layout metrics, and the routed-layout checks
-  that CI runs. Each fails on a bad input.
-- Hand-off views on the revised floorplan: the views of both levels of
-  `00e0a96` (run from synthesis in a clean build folder) pass all six
-  parts of `make views-check` (the bank's clock pins are area pins inside
-  the outline), and `make views-check-bad` catches all 11 faulty bank
-  copies (run on the views of `77b1dc6`). The pin-order tables, the clock
-  report, the latencies and the integration notes' figures come from that
-  flow.
+  chain, four-state reset simulation, latencies on the routed netlists and
+  layout metrics pass on the release layout; flat timing runs and fails
+  (below). Each fails on a bad input.
+- Hand-off: views of both levels (GDS, LEF, Liberty at SS, FF and TT, one
+  corner a session, netlist, SPEF, SDC of each mode) pass `make
+  views-check` on the release layout; pin-order tables, clock report,
+  latencies and the integration notes (`doc/integration.rst`).
+- Review rows RV1 to RV3 (`doc/design_review.rst`).
+- Release 1.0 marked above, with its own `make signoff` run.
 
-Open:
+Open, each in `signoff/pending` with its figure:
 
-- The top's detailed route counts are not repeatable past the second
-  router call at 8 threads (1,106, 1,187 and 1,039 after the third call in
-  three runs of `77b1dc6`); the flow of `00e0a96` closed in its third call
-  in the one run at 8 threads and one at 6.
-- The bank's IR drop (1.049% against 1%): three attempts with the register
-  files' own M5 straps missed (run record 16).
+- The top's setup: func -146.7 ps (76 ends, the banks' error returns,
+  which pass through the west bank of each row, into the register block)
+  and output -42.1 ps (21 upper-row channel outputs); flat timing setup
+  -105.7 ps and hold -27.4 ps. Trials on the flow's bound for the test
+  controls and on the area price did not improve the flow (run record 17).
+- IR drop: bank 1.049% (four attempts; a fourth with wider M5 straps passed
+  the drop at 0.867% but missed setup by 8.7 ps, run record 17); top 5.85%
+  now that the sign-off counts each bank's 197.9 mW, at each bank's
+  outline centre, where the sign-off's voltage file lists the bank as one
+  terminal; no attempt on the top's yet.
 - The bank's starting utilization (57.9% against 63%) and both die-area
-  goals.
-- The top's timing (setup -185.8 ps in the flow report of `00e0a96`,
-  -164.0 ps at SS in its views' timing), its full sign-off on
-  the revised floorplan (a partial run of `77b1dc6` failed crossings:
-  1,309 reset crossings through the synchronizer bypass that `e280a09`
-  mends; not run since), IR drop, closure by class, flat timing and
-  `make signoff`.
-- The hand-off release 1.0: on `00e0a96` the views of both levels pass
-  `make views-check`, the pin-order tables, clock report and latencies
-  are made and in the integration notes, but neither level is signed off
-  and `make signoff` has not been run from a clean checkout.
-- Every row of `signoff/pending`.
+  goals (bank 20,336 against 18,650 um2; top 178,040 against 163,600 um2).
+- The top's levels check, which needs the bank's own SIGNOFF PASS.
+- The sign-off's RTL check of the top stops with an error in its own
+  reading of the RTL (pending row `rx_steer:rtl`, a `tool:` row); the
+  project's equivalence of the top's final netlist with the RTL (`make
+  top-eq-final`, proved on the release layout) stands in.
+- The record table `runs/signoff.csv` held the top's previous-floorplan
+  figures at the release run; it is renewed by a `--record` run of the
+  release layout (run record 17).
+- The top's detailed route counts are not repeatable from run to run, even
+  in the first call: each router call has a wall-clock limit, so the
+  machine's load decides how far it gets (885 and 1,079 after the first
+  call in two runs of the same flow). The flow allows further calls, and
+  the release run closed in its fourth.
+- The top's hold buffers did not fall with the shorter clock insertion
+  (15,745, review row RV1); most guard scan hops in the io path.
 
 ## Using the repository
 
