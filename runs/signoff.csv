@@ -14,16 +14,16 @@ rx_bank,synth_cells,33677
 rx_bank,timed_endpoints,54640
 rx_bank,wire_length_um,701346
 rx_steer,bench_link_cycles_per_flit,2
-rx_steer,cell_area_um2,9502.72
-rx_steer,core_area_um2,181218
-rx_steer,die_area_um2,183100
-rx_steer,excepted_endpoints,388
+rx_steer,cell_area_um2,10063.8
+rx_steer,core_area_um2,176185
+rx_steer,die_area_um2,178041
+rx_steer,excepted_endpoints,3012
 rx_steer,exceptions,12
-rx_steer,hold_slack_ns,-0.002162
+rx_steer,hold_slack_ns,0.002834
 rx_steer,max_delays_ns,28.3148
 rx_steer,period_ns,1
-rx_steer,power_mw,180.446
-rx_steer,setup_slack_ns,-0.240821
-rx_steer,synth_cells,37881
+rx_steer,power_mw,975.061
+rx_steer,setup_slack_ns,-0.14674
+rx_steer,synth_cells,35644
 rx_steer,timed_endpoints,75418
-rx_steer,wire_length_um,1.99775e+06
+rx_steer,wire_length_um,1.61765e+06
