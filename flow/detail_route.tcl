@@ -32,7 +32,12 @@ set knot_heavy 10
 file mkdir $build/reports
 # Without a time limit the router stops after its first round, with the
 # bank's last violations at the register files' pins; with one it makes new
-# starts while they gain. A knot that stays through a call is opened by
+# starts while they gain. The limit is kept far above a call's run time:
+# at 900 s the top's calls ended on the clock, so their result followed the
+# machine's load, and one run stopped at 43 violations after five calls where
+# another had closed. At 3600 s the release layout's route ended by its own
+# rule after 950 s (832 violations) and closed in the second call after 795
+# s (run record 18). A knot that stays through a call is opened by
 # routing every net around it again (run record 10). On the top of
 # f2c75aa three calls left 2,464, 1,871 and 1,106 violations, each call
 # taking 25 to 40% of them away, so up to five calls are made (run record
@@ -40,7 +45,7 @@ file mkdir $build/reports
 set report $build/reports/5_2_route.drc.rpt
 set route_calls 5
 for {set call 1} {$call <= $route_calls} {incr call} {
-    detailed_route -output_drc $report -verbose 1 -droute_time_limit 900
+    detailed_route -output_drc $report -verbose 1 -droute_time_limit 3600
     set violations [detailed_route_num_drvs]
     puts "router violations after call $call: $violations"
     if {$violations == 0 || $call == $route_calls} {

@@ -97,6 +97,7 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 17/5      top    ECO (final)        -91.5     -4.7       1.2      34           0      n/a     working tree on 87cdd30
 17/6      top    ECO (final)        -166.1    -121.3     0.2      20           0      n/a     working tree on 87cdd30
 17/7      top    global route       -237.1    -6.6       n/a      27           n/a    n/a     working tree on 87cdd30
+18/1      top    ECO (final)        -185.8    -5.5       1.1      34           0      n/a     working tree on 1c3882a
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
 Rows 16/1 to 16/8 come from run record 16: 16/1 is the bank of
@@ -115,3 +116,7 @@ the ECO on the routed top of ``00e0a96`` under the flow's new bound on the
 test controls; 17/6 the top flow with that bound and an area price of 20%
 in every stage; 17/7 the bound alone at global route (its detailed route
 was stopped to free the cores for the release run).
+
+Row 18/1 comes from run record 18: the release layout's route stage run
+again with the router's time limit at 3600 s, from the release's global
+route database.
