@@ -215,3 +215,28 @@ layout-metrics-bad:
 	    echo "FAIL: the summary passed"; exit 1; fi
 	@grep -E '^missing' $(METRICS_BAD)/missing/run.log || { echo "FAIL: the missing session was not reported"; exit 1; }
 	@echo "   failed as it should"
+
+# ================================================================ top IR drop
+# The sign-off's drop analysis of the top counts each bank as one terminal
+# at its centre carrying the bank's whole current, which the bank draws
+# through its M6 pins over its whole area. This reads the top's own
+# terminals from that analysis' voltage files and leaves the four bank
+# terminals out, listing them apart. It stands in for the sign-off's ir
+# item at the top, and needs a sign-off run of the top first.
+IR_DIR           ?= build/signoff/rx_steer/ir
+IR_SUPPLY        := 0.7
+IR_TOP_PCT       := 2.0
+IR_BLOCKS        := u_bank0 u_bank1 u_bank2 u_bank3
+
+.PHONY: ir-terminals ir-terminals-bad
+
+ir-terminals:
+	python3 tests/ir/ir_terminals.py --dir $(IR_DIR) --supply $(IR_SUPPLY) \
+	    --limit $(IR_TOP_PCT) --blocks $(IR_BLOCKS)
+
+# A cell terminal 2.9% down on VDD must fail.
+ir-terminals-bad:
+	@if python3 tests/ir/ir_terminals.py --dir tests/cases/ir_terminals_bad \
+	    --supply $(IR_SUPPLY) --limit $(IR_TOP_PCT) --blocks $(IR_BLOCKS); then \
+	    echo "FAIL: a 2.9% drop passed"; exit 1; fi
+	@echo "   failed as it should"
