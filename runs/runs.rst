@@ -98,6 +98,11 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 17/6      top    ECO (final)        -166.1    -121.3     0.2      20           0      n/a     working tree on 87cdd30
 17/7      top    global route       -237.1    -6.6       n/a      27           n/a    n/a     working tree on 87cdd30
 18/1      top    ECO (final)        -185.8    -5.5       1.1      34           0      n/a     working tree on 1c3882a
+18/2      bank   global route       -53.0     -3.3       10.0     158          n/a    n/a     working tree on 1c3882a
+18/3      bank   ECO (final)        -41.0     -0.45      4.8      0            0      n/a     working tree on 1c3882a
+18/4      top    global route       -304.5    -21.6      10.8     72           n/a    n/a     working tree on 1c3882a
+18/5      top    global route       -275.0    -13.7      10.0     25           n/a    n/a     working tree on 1c3882a
+18/6      top    global route       -356.8    -15.3      10.5     44           n/a    n/a     working tree on 1c3882a
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
 Rows 16/1 to 16/8 come from run record 16: 16/1 is the bank of
@@ -117,6 +122,9 @@ test controls; 17/6 the top flow with that bound and an area price of 20%
 in every stage; 17/7 the bound alone at global route (its detailed route
 was stopped to free the cores for the release run).
 
-Row 18/1 comes from run record 18: the release layout's route stage run
-again with the router's time limit at 3600 s, from the release's global
-route database.
+Rows 18/1 to 18/6 come from run record 18: 18/1 is the release layout's
+route stage run again with the router's time limit at 3600 s, from the
+release's global route database; 18/2 and 18/3 the bank with tighter
+return budgets (pass-through 130 and 170 ps); 18/4 to 18/6 the top with
+the register block's capture flops moved beside the west banks (18/4 also
+with the packed arrays of section 3, 18/6 also with the error counters).

@@ -147,11 +147,6 @@ Open, each in `signoff/pending` with its figure:
 - The record table `runs/signoff.csv` held the top's previous-floorplan
   figures at the release run; it is renewed by a `--record` run of the
   release layout (run record 17).
-- The top's detailed route counts are not repeatable from run to run, even
-  in the first call: each router call has a wall-clock limit, so the
-  machine's load decides how far it gets (885 and 1,079 after the first
-  call in two runs of the same flow). The flow allows further calls, and
-  the release run closed in its fourth.
 - The top's hold buffers did not fall with the shorter clock insertion
   (15,745, review row RV1); most guard scan hops in the io path.
 
@@ -170,13 +165,14 @@ both levels, the mutation and coverage checks, the flow of both levels at
 full size through detailed routing and the ECO stage to GDS, the floorplan
 check (and that check on a bad input), the routed-layout checks of both
 levels (and on bad inputs), equivalence of the final netlists (and of a
-changed netlist), and the sign-off command's early check of each level. It
-ends with a line `ci: N passed, N failed`.
+changed netlist), the top's IR check on a bad input, and the sign-off
+command's early check of each level. It ends with a line `ci: N passed, N
+failed`.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs
 the sign-off command on the bank and then on the top, and then the project's
 own scripts (`scan-sim`, `reset-sim`, `latency-sim`, `flat-timing`,
-`layout-metrics`). It runs outside CI.
+`layout-metrics`, `ir-terminals`). It runs outside CI.
 
 Other targets: `make bank-gds`, `make top-gds`, `make bank-views`,
 `make final-check-rx_bank`, `make final-check-rx_steer`, `make bank-eq-final`,
