@@ -47,6 +47,36 @@ takes more than three quarters of the limit stops routing late nets again,
 so the top's route now repeats on a machine up to about 2.8 times slower
 than this one.
 
+Head run. The layout of this section is the one that ``bcc5a9c`` and
+later commits build. The own scripts and ``signoff run
+signoff/rx_steer.toml -j 8`` ran on it (18:19 to 20:52), with the bank
+layout of the release, whose stages had been run again with the same
+result.
+
+=============================== ==================================================
+Item                            Head run
+=============================== ==================================================
+verdict                         SIGNOFF FAIL, 25 passed
+setup, SS                       func -145.3 ps (75 ends, worst u_bank1/ret_out_uncorr[0] to u_regs.uncorr_in[0]), output -43.7 ps (24 ends, ch3_hdr[44]); shift +441.9 ps
+hold                            +2.8 ps FF, +13.5 ps SS
+routing, DRC, LVS               pass; 0 router violations; wire 1,617,565 um
+crossings, electrical, clocks   pass (13 of 13, 13 of 13, 22 of 22)
+levels                          fail: "no run of its own has judged this GDS"
+power, IR drop                  183.5 mW and 1.60%, with no bank current (see below)
+record                          fails on power only (183.5 against 975.06 mW)
+die-area goal, rtl              open as in the release run
+scan-sim, reset-sim, latency    pass (6 link cycles in every bank, credits 5 to 7)
+flat timing                     setup -106.6 ps (209 ends), hold FF -26.7 ps (473 ends)
+layout metrics                  pass; SLVT bank 20.3%, top 18.0%; 258,189 cells
+=============================== ==================================================
+
+The bank's GDS had been written again after the bank's own sign-off run,
+with the same layout, so the top's run found no bank run that judged it.
+It then counted no bank power ("the power of rx_bank ... is only what
+Liberty and power.macro_mw state"), and the levels check failed. The
+power, IR and record items of the head run are therefore not taken; in
+``make signoff`` the bank's run comes first and is read by the top's.
+
 2 Top IR drop
 =============
 

@@ -70,13 +70,13 @@ named by their commit; run records are in `runs/`.
 | Hold, top | met | +2.8 ps (FF, both modes); +1.2 ps in the flow report | release run (run record 17) |
 | Slew, top | at most 0.32 ns | 0 pins over, worst 0.310 ns at SS | release run (run record 17) |
 | Flat timing | both levels, every mode | setup func SS -105.7 ps (209 ends), hold FF -27.4 ps (513 ends; -2.4 ps across a bank boundary); shift setup +319.9 ps | `make flat-timing`, release run (run record 17) |
-| Routing | no router violation | bank 0 (228, then 0); top 0 (885, 428, 721, then 0); routing check passes at both levels | release run (run record 17) |
+| Routing | no router violation | bank 0 (228, then 0); top 0 (885, 428, 721, then 0; 832, then 0 with the router limit of `bcc5a9c`); routing check passes at both levels | release run (run record 17); head run (run record 18) |
 | DRC, LVS | clean | both levels pass (LVS traces metal to the cells' pins; ASAP7 has no LVS deck) | release run (run record 17) |
 | Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, release run (run record 17) |
 | Credit return | at most 9 link cycles | 5 to 7 | same |
 | Port skew | within the clocks' limits | bank 16.0 ps; top clk_core 16.5 ps, clk_link 15.6 ps, clk_axi 4.1 ps (SS) | release run (run record 17) |
 | Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 329.5 ps, clk_core 375.1 ps (546.3 ps on the previous floorplan), clk_axi 412.6 ps; bank clk_link 154.4 ps, clk_core 204.1 ps | `make clock-report` on the release layout (run record 17) |
-| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file); top VDD 5.85%, VSS 5.84% (at the banks, each counted at its own 197.9 mW) | release run (run record 17) |
+| Static IR drop | 1% bank, 2% top | bank VDD 1.049%, VSS 1.009% (at a register file); top VDD 5.85%, VSS 5.84% at the four bank terminals, each carrying its bank's 197.9 mW at one point; the top's own terminals VDD 1.602%, VSS 1.234% | release run (run record 17); `make ir-terminals` on its voltage files (run record 18) |
 | Power | | bank 197.9 mW, top 975.1 mW with the banks (TT, workload) | release run (run record 17) |
 | Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | equiv check of both levels, release run (run record 17); `make top-eq-final` on the release layout (run record 17) |
 | Scan chains | every chain shifts | 21 chains at the top (the banks' 16 shifted whole through it, 57,194 flops compared after 3,938 shift cycles) and 4 in the bank | `make scan-sim`, release run (run record 17) |
@@ -93,8 +93,33 @@ failing test, named in its commit message.
 ## Status
 
 Figures in this section come from the release run of `87cdd30` unless a
-commit or run record is named. Commits after the release change only the
-sign-off configuration's entries, the pending list and documents.
+commit or run record is named. After the release, `bcc5a9c` raised the
+router's time limit from 900 to 3600 s, so that each call ends by the
+router's own rule and not on the clock; CI of `1c3882a` had stopped the
+top's route at 43 violations where the release run closed. The top's route
+now closes in two calls (832, then 0) from the release's global route, and
+its final flow report reads setup -185.8 ps, hold +1.1 ps (run record 18).
+That layout is the one the head commit builds, and the own scripts and a
+full sign-off run of the top were run on it (run record 18, "head run"
+below). Other commits after the release add the top's own IR check and
+change the pending list and documents.
+
+The head run (`signoff run signoff/rx_steer.toml -j 8` on that layout,
+with the commit `d62a1b3` of the flow, run record 18) gave **SIGNOFF FAIL**,
+25 passed. Setup at SS in func -145.3 ps (75 ends, the same error returns)
+and output setup -43.7 ps (24 ends, the upper-row channel outputs) stay
+open; hold +2.8 ps (FF), shift setup +441.9 ps; DRC, LVS, routing (0
+router violations), crossings (13 of 13), electrical, clocks, constraints
+and exceptions pass. The bank's GDS had been written again (same layout)
+after the bank's own sign-off, so the run found no bank run that judged it:
+the levels check failed for that reason, and power (183.5 mW) and IR drop
+(1.60%, a pass) counted no bank current, so the record check failed on
+power. Those three items are therefore not taken from the head run; the
+release run's power (975.1 mW) and drop stand. The own scripts on this
+layout: scan shift, reset simulation, latencies (6 link cycles in every
+bank, credits 5 to 7) and layout metrics pass; flat timing fails (setup
+-106.6 ps, hold FF -26.7 ps); `make ir-terminals` on the release run's
+voltage files passes (VDD 1.602%, VSS 1.234%).
 
 Closed:
 
@@ -132,21 +157,30 @@ Open, each in `signoff/pending` with its figure:
   and output -42.1 ps (21 upper-row channel outputs); flat timing setup
   -105.7 ps and hold -27.4 ps. Trials on the flow's bound for the test
   controls and on the area price did not improve the flow (run record 17).
+  Tighter bank return budgets (two trials) and the register block's
+  capture flops and counters moved beside the west banks (three trials)
+  were worse at global route or at the bank's final report (run record
+  18); the returns need a register stage of their own at the west bank's
+  pins, an RTL change of one core cycle in the error counts. The channel
+  outputs miss where a route found no straight M7 track over the lower
+  bank (1,281 ports on 1,725 free tracks).
 - IR drop: bank 1.049% (four attempts; a fourth with wider M5 straps passed
-  the drop at 0.867% but missed setup by 8.7 ps, run record 17); top 5.85%
-  now that the sign-off counts each bank's 197.9 mW, at each bank's
-  outline centre, where the sign-off's voltage file lists the bank as one
-  terminal; no attempt on the top's yet.
+  the drop at 0.867% but missed setup by 8.7 ps, run record 17). The top's
+  5.85% is a `tool:` row: the sign-off's analysis puts each bank's whole
+  197.9 mW on one terminal at its outline centre, and those four terminals
+  are the only ones above the 2% share; every terminal of the top's own
+  cells is within 1.60% (`make ir-terminals`, which stands in, run record
+  18). The drop of the top's grid over a bank down to the bank's pins is
+  not measured by either.
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals (bank 20,336 against 18,650 um2; top 178,040 against 163,600 um2).
 - The top's levels check, which needs the bank's own SIGNOFF PASS.
 - The sign-off's RTL check of the top stops with an error in its own
-  reading of the RTL (pending row `rx_steer:rtl`, a `tool:` row); the
-  project's equivalence of the top's final netlist with the RTL (`make
-  top-eq-final`, proved on the release layout) stands in.
-- The record table `runs/signoff.csv` held the top's previous-floorplan
-  figures at the release run; it is renewed by a `--record` run of the
-  release layout (run record 17).
+  reading of the RTL (pending row `rx_steer:rtl`, a `tool:` row, run again
+  after the release with the same error); its first reading maps no cell
+  to three arrays of the io path that are loaded word by word under gated
+  clocks. The project's equivalence of the top's final netlist with the
+  RTL (`make top-eq-final`, proved on the release layout) stands in.
 - The top's hold buffers did not fall with the shorter clock insertion
   (15,745, review row RV1); most guard scan hops in the io path.
 
