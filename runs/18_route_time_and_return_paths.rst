@@ -61,7 +61,7 @@ setup, SS                       func -145.3 ps (75 ends, worst u_bank1/ret_out_u
 hold                            +2.8 ps FF, +13.5 ps SS
 routing, DRC, LVS               pass; 0 router violations; wire 1,617,565 um
 crossings, electrical, clocks   pass (13 of 13, 13 of 13, 22 of 22)
-levels                          fail: "no run of its own has judged this GDS"
+levels                          open: "no run of its own has judged this GDS"
 power, IR drop                  183.5 mW and 1.60%, with no bank current (see below)
 record                          fails on power only (183.5 against 975.06 mW)
 die-area goal, rtl              open as in the release run
@@ -73,7 +73,7 @@ layout metrics                  pass; SLVT bank 20.3%, top 18.0%; 258,189 cells
 The bank's GDS had been written again after the bank's own sign-off run,
 with the same layout, so the top's run found no bank run that judged it.
 It then counted no bank power ("the power of rx_bank ... is only what
-Liberty and power.macro_mw state"), and the levels check failed. The
+Liberty and power.macro_mw state"), and the levels check could not read the bank's verdict. The
 power, IR and record items of the head run are therefore not taken; in
 ``make signoff`` the bank's run comes first and is read by the top's.
 

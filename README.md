@@ -104,15 +104,15 @@ full sign-off run of the top were run on it (run record 18, "head run"
 below). Other commits after the release add the top's own IR check and
 change the pending list and documents.
 
-The head run (`signoff run signoff/rx_steer.toml -j 8` on that layout,
-with the commit `d62a1b3` of the flow, run record 18) gave **SIGNOFF FAIL**,
+The head run (`signoff run signoff/rx_steer.toml -j 8` at commit
+`d62a1b3` on that layout, run record 18) gave **SIGNOFF FAIL**,
 25 passed. Setup at SS in func -145.3 ps (75 ends, the same error returns)
 and output setup -43.7 ps (24 ends, the upper-row channel outputs) stay
 open; hold +2.8 ps (FF), shift setup +441.9 ps; DRC, LVS, routing (0
 router violations), crossings (13 of 13), electrical, clocks, constraints
 and exceptions pass. The bank's GDS had been written again (same layout)
 after the bank's own sign-off, so the run found no bank run that judged it:
-the levels check failed for that reason, and power (183.5 mW) and IR drop
+the levels check could not read the bank's verdict, and power (183.5 mW) and IR drop
 (1.60%, a pass) counted no bank current, so the record check failed on
 power. Those three items are therefore not taken from the head run; the
 release run's power (975.1 mW) and drop stand. The own scripts on this
