@@ -75,7 +75,12 @@ with the same layout, so the top's run found no bank run that judged it.
 It then counted no bank power ("the power of rx_bank ... is only what
 Liberty and power.macro_mw state"), and the levels check could not read the bank's verdict. The
 power, IR and record items of the head run are therefore not taken; in
-``make signoff`` the bank's run comes first and is read by the top's.
+``make signoff`` the bank's run comes first and is read by the top's. A
+bank run on the same build afterwards (``signoff run signoff/rx_bank.toml
+-j 8``, 20:56 to 21:31) gave SIGNOFF OPEN, 27 passed, open on IR drop and
+the die-area goal, as in the release run. A top run of only power, IR
+and levels that reads it then counted each bank at its 197.9 mW (power
+passed); its IR result had not come when this record was written.
 
 2 Top IR drop
 =============

@@ -115,7 +115,10 @@ after the bank's own sign-off, so the run found no bank run that judged it:
 the levels check could not read the bank's verdict, and power (183.5 mW) and IR drop
 (1.60%, a pass) counted no bank current, so the record check failed on
 power. Those three items are therefore not taken from the head run; the
-release run's power (975.1 mW) and drop stand. The own scripts on this
+release run's power (975.1 mW) and drop stand. A bank run on that layout
+afterwards gave SIGNOFF OPEN with 27 passed (IR drop and the die-area goal
+open), as in the release run; a top run of power, IR and levels that reads
+it had not ended when this was written. The own scripts on this
 layout: scan shift, reset simulation, latencies (6 link cycles in every
 bank, credits 5 to 7) and layout metrics pass; flat timing fails (setup
 -106.6 ps, hold FF -26.7 ps); `make ir-terminals` on the release run's
