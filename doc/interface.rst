@@ -219,8 +219,9 @@ data slots of the stream form one 512-bit chunk, the first slot in bits
 [127:0]. A data slot that begins a chunk is a chunk start. Each chunk belongs
 to the oldest write header that has no chunk yet, so a write's data always
 follows its header in the stream, in the same half, a later half or a later
-flit. A half flit holds at most two headers and, by its seven slots, at most
-two chunk starts.
+flit. A write header awaits its chunk until the chunk's last data slot has
+been sent. A half flit holds at most two headers and, by its seven slots, at
+most two chunk starts.
 
 The header fields are listed below.
 
@@ -239,7 +240,8 @@ Bits        Field
 
 Each header and each io flit takes the next token in link order (14 bits,
 wrapping), starting at zero after a link reset. Headers take tokens in slot
-order. A chunk carries its header's token.
+order. A header dropped under 4.6 takes no token. A chunk carries its
+header's token.
 
 4.5 Channel interleave
 ----------------------
@@ -266,8 +268,8 @@ handles the case as listed, so that credits are neither lost nor created.
 =========================================== =================================
 Case                                        Handling
 =========================================== =================================
-first-half type 0 or 3                      both halves dropped; no credit
-                                            returned
+first-half type 0 or 3                      both halves dropped and counted
+                                            once; no credit returned
 second half of a cache/mem flit with type   that half dropped; no credit
 other than 1                                returned
 ``flit_half`` out of sequence               the half dropped; no credit
@@ -275,9 +277,10 @@ other than 1                                returned
 slot kind 3                                 slot treated as empty
 third or later header in a half             header dropped; its header credit
                                             returned
-chunk with no write header waiting          chunk dropped; its chunk credit
-                                            returned
-write header while eight await their       header dropped; its header credit
+chunk with no write header waiting          chunk dropped and counted in the
+                                            half in which it starts; its
+                                            chunk credit returned
+write header while eight await their        header dropped; its header credit
 chunks                                      returned (its chunk is then
                                             dropped as above)
 =========================================== =================================
@@ -292,8 +295,9 @@ The link controller sends a header, a chunk or an io flit only when it holds a
 credit of that class, and spends one credit for each. The credit ports return
 credits each link cycle as counts. After power-up and after a link reset,
 ``flit_ready`` is low until the initial grant below has been returned on the
-credit ports (at most 31 a cycle per class); it rises in the cycle after the
-last of it. A core reset alone returns no second grant, because the link
+credit ports (at most 31 a cycle per class). It rises in the cycle after the
+last of it or, if a core reset falls before then, when the sequence of 7.2
+ends. A core reset alone returns no second grant, because the link
 controller keeps its credits and the discarded entries come back as ordinary
 credits.
 
@@ -316,7 +320,8 @@ free entries, so holding it back can deadlock both paths.
 
 In normal operation ``flit_ready`` is high; the block does not apply
 back-pressure on the flit stream while credits are honoured. It falls only
-for the resets of section 7, and then only before a first half.
+for the resets of section 7, and then only before a first half, except in a
+link reset (7.1).
 
 5.2 Channel ports
 -----------------
@@ -351,7 +356,8 @@ sideband parity fails.
 Every message is held until the other path has delivered every ordering-marked
 message that was dispatched before it: a bank message waits for marked io
 flits, an io flit waits for marked messages of every bank. A marked write is
-delivered when its header and chunk are transferred. The order between two
+delivered when its header and chunk are transferred. A marked io flit is
+delivered when its second beat is transferred. The order between two
 unmarked messages of different paths, and between messages of different
 banks, is free. Within one bank and within the io path, messages leave in
 link order.
@@ -367,22 +373,25 @@ The rule is built from counts.
   (a - b) mod 2^w is below 2^(w-1).
 * The hold is evaluated at the head of each path only, and a released head is
   kept in the output stage until transferred, so a valid is never withdrawn.
-* Lead stop: a bank stops delivering marked headers while its delivered count
-  leads the io head's snapshot of it by 192 or more, and the io path stops
-  delivering marked flits while its delivered count leads any waiting bank
-  head's io snapshot by 48 or more. A head held on a captured count (below)
-  counts with that count. The limit and the marked messages that its own path
-  can hold stay below half the window (192 + 272 < 512, 48 + 68 < 128), which
-  keeps every comparison inside its window when one path runs on while the
-  other's port is not ready.
+* Lead stop: a bank stops loading marked headers into its output stage while
+  its delivered count leads the io head's snapshot of it by 192 or more, and
+  the io path stops releasing marked flits while its delivered count leads
+  any waiting bank head's io snapshot by 48 or more. A bank's lead therefore
+  reaches at most 197, and the io path's at most 49. A bank head counts as
+  waiting whatever holds it: the order, its port or its missing chunk. A head
+  held on a captured count (below) counts with that count. The lead and the
+  marked messages that its own path can hold stay below half the window
+  (197 + 272 < 512, 49 + 68 < 128), which keeps every comparison inside its
+  window when one path runs on while the other's port is not ready.
 * A head whose snapshot is uncorrectable (a double-bit error in a header
   entry, or a sideband parity error in an io flit's first word) takes the
   other path's dispatched count when the error is found, and is held until
   the other path has delivered up to it, or until the other path's head is
   itself waiting for this path while neither path's output stage holds an
   undelivered marked message. It is then delivered with its error flag.
-  The ordering mark is kept apart from the stored entry and is always
-  trusted.
+  If the heads of both paths have lost their snapshots, their order is free.
+  An io flit is released for each bank on that bank's head. The ordering
+  mark is kept apart from the stored entry and is always trusted.
 
 6 Memories and word layouts
 ===========================
@@ -504,7 +513,8 @@ Sideband   First word         Second word
    are zero.
 2. The core side sees the reset through its own reset synchronizer. It stops
    starting beats, finishes the beat it presents (held until transferred),
-   and discards all buffered messages. Its read pointers and delivered counts
+   and discards all buffered messages. It starts no beat later than NNN core
+   cycles after ``rst_link_n`` falls. Its read pointers and delivered counts
    become zero.
 3. When the link reset ends and every bank and the io path report their core
    side empty, the initial grant is returned and ``flit_ready`` rises.
@@ -528,7 +538,7 @@ Sideband   First word         Second word
    ready.
 4. The link side then ends quiet and raises ``flit_ready``. A chunk that
    arrives afterwards for a write header that was discarded is dropped and
-   its credit returned.
+   its credit returned. It is not counted as malformed.
 
 7.3 AXI reset alone
 -------------------
@@ -588,13 +598,17 @@ Counters are 16 bits wide in bits [15:0], saturate at 0xFFFF and are cleared
 only by the reset of the domain that counts them (ERR_CORR, ERR_UNCORR and
 ERR_IO_PARITY by the core reset, ERR_MALFORMED by the link reset). STATUS bits
 are set by the same events and cleared by writing 1 or by the AXI reset.
+Bits not listed read as 0 and ignore writes. An event in the cycle of a write
+that clears its STATUS bit leaves the bit set.
 
 8.3 Configuration sampled by the data path
 ------------------------------------------
 
 ``CTRL.INTERLEAVE`` is sampled by the link side once, when the link reset
 ends, and is used until the next link reset. A write to it therefore takes
-effect at the next link reset. No other field is sampled by the data path.
+effect at the next link reset. A write that lands within NNN link cycles
+before the first credit of the initial grant takes effect then or at the next
+link reset. No other field is sampled by the data path.
 
 8.4 Error injection
 -------------------
@@ -603,7 +617,8 @@ A write to INJECT with GO set injects one error. TARGET selects what is hit,
 as below. DOUBLE flips two bits instead of one. The error is applied by the
 bank BANK (or the io path) to the next message of that kind written into its
 buffer after the request reaches the link domain, which takes at most 8 link
-cycles.
+cycles. Requests for the same bank and kind that wait together hit one
+message, counted once, with the DOUBLE of the last of them.
 
 ======= =================================================================
 TARGET  Bits flipped
