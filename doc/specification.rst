@@ -252,18 +252,21 @@ While one path's port is held, for example a channel whose ready is low
 through a DRAM refresh, the other path can go on delivering marked messages.
 Without a limit its delivered count could pass the waiting head's snapshot by
 more than half the window, and the head would then wait forever. A bank
-therefore stops delivering marked headers once its delivered count is 192
-beyond the io head's snapshot of it. The io path stops delivering marked flits
-once its delivered count is 48 beyond the io snapshot of any waiting bank
-head. The cycle-level protocol model showed that a limit of half the window
-(256 and 64) is too high once a head waits on a captured count: the limit and
-the marked messages that the leading path can still hold must stay below half
-the window, which 192 + 272 < 512 and 48 + 68 < 128 satisfy.
+therefore stops loading marked headers into its output stage while its
+delivered count leads the io head's snapshot of it by 192 or more, so its
+lead reaches at most 197. The io path stops releasing marked flits while its
+delivered count leads the io snapshot of any waiting bank head by 48 or more,
+so its lead reaches at most 49. The cycle-level protocol model showed that a
+limit of half the window (256 and 64) is too high once a head waits on a
+captured count: the lead and the marked messages that the leading path can
+still hold must stay below half the window, which 197 + 272 < 512 and
+49 + 68 < 128 satisfy.
 
 These limits keep each compare inside its window. Where the snapshot leads,
 the distance is bounded by the table of section 6.2. Where the delivered count
-leads, it is bounded by the lead stop plus the beat in which the stop is
-reached, which is below 2^(w-1) for both counts. A later head carries a later
+leads, it is bounded by the lead stop plus the beats already loaded into the
+output stage when the stop takes effect (197 for a bank, 49 for the io path),
+which is below 2^(w-1) for both counts. A later head carries a later
 snapshot, so the distance only shrinks when a head moves on. Both paths cannot
 stop at once, because each stopped head would then be older than the other.
 
@@ -275,7 +278,8 @@ parity error in the first word of an io flit. Such a head takes the other
 path's dispatched count, which is never below the lost snapshot, and waits
 until the other path has delivered up to it. It is released earlier if the
 other path's head is itself waiting for this path, because that head is then
-younger and all older messages of the other path have left. The head is
+younger and all older messages of the other path have left. If the heads of
+both paths have lost their snapshots, their order is free. The head is
 delivered with its error flag. The mark of each bank header and of each io
 flit is also kept in a flop FIFO beside its buffer, out of reach of SRAM
 errors.
@@ -303,35 +307,53 @@ of the width and 50% of the height, is notched out for the link controller. A
 bank owns M1 to M6, and the only signal layer that the top can use over a bank
 is M7, which is vertical. No top-level route can therefore carry a broadcast
 sideways past a bank, and the floorplan brings each row's broadcast to the
-west edge of its west bank, next to the notch corner. M8 and M9 carry power.
+west edge of its west bank, which faces the column. M8 and M9 carry power.
 The regions are listed below.
 
-=========== ============================ ====== ===============================
-Region      Place                        Orient Contents
-=========== ============================ ====== ===============================
-hub         under the notch                     top logic and io macros
-column      along the notch's right edge        upper row's broadcast, returns
-u_bank0     lower row, west              R0     channel 0
-u_bank1     lower row, east              R0     channel 1
-u_bank2     upper row, west              MX     channel 2
-u_bank3     upper row, east              MX     channel 3
-row channel between the rows                    clock trunks, resets, scan, AXI
-edge strips bottom edge, above upper row        port buffers, turns up to M7
-=========== ============================ ====== ===============================
+=========== ================================ ====== ===========================
+Region      Place                            Orient Contents
+=========== ================================ ====== ===========================
+hub         under the notch                         top logic, io buffer
+                                                    macros
+column      beside the west banks, east of          both rows' broadcast
+            the notch's right edge                  registers and returns
+u_bank0     lower row, west                  R0     channel 0
+u_bank1     lower row, east                  R0     channel 1
+u_bank2     upper row, west                  R0     channel 2
+u_bank3     upper row, east                  R0     channel 3
+row channel between the rows                        clock trunks and taps,
+                                                    upper row's channel
+                                                    repeaters, routes to the
+                                                    lower row's north pins
+bottom      under the lower row                     lower row's channel port
+strip                                               buffers
+top strip   above the upper row                     routes to the upper row's
+                                                    north pins
+east strip  east of the east banks                  tie cells of the east
+                                                    banks' return inputs
+=========== ================================ ====== ===========================
 
-The column is part of the hub and is at least 45 um wide. The row channel lies
-at the height of the notch corner and, like all channels between partitions,
-is at most 12 um. The edge strips are 5 to 8 um wide.
+The column is part of the hub and is at least 45 um wide. The row channel
+lies at the height of the notch corner and, like all channels between
+partitions, is at most 12 um. Between the banks and the core's edge, which
+lies 1.08 um inside the die, the bottom and top strips are 7.56 and 8.02 um
+high and the east strip is 2.48 um wide. The io buffer macros stand in two
+rows of back-to-back pairs in the west part of the hub, just below the
+notch's bottom edge and under the io port. The bank origins are given in the
+rx_steer integration datasheet, section 2.1.
 
-Steering registers one copy of the broadcast for each row at the notch corner,
-and the column carries the upper row's copy and its returns across the corner
-on vertical layers. Each bank passes the broadcast from its west edge to its
-east edge without a register, and the returns pass from east to west in the
-same way. The upper row is mirrored about X so that its message pins sit next
-to the notch corner, which puts its channel ports on its physical top edge.
-The top routes them on M7 straight down over both banks of the column to the
-bottom edge, with repeaters in the row channel, so the lower row is placed
-directly under the upper row.
+Steering registers one copy of the broadcast for each row in the column,
+beside the west bank's message pins and at their height, so that only the
+upper row's copy and its returns pass the notch corner. Each bank passes the
+broadcast from its west edge to its east edge without a register, and the
+returns pass from east to west in the same way. All four banks are placed
+R0. Their message pins lie on the south part of the west and east edges, so
+those of the upper row face the column just above the notch corner, and
+their channel pins lie on the south edge. The lower row's channel ports leave
+straight down through the bottom strip. The upper row's channel pins face
+the row channel, where each route has one repeater under its pin, and the
+top routes them from there on M7 straight down over the lower bank to the
+bottom edge, so the lower row is placed directly under the upper row.
 
 7.2 Pins
 --------
@@ -341,27 +363,35 @@ The bank's pins are placed by edge as below, in bank coordinates.
 =================== ==========================================================
 Edge                Pins
 =================== ==========================================================
-west, north half    ``msg_in_*`` (link and core), ``ret_out_*``
-east, north half    ``msg_out_*``, ``ret_in_*``
+west, south part    ``msg_in_*`` (link and core), ``ret_out_*``
+east, south part    ``msg_out_*``, ``ret_in_*``
 south               ``ch_*``
-north               clocks, resets, ``scan_*``, ``test_mode``, ``cfg_*``,
-                    ``bank_id``
+north               resets, ``scan_*``, ``test_mode``, ``cfg_*``, ``bank_id``
+inside              ``clk_link`` and ``clk_core``, M6 area pins near the
+                    centre
 =================== ==========================================================
 
 Each ``msg_out`` and ``ret_in`` pin sits at the height of the matching
 ``msg_in`` or ``ret_out`` pin on the opposite edge, so the two banks of a row
-face each other pin for pin. The top's pins are placed as below.
+face each other pin for pin. The top reaches the clock pins from M7. The
+top's pins are placed as below.
 
 ================== ===========================================================
 Edge               Pins
 ================== ===========================================================
-notch bottom edge  ``flit_*``, ``credit_*``, ``io_*``, ``clk_link``,
-                   ``rst_link_n``
-bottom edge        ``ch0_*`` to ``ch3_*``, each under its bank's column
+notch bottom edge  ``io_*``, ``credit_*``, ``rst_link_n`` and ``flit_*`` from
+                   west to east, then ``clk_axi``, ``clk_core`` and
+                   ``clk_link`` at its east end, by the notch corner
+bottom edge        ``ch0_*`` to ``ch3_*``, each straight under the bank pin
+                   it comes from
 right edge         ``axi_*``, at the row channel
-left edge          ``clk_core``, ``clk_axi``, ``rst_core_n``, ``rst_axi_n``,
-                   ``scan_*``, ``test_mode``
+left edge          ``rst_core_n``, ``rst_axi_n``, ``scan_*``, ``test_mode``,
+                   under the notch
 ================== ===========================================================
+
+The lower row's channel ports take the layer and track of their bank pins (M3
+and M5). The upper row's take M7, one track each, and lie among those of the
+lower bank under which their route comes down.
 
 7.3 Sizes
 ---------
