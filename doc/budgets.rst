@@ -214,9 +214,9 @@ is 0.6 W - m - 2w - g - e, where e is the strip between the east banks and
 the right edge that holds their tie cells. With s_b = 7.56, s_t = 7.83,
 c = 11.904, g = 1.08 and e = 2.16 um, a column of at least 45 um needs
 w <= 0.9 h - 11.4 um, which 132.2 x 159.9 um meets. Width and height are
-rounded to multiples of 0.432 and 0.192 um, so that the mirrored copies keep
-their M4 and M6 pins on the top's tracks, which the flow sets at half a
-pitch, and after rounding the column is 45.25 um.
+rounded to multiples of 0.432 and 0.192 um, so that every copy keeps its M4
+and M6 pins on the top's tracks, which the flow sets at half a pitch, and
+after rounding the column is 45.25 um.
 
 The bank's sizes are listed below.
 

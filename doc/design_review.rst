@@ -140,8 +140,9 @@ The findings are listed below.
      - A reset of one domain cut a message in two: a half io flit after a
        core reset, or a beat lost in the link pipeline after a link reset.
      - serious
-     - ``flit_ready`` falls only before a first half. After a core reset the
-       link side drops the chunk of a discarded write and returns its credit.
+     - ``flit_ready`` falls only before a first half, except in a link
+       reset. After a core reset the link side drops the chunk of a discarded
+       write and returns its credit.
        An io flit starts at the port only when both beats are buffered.
      - ``test=core_reset`` (reset while a first half is accepted),
        ``test=link_reset``.
@@ -187,9 +188,10 @@ The findings are listed below.
        and a negative lead of more than the limit also stopped the path that
        the head waited for.
      - serious
-     - Limits of 192 for a bank and 48 for the io path, judged on the signed
-       lead, so that the limit and the messages the leading path can hold stay
-       below half the window.
+     - Lead stops at 192 for a bank and 48 for the io path, judged on the
+       signed lead and applied to the messages loaded into the output stage,
+       so that the lead (at most 197 and 49) and the messages the leading
+       path can hold stay below half the window.
      - Pipeline and message models (seeded limits fail).
        ``test=order_channel`` and ``test=order_io``.
    * - P4
