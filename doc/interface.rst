@@ -495,12 +495,13 @@ sideband, as below.
 Sideband   First word         Second word
 ========== ================== ===============================================
 [15:0]     even parity of each 64 data bits
+---------- ------------------------------------------------------------------
 [55:16]    bank snapshots     [29:16] token, [30] last (1), rest zero
            (10 bits each,
            bank 0 lowest)
 [62:56]    zero               zero
 [63]       even parity over sideband bits [62:0]
-========== ================== ===============================================
+========== ==================================================================
 
 7 Resets in traffic
 ===================
@@ -661,55 +662,55 @@ reaches both banks of a row in the same cycle. ``ret_out_*`` repeats
 bank, 1 for the east bank), taken from registers. Slot k of a two-slot return
 field is in the low bits for k = 0.
 
-=============================== ===== ========= ===========================
-Port                            Dir   Clock     Meaning
-=============================== ===== ========= ===========================
-clk_link, clk_core              in              clocks
-rst_link_n, rst_core_n          in    async     resets
-scan_en, test_mode              in              scan control
-scan_in[3:0], scan_out[3:0]     in/out          chains: 0, 1 link; 2, 3 core
-bank_id[1:0]                    in    static    strap: channel number
-cfg_inj_toggle                  in    clk_link  flips for each injection
-cfg_inj_bank[1:0]               in    clk_axi   held while the toggle
-                                                settles
-cfg_inj_target[1:0]             in    clk_axi   as cfg_inj_bank
-cfg_inj_double                  in    clk_axi   as cfg_inj_bank
-msg_in_hdr_valid[1:0]           in    clk_link  header slots of the broadcast
-msg_in_hdr_bank[3:0]            in    clk_link  bank of each header
-msg_in_hdr_word[255:0]          in    clk_link  two 128-bit header words
-msg_in_chunk_valid[1:0]         in    clk_link  chunk slots of the broadcast
-msg_in_chunk_bank[3:0]          in    clk_link  bank of each chunk
-msg_in_chunk_word[1151:0]       in    clk_link  two 576-bit chunk words
-msg_in_quiet                    in    clk_link  dispatch stopped (7.2)
-msg_in_io_delivered[7:0]        in    clk_core  io delivered marked count
-msg_in_io_dispatched[7:0]       in    clk_core  io dispatched count, synced
-msg_in_io_head_valid            in    clk_core  io head waiting for release
-msg_in_io_head_snap[39:0]       in    clk_core  its bank snapshots
-msg_in_io_head_untrusted        in    clk_core  its snapshots are untrusted
-msg_in_io_out_marked            in    clk_core  io output stage holds an
-                                                undelivered marked flit
-msg_out_*                       out             as msg_in_*
-ret_in_free_hdr[5:0]            in    clk_link  headers freed this cycle
-ret_in_free_chunk[5:0]          in    clk_link  chunks freed this cycle
-ret_in_delivered[19:0]          in    clk_core  delivered marked count
-ret_in_dispatched[19:0]         in    clk_core  dispatched count, synced
-ret_in_head_valid[1:0]          in    clk_core  head waiting for release
-ret_in_head_snap[15:0]          in    clk_core  its io snapshot
-ret_in_head_wait[1:0]           in    clk_core  head waits for the io path
-ret_in_ready[1:0]               in    clk_core  core side ready (7)
-ret_in_corr[5:0]                in    clk_core  corrected words this cycle
-ret_in_uncorr[5:0]              in    clk_core  uncorrectable words
-ret_out_*                       out             as ret_in_*
-ch_hdr_valid[1:0]               out   clk_core  as chN_hdr_valid
-ch_hdr[191:0]                   out   clk_core
-ch_hdr_token[27:0]              out   clk_core
-ch_hdr_err[1:0]                 out   clk_core
-ch_chunk_valid[1:0]             out   clk_core
-ch_chunk[1023:0]                out   clk_core
-ch_chunk_token[27:0]            out   clk_core
-ch_chunk_err[1:0]               out   clk_core
-ch_ready                        in    clk_core
-=============================== ===== ========= ===========================
+=============================== ====== ========= ===========================
+Port                            Dir    Clock     Meaning
+=============================== ====== ========= ===========================
+clk_link, clk_core              in               clocks
+rst_link_n, rst_core_n          in     async     resets
+scan_en, test_mode              in               scan control
+scan_in[3:0], scan_out[3:0]     in/out           chains: 0, 1 link; 2, 3 core
+bank_id[1:0]                    in     static    strap: channel number
+cfg_inj_toggle                  in     clk_link  flips for each injection
+cfg_inj_bank[1:0]               in     clk_axi   held while the toggle
+                                                 settles
+cfg_inj_target[1:0]             in     clk_axi   as cfg_inj_bank
+cfg_inj_double                  in     clk_axi   as cfg_inj_bank
+msg_in_hdr_valid[1:0]           in     clk_link  header slots of the broadcast
+msg_in_hdr_bank[3:0]            in     clk_link  bank of each header
+msg_in_hdr_word[255:0]          in     clk_link  two 128-bit header words
+msg_in_chunk_valid[1:0]         in     clk_link  chunk slots of the broadcast
+msg_in_chunk_bank[3:0]          in     clk_link  bank of each chunk
+msg_in_chunk_word[1151:0]       in     clk_link  two 576-bit chunk words
+msg_in_quiet                    in     clk_link  dispatch stopped (7.2)
+msg_in_io_delivered[7:0]        in     clk_core  io delivered marked count
+msg_in_io_dispatched[7:0]       in     clk_core  io dispatched count, synced
+msg_in_io_head_valid            in     clk_core  io head waiting for release
+msg_in_io_head_snap[39:0]       in     clk_core  its bank snapshots
+msg_in_io_head_untrusted        in     clk_core  its snapshots are untrusted
+msg_in_io_out_marked            in     clk_core  io output stage holds an
+                                                 undelivered marked flit
+msg_out_*                       out              as msg_in_*
+ret_in_free_hdr[5:0]            in     clk_link  headers freed this cycle
+ret_in_free_chunk[5:0]          in     clk_link  chunks freed this cycle
+ret_in_delivered[19:0]          in     clk_core  delivered marked count
+ret_in_dispatched[19:0]         in     clk_core  dispatched count, synced
+ret_in_head_valid[1:0]          in     clk_core  head waiting for release
+ret_in_head_snap[15:0]          in     clk_core  its io snapshot
+ret_in_head_wait[1:0]           in     clk_core  head waits for the io path
+ret_in_ready[1:0]               in     clk_core  core side ready (7)
+ret_in_corr[5:0]                in     clk_core  corrected words this cycle
+ret_in_uncorr[5:0]              in     clk_core  uncorrectable words
+ret_out_*                       out              as ret_in_*
+ch_hdr_valid[1:0]               out    clk_core  as chN_hdr_valid
+ch_hdr[191:0]                   out    clk_core
+ch_hdr_token[27:0]              out    clk_core
+ch_hdr_err[1:0]                 out    clk_core
+ch_chunk_valid[1:0]             out    clk_core
+ch_chunk[1023:0]                out    clk_core
+ch_chunk_token[27:0]            out    clk_core
+ch_chunk_err[1:0]               out    clk_core
+ch_ready                        in     clk_core
+=============================== ====== ========= ===========================
 
 10.2 Broadcast
 --------------
