@@ -335,12 +335,11 @@ east strip  east of the east banks                  tie cells of the east
 
 The column is part of the hub and is at least 45 um wide. The row channel
 lies at the height of the notch corner and, like all channels between
-partitions, is at most 12 um. Between the banks and the core's edge, which
-lies 1.08 um inside the die, the bottom and top strips are 7.56 and 8.02 um
-high and the east strip is 2.48 um wide. The io buffer macros stand in two
-rows of back-to-back pairs in the west part of the hub, just below the
-notch's bottom edge and under the io port. The bank origins are given in the
-rx_steer integration datasheet, section 2.1.
+partitions, is at most 12 um. The core's edge lies 1.08 um inside the die,
+and the strips between it and the banks are sized in section 7.3. The io
+buffer macros stand in two rows of back-to-back pairs in the west part of
+the hub, just below the notch's bottom edge and under the io port. The bank
+origins are given in the rx_steer integration datasheet, section 2.1.
 
 Steering registers one copy of the broadcast for each row in the column,
 beside the west bank's message pins and at their height, so that only the
@@ -396,39 +395,48 @@ lower bank under which their route comes down.
 7.3 Sizes
 ---------
 
-The sizes are derived below. They rest on estimates and will be replaced by
-the areas of the first synthesis. The average cell area of 0.13 um2 is an
-assumption. An ASAP7 scan flip-flop (SDFHx1) is 0.36 um2 and a two-input NAND
-0.058 um2, and the figure assumes about one flip-flop in five cells with the
-other cells near 0.07 um2.
+The bank's outline is set in its floorplan settings, and the top's floorplan
+script derives the rest from it. The sizes are listed below.
 
-===================== =============== =======================================
-Quantity              Value           Derivation
-===================== =============== =======================================
-bank macros           6,180 um2       22 x 281 um2
-bank cells            7,150 um2       55,000 x 0.13 um2
-bank area             21,160 um2      (macros + cells) / 0.63
-bank outline          132 x 160 um    fits the upper leg, below
-column wires          1,565           one row's broadcast and returns
-column tracks         2,890           45 um x 64 tracks per um of M3, M5, M7
-column track use      54%             wires / tracks
-outline height        345 um          2 x 160 + 12 + 2 x 6.5 (strips)
-outline width         518 um          1.5 x height
-upper leg width       311 um          45 + 2 x 132 + a gap of about 2
-notch                 207 x 172.5 um  40% and 50% of the box
-outline area          142,800 um2     box less notch
-top macros and cells  9,720 um2       17 x 281 + 38,000 x 0.13 um2
-top utilization       27%             top area / area under the notch
-design utilization    44%             (4 x 13,330 + 9,720) / 142,800
-M7 use over a bank    62%             1,281 channel wires / 2,060 tracks
-===================== =============== =======================================
+===================== ===================== ====================================
+Quantity              Value                 Derivation
+===================== ===================== ====================================
+bank macros           6,180 um2             22 x 281 um2
+bank outline          129.168 x 157.440 um  multiples of 0.432 and 0.192 um
+bank core             127.008 x 155.280 um  1.08 um margin
+bank utilization      57.9%                 synthesized cells and macros over
+                                            the core
+outline height        344.520 um            2 x 1.08 + 7.56 + 2 x 157.440 +
+                                            11.904 + 7.83 = 344.334, rounded
+                                            up to 0.27 um
+outline width         516.780 um            1.5 x height
+notch                 206.712 x 172.260 um  40% and 50% of the box
+upper leg width       310.068 um            46.872 + 2 x 129.168 + 1.296 +
+                                            2.484 + 1.08
+column                46.872 um             west bank origin less notch width
+outline area          142,433 um2           box less notch
+column wires          1,565                 one row's broadcast and returns
+column tracks         3,011                 46.872 um x 64.2 tracks per um of
+                                            M3, M5 and M7
+column track use      52%                   wires / tracks
+M7 use over a bank    63%                   1,281 channel wires / 2,018 tracks
+===================== ===================== ====================================
 
-The bank's height sets the outline's height and its width sets the upper
-leg's width, and the 1.5:1 box ties the two, which gives 132 x 160 um at a
-starting utilization of 63%. The column's wires are counted from the bank
-ports (interface specification, section 10.1) and its tracks from the pitches
-of M3, M5 and M7. The tracks left over are kept for power vias and detours. A
-project script measures the utilization of each level once it is placed.
+At a starting utilization of 63% (123.120 x 150.144 um) the bank did not
+route (run record 12), so it is sized at 57.9%. Its sides are multiples of
+0.432 and 0.192 um so that every copy keeps its pins on the top's tracks.
+In the top the banks, the bottom and top strips (7.56 and 7.83 um) and the
+row channel set the height, the 1.5:1 box sets the width, and the notch
+takes 40% of the width and 50% of the height. The banks are placed against
+the east strip (2.16 um) with a gap of 1.08 um and their origins are rounded
+down to the same grid, which makes the east strip 2.484 um and the gap
+1.296 um, and the column takes the width left between the notch and the
+west banks. Rounding the height up makes the top strip 8.016 um. The script
+stops if the column comes out under 45 um or the row channel misses the
+notch corner. The column's wires are counted from the bank ports (interface
+specification, section 10.1) and its tracks from the pitches of M3, M5 and
+M7. The tracks left over are kept for power vias and detours. A project
+script measures the utilization of each level once it is placed.
 
 8 Power
 =======
@@ -475,27 +483,32 @@ The bank has one constraint set for all four placements, and each boundary
 path takes its worst placement, as below. The budgets are derived from timed
 segments of cells and wires in the budget notes, section 1.
 
-============================= ================= =============================
-Path                          Worst placement   Budget
-============================= ================= =============================
-``msg_in_*`` input            east bank         290 ps
-``msg_in_*`` to ``msg_out_*`` west bank         160 ps across the bank
-``msg_out_*`` output          west bank         due at 450 ps
-``ret_in_*`` input            west bank         110 ps
-``ret_in_*`` to ``ret_out_*`` west bank         160 ps across the bank
-``ret_out_*`` output          east bank         due at 270 ps
-``ch_*`` and ``ch_ready``     upper row         565 ps (the top's 335 ps
-                                                and 230 ps of M7 route)
-``cfg_inj_*`` input           any               one core period
-============================= ================= =============================
+=========================================== =============== ==========================
+Path                                        Worst placement Budget
+=========================================== =============== ==========================
+``msg_in_*`` input (link fields)            east bank       380 ps
+``msg_in_io_*`` input                       east bank       290 ps
+``msg_in_*`` to ``msg_out_*`` (link fields) west bank       250 ps across the bank
+``msg_in_io_*`` to ``msg_out_io_*``         west bank       160 ps across the bank
+``msg_out_*`` output (link fields)          west bank       due at 630 ps
+``msg_out_io_*`` output                     west bank       due at 450 ps
+``ret_in_*`` input                          west bank       110 ps
+``ret_in_*`` to ``ret_out_*``               west bank       250 ps across the bank
+``ret_out_*`` output                        east bank       due at 360 ps
+``ch_*`` and ``ch_ready``                   upper row       450 ps (the top's 335 ps
+                                                            and 115 ps of route)
+``cfg_inj_*`` input                         any             one core period
+=========================================== =============== ==========================
 
 An east bank sees the broadcast after the west bank's pass-through, and its
-returns reach the top through the west bank. The pass-through paths have
-separate maximum delays so that the broadcast reaches the east bank's input
-register in the same link cycle. An upper bank's channel port crosses both
-banks of its column on M7. The ``cfg_inj_*`` inputs have no clock in the bank
-and are held stable while the injection toggle passes its synchronizer, so a
-maximum delay bounds them.
+returns reach the top through the west bank. A pass-through output is due a
+fixed time after the mean clock arrival, its input's budget plus the
+pass-through, so that the broadcast reaches the east bank's input register
+in the same link cycle. An upper bank's channel route has one repeater in
+the row channel under its pin and runs from there on M7 straight down over
+the lower bank to the bottom edge. The ``cfg_inj_*`` inputs have no clock in
+the bank and are held stable while the injection toggle passes its
+synchronizer, so a maximum delay bounds them.
 
 10 Verification and sign-off
 ============================
