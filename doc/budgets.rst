@@ -22,8 +22,9 @@ of each level, so the skew between the levels' trees is not in them.
 The delays below were timed on chains of cells and wires at the slow corner
 (SS, 0.63 V, 100 C) with LVT cells, a 5% late derate and the platform's wire
 resistance and capacitance per um (M5 19.3 ohm and 0.172 fF, M6 11.9 ohm and
-0.176 fF, M7 12.5 ohm and 0.147 fF). They were taken at the plan's bank of
-132 x 160 um, which is also the layout's outline (section 2.1).
+0.176 fF, M7 12.5 ohm and 0.147 fF). They were taken at a bank of
+132 x 160 um, a little larger than the layout's (section 2.1), so the wire
+lengths are on the long side.
 
 The timed segments are listed below.
 
@@ -33,11 +34,7 @@ Segment                                    Cells and wire                      D
 top register to west bank ``msg_in``       DFFHQNx2, BUFx8, 100 um M5          122
 west bank pass-through                     BUFx8, 132 um M6, BUFx4             117
 bank register to bank ``ch_*`` pin         DFFHQNx2, BUFx4                     99
-upper row ``ch_*`` pin to bottom port,     BUFx4, 172 um M7, BUFx8, 172 um M7,
-first floorplan (upper row mirrored)       BUFx4 into 4 fF                     226
 upper row ``ch_*`` pin to bottom port      BUFx4, 165 um M7, BUFx4 into 4 fF   116
-(all banks R0)                             (the first floorplan's chain less
-                                           its middle stage)
 east bank register to west ``ret_in``      DFFHQNx2, BUFx4                     99
 west bank return pass-through              BUFx8, 132 um M6, BUFx4             112
 west ``ret_out`` to top register           30 um M5, BUFx4, setup              45
@@ -84,12 +81,11 @@ Port or path             Clock     Budget     Derivation
 
 The channel budget leaves the bank 740.74 - 450 - 22.3 = 268 ps from its
 clock edge to its ``ch_*`` pins, which a register, the registered select
-between the two output registers and an output buffer take. The first
-floorplan mirrored the upper row, whose channel pins then faced away from the
-bottom edge, and left 153 ps: ``ch_ready`` could reach neither a data
-register nor a clock-gate enable in time, and the routed bank missed by about
-80 ps (run record 10). All banks are now placed R0, and ``ch_ready`` reaches
-only the valid bits, the select and the delivered counts.
+between the two output registers and an output buffer take. The upper row's
+route to the bottom edge is one repeater in the row channel under the bank's
+pin and 165 um of M7 straight down over the lower bank, which is the 116 ps
+segment of section 1.1. ``ch_ready`` reaches only the valid bits, the select
+and the delivered counts, because it arrives late in the cycle.
 
 1.3 Resets
 ----------
@@ -113,9 +109,9 @@ Reset                            Whole bound  Top          Bank
 ================================ ============ ============ ============
 
 The bank's half core period covers its pin on the north edge to any
-synchronizer in its 121 x 148 um outline. At placement the top's route from
-the west edge to the upper east bank took 847 ps (20 repeaters), which the
-former bound of one core period failed by 106 ps.
+synchronizer in its 129.168 x 157.440 um outline. The top's route from the
+west edge to the upper east bank took 847 ps at placement (20 repeaters, run
+record 1), more than one core period, which is why the whole bound is two.
 
 1.4 Pass-through
 ----------------
@@ -135,11 +131,11 @@ the returns, in the sign-off timer as in the layout tool).
 Counting both ends from a reference pin costs the clock derates on its
 latency, late at the launch and early at the capture, with no credit for the
 shared path: about 10% of the mean latency (16 ps on clk_link at 155 ps,
-25 ps on clk_core at 250 ps in the bank's first tree).
+25 ps on clk_core at 250 ps, run record 2).
 
-The pass-through chains were timed again at the first outline's width
-(121.4 um, pin to pin) with the input driven by BUFx4 and 3 fF at the
-output, as the bank's constraints have them. The results are listed below.
+The pass-through chains were timed over 121.4 um pin to pin, a little less
+than the bank's width, with the input driven by BUFx4 and 3 fF at the output,
+as the bank's constraints have them. The results are listed below.
 
 ===================================== ============
 Chain                                 Delay (ps)
@@ -152,33 +148,28 @@ BUFx8, 121 um M6, BUFx4 (SLVT)        91
 BUFx4, 121 um, BUFx4, platform mean   149
 ===================================== ============
 
-Neither budget held. The broadcast's 140 ps left 7 to 16 ps on the table
-above, and the routed bank needed more. At global route its pass-throughs
-took 146 ps (input buffer, two inverters and output buffer over 132 um, with
-the capture register's branch) and 32 ps of derate on clk_link's 213 ps,
-178 ps in all, and 1,433 of them missed. The returns also pass the AO22 that
-puts the bank's own fields into its slot (35 to 50 ps at SS); the first
-tree's layout took 116 ps of chain, the AO22 included, and 38 ps of derate,
-and even the fastest chain of the table with the AO22 and the derate of
-clk_core comes to 91 + 35 + 25 = 151 ps.
-
-Both budgets were therefore set to 160 ps in the first floorplan. In the
-revised bank the side pins fill the south half of the west and east edges,
-and the chunk words, the largest group, stand above the register file
-columns' lower ends, where repeaters find room only in the channels. Their
-pass-through took up to 320 ps at global route (run record 12). The link
-fields have a 1 ns period and the east bank captures them with more than
-half of it to spare, so the link broadcast and both return groups get
+A routed pass-through takes more than its chain. The broadcast's passes an
+input buffer, two inverters and an output buffer with the capture register's
+branch (146 ps over 132 um at global route) and takes 32 ps of derate on
+clk_link's 213 ps. The returns also pass the AO22 that puts the bank's own
+fields into its slot (35 to 50 ps at SS), so even the fastest chain of the
+table with the AO22 and the derate of clk_core comes to 91 + 35 + 25 =
+151 ps. The side pins fill the south half of the west and
+east edges, and the chunk words, the largest group, stand above the register
+file columns' lower ends, where repeaters find room only in the channels.
+Their pass-through took up to 320 ps at global route (run record 12). The
+link fields have a 1 ns period and the east bank captures them with more
+than half of it to spare, so the link broadcast and both return groups get
 250 ps, and only the io fields of the broadcast, on clk_core, keep 160 ps.
 They and the returns stand lowest on the edge, next to the logic band. The
 link broadcast reaches the east bank at 122 + 250 = 372 ps (budget 380 ps,
 due at 630 ps), the io fields at 122 + 160 = 282 ps (budget 290 ps, due at
 450 ps), and the returns are due at 110 + 250 = 360 ps.
 
-The top keeps its budgets. The east bank's returns reach the top register at
-99 + 250 + 60 = 409 ps, inside the 718 ps that clk_core leaves after its
-uncertainty, and the io fields reach the east bank's capture registers by
-about 290 ps, so no port budget of the top changes. A route on the lower
+The top's budgets allow for these figures. The east bank's returns reach the
+top register at 99 + 250 + 60 = 409 ps, inside the 718 ps that clk_core
+leaves after its uncertainty, and the io fields reach the east bank's
+capture registers by about 290 ps. A route on the lower
 layers misses both pass-through budgets: with the platform's mean wire
 (32 ohm/um) the chain alone takes 149 ps. The placement estimate uses that
 mean, so the pass-through is judged at global route, where the nets have
@@ -190,18 +181,13 @@ their layers.
 2.1 Bank
 --------
 
-The first synthesis gave 4,801 um2 of cells and 22 register files of
-8.36 x 33.6 um (6,180 um2). At a starting utilization of 63% of that area
-the bank's core was 17,430 um2 (121.4 x 148.0 um), and it did not route.
-Scan flops, repair, the clock tree and hold buffers took its cells from
-5,080 to 7,180 um2, 79% of the core, and the global route asked for 72.6% of
-all M2 to M6 tracks, with 4,925 gcell edges short and 81% of the die over
-what detailed routing can fill. Over the register file columns, which block
-M1 to M4 across 56% of the bank's width, the broadcast crosses on M6 alone.
-
-The bank is therefore sized at 63% of the placed area, as the
-specification's sizes have it: (7,180 + 6,180) / 0.63 = 21,200 um2, which
-is its outline of 132 x 160 um.
+The bank holds 22 register files of 8.36 x 33.6 um (6,180 um2). Its outline
+is set in the bank's floorplan settings at 129.168 x 157.440 um, a starting
+utilization of 57.9% of the synthesized cells and register files. At 63%
+(123.120 x 150.144 um) three floorplans left 397 to 470 gcell edges over at
+global route and the detailed router did not converge (run record 12). Over
+the register file columns, which block M1 to M4 across 52% of the bank's
+width, the broadcast crosses on M6 alone.
 
 The top's outline fixes the bank's aspect. With bank width w and height h
 (die), core margin m = 1.08 um, strips s_b and s_t, row channel c and gap g
@@ -213,38 +199,41 @@ its notch is 0.4 W wide, and the column between the notch and the west banks
 is 0.6 W - m - 2w - g - e, where e is the strip between the east banks and
 the right edge that holds their tie cells. With s_b = 7.56, s_t = 7.83,
 c = 11.904, g = 1.08 and e = 2.16 um, a column of at least 45 um needs
-w <= 0.9 h - 11.4 um, which 132.2 x 159.9 um meets. Width and height are
-rounded to multiples of 0.432 and 0.192 um, so that every copy keeps its M4
-and M6 pins on the top's tracks, which the flow sets at half a pitch, and
-after rounding the column is 45.25 um.
+w <= 0.9 h - 11.4 um, which 129.168 x 157.440 um meets (130.3 um allowed).
+Width and height are multiples of 0.432 and 0.192 um, so that every copy
+keeps its M4 and M6 pins on the top's tracks, which the flow sets at half a
+pitch.
 
 The bank's sizes are listed below.
 
 ======================== ===================
 Figure                   Value
 ======================== ===================
-die                      132.192 x 159.936 um
-core                     130.032 x 157.776 um
-utilization, synthesis   55.0%
-utilization, placed      64.7% (after repair)
-utilization, routed      66.8% (after the ECO)
+die                      129.168 x 157.440 um
+core                     127.008 x 155.280 um
+utilization, starting    57.9%
+utilization, routed      68.0% (run record 17)
 register file columns    8, in back-to-back pairs
-channels between pairs   12.6 um
+channels between pairs   five of 12.0 um
 ======================== ===================
 
 2.2 Top
 -------
 
-The top's sizes follow from the bank and are listed below.
+The top's floorplan script rounds the height up to 0.27 um and the width to
+0.054 um, and places the banks on the 0.432 x 0.192 um grid, rounding the
+east banks' origin down from the east strip and the west banks' from the
+gap. The column then comes to 46.872 um against the 47.41 um of the formula
+above. The sizes are listed below.
 
-======================== ===================
+======================== ======================================
 Figure                   Value
-======================== ===================
-box                      524.070 x 349.380 um
-notch                    209.628 x 174.690 um
-column                   45.25 um
+======================== ======================================
+box                      516.780 x 344.520 um
+notch                    206.712 x 172.260 um
+column                   46.872 um
 row channel              11.904 um
-bottom and top strips    7.56 and 7.83 um
-gap between banks        1.08 um
-strip east of the banks  2.16 um
-======================== ===================
+bottom and top strips    7.56 and 8.016 um
+gap between banks        1.296 um
+strip east of the banks  2.484 um
+======================== ======================================
