@@ -45,16 +45,13 @@ three parasitics files carry the same wires. The constraint files resolve
 the port budgets against the layout's clock arrivals at SS and keep the
 specification's driving cells.
 
-The figures come from the flow of ``00e0a96`` on the revised floorplan
-(final database keys ``4f199e7cb591`` in the bank and ``8f9bce96861b`` at the
-top), measured by the targets named with them. The release run (``make signoff``
-in a clean clone of ``87cdd30``, which builds the same flow) gave the same
-bank database and a top routed in four router calls; on it the views of
-both levels pass ``make views-check``, the pin-order tables come out equal
-row for row, and the clock report gives the same insertion and skew.
-Figures marked
-``3881bbd`` come from the flow of the previous floorplan and have not been
-measured again on the revised one.
+The figures come from the flow of ``00e0a96`` (final database keys
+``4f199e7cb591`` in the bank and ``8f9bce96861b`` at the top), measured by
+the targets named with them. The release run (``make signoff`` in a clean
+clone of ``87cdd30``, which builds the same flow) gave the same bank
+database and a top routed in four router calls; on it the views of both
+levels pass ``make views-check``, the pin-order tables come out equal row
+for row, and the clock report gives the same insertion and skew.
 
 2 Outline and pins
 ==================
@@ -158,10 +155,8 @@ ps, midway between early and late with the derates of the constraints.
 Port registers are those whose data pin a timed input reaches and those
 whose clock starts a path to an output. At the top the banks' clock pins
 are listed apart. Their latency adds to the bank's own. The rows come from
-``make clock-report`` on the flow of ``00e0a96``. The top's clk_core
-reaches its port registers 375.1 ps after its port at SS, against 546.3 ps
-on the previous floorplan; the tree's targets were 340 ps for clk_link and
-440 ps for clk_core and clk_axi.
+``make clock-report`` on the flow of ``00e0a96``. The tree's targets are
+340 ps for clk_link and 440 ps for clk_core and clk_axi.
 
 ========= ====== ========= ================ ======= ======= ======= =======
 Level     Corner Clock     Sinks            Count   Min     Mean    Skew
@@ -312,24 +307,24 @@ its worst placement, as derived in the budget notes, section 1. Its inputs
 are driven by BUFx4_ASAP7_75t_R, its outputs take 3 fF and its channel
 outputs 30 fF. The budgets are listed below.
 
-============================== ========= =====================================
-Port or path                   Clock     Budget
-============================== ========= =====================================
-``msg_in_*`` input             link,     290 ps (40 ps earliest)
-                               core
-``msg_in_*`` to ``msg_out_*``  link,     160 ps across the bank, output due
-                               core      at 450 ps
-``ret_in_*`` input             link,     110 ps (40 ps earliest)
-                               core
-``ret_in_*`` to ``ret_out_*``  link,     160 ps across the bank, output due
-                               core      at 270 ps
-``ch_*`` and ``ch_ready``      core      565 ps
-``scan_*``                     link,     a fifth of the period
-                               core
-``cfg_inj_*``                  none      one core period, no hold check
-``bank_id``                    none      one link period, static strap
-``rst_link_n``, ``rst_core_n`` none      half a core period
-============================== ========= =====================================
+=================================== ========== ==================================
+Port or path                        Clock      Budget
+=================================== ========== ==================================
+``msg_in_*`` input                  link       380 ps (40 ps earliest)
+``msg_in_io_*`` input               core       290 ps (40 ps earliest)
+``msg_in_*`` to ``msg_out_*``       link       250 ps across the bank, output due
+                                               at 630 ps
+``msg_in_io_*`` to ``msg_out_io_*`` core       160 ps across the bank, output due
+                                               at 450 ps
+``ret_in_*`` input                  link, core 110 ps (40 ps earliest)
+``ret_in_*`` to ``ret_out_*``       link, core 250 ps across the bank, output due
+                                               at 360 ps
+``ch_*`` and ``ch_ready``           core       450 ps
+``scan_*``                          link, core a fifth of the period
+``cfg_inj_*``                       none       one core period, no hold check
+``bank_id``                         none       one link period, static strap
+``rst_link_n``, ``rst_core_n``      none       half a core period
+=================================== ========== ==================================
 
 8 Latencies
 ===========
