@@ -44,8 +44,10 @@ The findings are listed below.
        while marked io flits flow past half the window is held forever, and
        an unsigned compare releases early at a wrap.
      - serious
-     - Window compare, hold evaluated and latched at the head only, and the
-       lead stop (256 for a bank count, 64 for the io count).
+     - Window compare, hold evaluated and latched at the head only, and a
+       lead stop at 192 for a bank and 48 for the io path, so a bank's lead
+       reaches at most 197 and the io path's at most 49 (interface
+       specification, section 5.4).
      - Message model with 2-bit counts. ``test=order_channel`` (one channel not
        ready for over 400 core cycles under marked io traffic) and
        ``test=order_io`` (the reverse).
