@@ -29,6 +29,9 @@ module rx_steer_tb;
 
   localparam real CORE_PERIOD_NS = 0.74074;
 
+  // Period of the generated clk_core, whose half periods round to 1 ps
+  localparam real CORE_PERIOD_CLK_NS = 0.740;
+
   // Procedural inputs change this long after the edge that decided them,
   // because non-blocking assignments in initial blocks are run as blocking
   // ones by one of the simulators. 100 ps never meets another clock's edge.
@@ -53,6 +56,8 @@ module rx_steer_tb;
   localparam int OP_DISCARD_RESET = 17;
   localparam int OP_RESUME        = 18;
   localparam int OP_RECOVERY      = 19;
+  localparam int OP_RESET_WRITE   = 20;
+  localparam int OP_RESET_READS   = 21;
 
   localparam int READY_LOW      = 0;
   localparam int READY_HIGH     = 1;
@@ -69,13 +74,20 @@ module rx_steer_tb;
   logic clk_core;
   logic clk_axi;
   real  link_period_ns;
+  real  link_phase_ns;
 
+  // +link_phase_ps delays clk_link against clk_core and clk_axi
   initial begin
+    int phase_ps;
     link_period_ns = 1.0;
     if ($value$plusargs("period_ns=%f", link_period_ns)) begin
       if (link_period_ns <= 0.0) link_period_ns = 1.0;
     end
+    phase_ps = 0;
+    void'($value$plusargs("link_phase_ps=%d", phase_ps));
+    link_phase_ns = phase_ps / 1000.0;
     clk_link = 1'b0;
+    if (link_phase_ns > 0.0) #(link_phase_ns);
     forever #(link_period_ns / 2.0) clk_link = ~clk_link;
   end
 
@@ -322,7 +334,9 @@ module rx_steer_tb;
   int    ahead_checked;
   logic [127:0] ahead_slot [14];
 
-  // Figure
+  // Figure, and the largest of the run's windows, which the run prints
+  int    figure_runs;
+  real   figure_worst;
   bit    figure_on;
   int    figure_halves;
   int    figure_stalls;
@@ -356,6 +370,12 @@ module rx_steer_tb;
   // AXI
   bit    axi_busy;
   bit    axi_checks_on;
+  bit    axi_follow;
+  realtime axi_write_taken;
+  realtime axi_last_edge;
+  bit    write_done;
+  bit    reads_stop;
+  bit    reads_active;
 
   bit    failed;
   bit    ended;
@@ -583,6 +603,12 @@ module rx_steer_tb;
     return 1'b1;
   endfunction
 
+  // Banks that the four INTERLEAVE values give a header (4.5)
+  function automatic string interleave_banks(input logic [95:0] header);
+    return $sformatf(" (bank %0d, %0d, %0d or %0d by INTERLEAVE 0 to 3)", header[9:8],
+                     header[11:10], header[15:14], header[17:16]);
+  endfunction
+
   function automatic string bank_mismatch(input int b, input logic [BANK_BITS-1:0] r,
                                           input int slot, input int wslot);
     string s;
@@ -590,6 +616,8 @@ module rx_steer_tb;
     s = $sformatf("ch%0d slot %0d: got token %h err %b header %h", b, slot,
                   ch_hdr_token[b][14*slot +: 14], ch_hdr_err[b][slot],
                   ch_hdr[b][96*slot +: 96]);
+    if (ch_hdr[b][96*slot +: 96] !== rec_header(r))
+      s = {s, interleave_banks(ch_hdr[b][96*slot +: 96])};
     s = {s, $sformatf(", expected token %h err %b header %h", rec_token(r), rec_err(r),
                       rec_header(r))};
     if (rec_write(r)) begin
@@ -623,8 +651,9 @@ module rx_steer_tb;
       if (hv[slot]) begin
         k = bank_next[b];
         if (k >= bank_count[b])
-          fail($sformatf("ch%0d unexpected header %h token %h", b, ch_hdr[b][96*slot +: 96],
-                         ch_hdr_token[b][14*slot +: 14]));
+          fail($sformatf("ch%0d unexpected header %h token %h%s", b, ch_hdr[b][96*slot +: 96],
+                         ch_hdr_token[b][14*slot +: 14],
+                         interleave_banks(ch_hdr[b][96*slot +: 96])));
         r = exp_bank[bank_rec[b][k]];
         if (!bank_matches(b, r, slot, writes) && discardable(rec_flit(r))) begin
           while (k < bank_count[b] && discardable(rec_flit(exp_bank[bank_rec[b][k]]))) begin
@@ -635,8 +664,9 @@ module rx_steer_tb;
             if (fault != "uncounted_discards") discarded[b]++;
           end
           if (k >= bank_count[b])
-            fail($sformatf("ch%0d unexpected header after a reset, token %h", b,
-                           ch_hdr_token[b][14*slot +: 14]));
+            fail($sformatf("ch%0d unexpected header after a reset, token %h%s", b,
+                           ch_hdr_token[b][14*slot +: 14],
+                           interleave_banks(ch_hdr[b][96*slot +: 96])));
           r = exp_bank[bank_rec[b][k]];
         end
         if (!bank_matches(b, r, slot, writes))
@@ -821,6 +851,7 @@ module rx_steer_tb;
   // AXI4-Lite: reset checks and master
   // --------------------------------------------------------------------------
   always @(posedge clk_axi) begin : axi_monitor
+    axi_last_edge = $realtime;
     if (axi_checks_on && !rst_axi_n) begin
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0
           || axi_arready !== 1'b0 || axi_rvalid !== 1'b0)
@@ -829,14 +860,14 @@ module rx_steer_tb;
   end
 
   task automatic axi_write(input logic [7:0] addr, input logic [31:0] data,
-                           input logic [3:0] strb, input int aw_lead,
+                           input logic [3:0] strb, input int aw_lead, input bit at_once,
                            output logic [1:0] resp);
     bit aw_done;
     bit w_done;
     int n;
     bit bvalid;
     while (axi_busy) axi_edge();
-    axi_edge();
+    if (!at_once) axi_edge();
     axi_awvalid = 1'b1;
     axi_awaddr  = addr;
     if (aw_lead == 0) begin
@@ -851,7 +882,10 @@ module rx_steer_tb;
       @(posedge clk_axi);
       n++;
       if (axi_bvalid) fail($sformatf("AXI bvalid before the write to 0x%02h was accepted", addr));
-      if (axi_awvalid && axi_awready) aw_done = 1'b1;
+      if (axi_awvalid && axi_awready) begin
+        aw_done         = 1'b1;
+        axi_write_taken = $realtime;
+      end
       if (axi_wvalid && axi_wready) w_done = 1'b1;
       #(SKEW_NS);
       if (aw_done != w_done)
@@ -882,10 +916,15 @@ module rx_steer_tb;
 
   task automatic axi_read(input logic [7:0] addr, output logic [31:0] data,
                           output logic [1:0] resp);
+    while (axi_busy) axi_edge();
+    axi_read_now(addr, data, resp);
+  endtask
+
+  task automatic axi_read_now(input logic [7:0] addr, output logic [31:0] data,
+                              output logic [1:0] resp);
     int n;
     bit handshake;
     bit rvalid;
-    while (axi_busy) axi_edge();
     axi_edge();
     axi_arvalid = 1'b1;
     axi_araddr  = addr;
@@ -916,14 +955,16 @@ module rx_steer_tb;
   // Address presented from the release of rst_axi_n. Section 7.4 asks for
   // acceptance in the first cycle after the two-stage synchronizer, which is
   // the third or fourth clk_axi edge depending on how arready is registered
-  task automatic axi_first_access(input string after);
+  task automatic axi_first_access(input string after, input logic [7:0] addr,
+                                  input logic [31:0] expected);
     int n;
+    int accepted;
     bit handshake;
     bit rvalid;
     logic [31:0] data;
     logic [1:0]  resp;
     axi_arvalid = 1'b1;
-    axi_araddr  = 8'h00;
+    axi_araddr  = addr;
     n = 0;
     do begin
       @(posedge clk_axi);
@@ -935,6 +976,7 @@ module rx_steer_tb;
     end while (!handshake);
     if (n < 3 || n > 4)
       fail($sformatf("AXI address accepted at edge %0d after %s ends, expected 3 or 4", n, after));
+    accepted = n;
     axi_arvalid = 1'b0;
     axi_rready  = 1'b1;
     n = 0;
@@ -947,9 +989,25 @@ module rx_steer_tb;
       #(SKEW_NS);
       if (n > 64) fail("AXI first read has no data");
     end while (!rvalid);
-    if (data !== ID_VALUE || resp !== 2'b00)
-      fail($sformatf("ID read after %s gave %h resp %0d", after, data, resp));
+    if (data !== expected || resp !== 2'b00)
+      fail($sformatf("read of 0x%02h accepted at edge %0d after %s gave %h resp %0d, expected %h",
+                     addr, accepted, after, data, resp, expected));
     axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_reset_pulse(input int cycles, input bit early, input logic [7:0] addr,
+                                 input logic [31:0] expected);
+    axi_edge();
+    rst_axi_n = 1'b0;
+    repeat (cycles - 1) axi_edge();
+    if (early) begin
+      axi_arvalid = 1'b1;
+      axi_araddr  = addr;
+    end
+    axi_edge();
+    rst_axi_n = 1'b1;
+    axi_first_access("AXI reset", addr, expected);
+    axi_busy = 1'b0;
   endtask
 
   task automatic link_edge();
@@ -1297,7 +1355,7 @@ module rx_steer_tb;
     axi_busy = 1'b1;
     fork
       begin
-        axi_first_access("power-up");
+        axi_first_access("power-up", 8'h00, ID_VALUE);
         axi_busy = 1'b0;
       end
     join_none
@@ -1344,6 +1402,84 @@ module rx_steer_tb;
     end
   endtask
 
+  task automatic link_reset_assert();
+    record_presented();
+    flit_valid   = 1'b0;
+    rst_link_n   = 1'b0;
+    resets_begun = resets_begun + 1;
+    last_reset_core = 1'b0;
+    last_reset_time = $realtime;
+    drv_spent_hdr   = 0;
+    drv_spent_chunk = 0;
+    drv_spent_io    = 0;
+    if (drv_prepaid != 0) fail("data sent ahead across a link reset");
+    drv_waiting  = 0;
+    drv_position = 0;
+  endtask
+
+  // Releases the link reset after the first link edge from which the link
+  // edge `after` edges later follows a clk_axi edge by at most window_ps, and
+  // presents the write `lead` clk_axi edges before that clk_axi edge. Link
+  // edge 1 is the first to sample rst_link_n high.
+  task automatic reset_write(input int after, input int lead, input int window_ps,
+                             input logic [7:0] addr, input logic [31:0] value,
+                             input logic [1:0] expected);
+    realtime axi_period;
+    realtime now_edge;
+    realtime target;
+    realtime axi_before;
+    realtime start;
+    int      wait_edges;
+    axi_period = 2.0 * CORE_PERIOD_CLK_NS;
+    now_edge   = $realtime - SKEW_NS;
+    wait_edges = 0;
+    for (int k = 1; k < 200; k++) begin
+      target     = now_edge + (k + after) * link_period_ns;
+      axi_before = axi_last_edge
+                 + $floor((target - axi_last_edge - 0.0005) / axi_period) * axi_period;
+      start      = axi_before - (lead + 0.5) * axi_period;
+      if (target - axi_before <= window_ps / 1000.0 + 0.0005 && start > $realtime) begin
+        wait_edges = k;
+        break;
+      end
+    end
+    if (wait_edges == 0) fail("no link edge near a clk_axi edge for the reset write");
+    write_done = 1'b0;
+    fork
+      begin
+        logic [1:0] resp;
+        #(start - $realtime);
+        axi_write(addr, value, 4'hF, 0, 1'b0, resp);
+        if (resp !== expected)
+          fail($sformatf("AXI write to 0x%02h in a link reset: resp %0d, expected %0d", addr,
+                         resp, expected));
+        write_done = 1'b1;
+      end
+    join_none
+    repeat (wait_edges) link_edge();
+    rst_link_n = 1'b1;
+    while (!write_done) link_edge();
+    $display("link reset released after %0.3f ns, write to 0x%02h taken at %0.3f ns, %0.0f ps before link edge %0d",
+             now_edge + wait_edges * link_period_ns, addr, axi_write_taken,
+             (target - axi_write_taken) * 1000.0, after);
+  endtask
+
+  task automatic reset_reader(input logic [7:0] addr, input logic [31:0] first,
+                              input logic [31:0] second);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          n;
+    n = 0;
+    while (!reads_stop) begin
+      axi_read_now(addr, value, resp);
+      n++;
+      if (resp !== 2'b00 || (value !== first && value !== second))
+        fail($sformatf("read %0d of 0x%02h around a link reset gave %h resp %0d, expected %h or %h",
+                       n, addr, value, resp, first, second));
+    end
+    reads_active = 1'b0;
+  endtask
+
   task automatic core_reset_pulse(input int pulse_ps);
     for (int b = 0; b < 4; b++) must_bank[b] = 0;
     must_io            = -1;
@@ -1372,6 +1508,9 @@ module rx_steer_tb;
     int          offset_ps;
     int          limit;
     string       pending;
+    realtime     last_taken;
+    real         figure;
+    real         delay;
     case (int'(command[7:0]))
       OP_HALF: send_half(command, data);
 
@@ -1380,12 +1519,20 @@ module rx_steer_tb;
         repeat (int'(data[31:0])) link_edge();
       end
 
+      // With bit 88 the next write is presented as soon as this one's
+      // response is taken
       OP_AXI_WRITE: begin
-        axi_write(data[7:0], data[63:32], data[67:64], int'(data[87:80]), resp);
+        last_taken = axi_write_taken;
+        axi_write(data[7:0], data[63:32], data[67:64], int'(data[87:80]), axi_follow, resp);
         if (resp !== data[73:72])
           fail($sformatf("AXI write to 0x%02h: resp %0d, expected %0d", data[7:0], resp,
                          data[73:72]));
-        link_edge();
+        if (axi_follow)
+          $display("AXI writes to 0x%02h taken %0d clk_axi cycles apart at %0.3f ns", data[7:0],
+                   int'((axi_write_taken - last_taken) / (2.0 * CORE_PERIOD_CLK_NS) + 0.5),
+                   axi_write_taken);
+        axi_follow = data[88];
+        if (!axi_follow) link_edge();
       end
 
       OP_AXI_READ: begin
@@ -1416,20 +1563,48 @@ module rx_steer_tb;
 
       OP_LINK_RESET: begin
         check_presenting(data[36:32], "link");
-        record_presented();
-        flit_valid   = 1'b0;
-        rst_link_n   = 1'b0;
-        resets_begun = resets_begun + 1;
-        last_reset_core = 1'b0;
-        last_reset_time = $realtime;
-        drv_spent_hdr   = 0;
-        drv_spent_chunk = 0;
-        drv_spent_io    = 0;
-        if (drv_prepaid != 0) fail("data sent ahead across a link reset");
-        drv_waiting  = 0;
-        drv_position = 0;
+        link_reset_assert();
         repeat (int'(data[31:0])) link_edge();
         rst_link_n = 1'b1;
+      end
+
+      // A link reset of at least bits [31:0] link cycles, released so that
+      // link edge bits [39:32] after the release follows a clk_axi edge
+      // by at most bits [55:48] ps. A register write (address [63:56], data
+      // [95:64], response [97:96]) is presented bits [43:40] clk_axi edges
+      // before that clk_axi edge.
+      OP_RESET_WRITE: begin
+        while (axi_busy) link_edge();
+        flit_valid = 1'b0;
+        link_reset_assert();
+        repeat (int'(data[31:0])) link_edge();
+        reset_write(int'(data[39:32]), int'(data[43:40]), int'(data[55:48]), data[63:56],
+                    data[95:64], data[97:96]);
+      end
+
+      // A link reset of bits [31:0] link cycles, asserted bits [39:32] ps
+      // before a clk_axi edge, while the register at bits [55:48] is read
+      // back to back from bits [43:40] clk_axi edges before that edge to 8
+      // link cycles after the release. Every read must return bits [95:64]
+      // or bits [127:96].
+      OP_RESET_READS: begin
+        while (axi_busy) link_edge();
+        flit_valid = 1'b0;
+        reads_stop   = 1'b0;
+        reads_active = 1'b1;
+        fork
+          reset_reader(data[55:48], data[95:64], data[127:96]);
+        join_none
+        offset_ps = int'(data[39:32]);
+        delay     = 2.0 * CORE_PERIOD_CLK_NS - offset_ps / 1000.0;
+        repeat (int'(data[43:40]) + 1) @(posedge clk_axi);
+        #(delay);
+        link_reset_assert();
+        repeat (int'(data[31:0])) link_edge();
+        rst_link_n = 1'b1;
+        repeat (8) link_edge();
+        reads_stop = 1'b1;
+        while (reads_active) link_edge();
       end
 
       OP_CORE_RESET: begin
@@ -1471,19 +1646,15 @@ module rx_steer_tb;
         core_reset_pulse(int'(data[31:0]));
       end
 
+      // The first access reads ID, or with bit 32 the register in bits
+      // [47:40], expecting bits [95:64], with the address presented from the
+      // last clk_axi cycle of the reset
       OP_AXI_RESET: begin
         while (axi_busy) link_edge();
         axi_busy = 1'b1;
-        cycles = int'(data[31:0]);
         fork
-          begin
-            axi_edge();
-            rst_axi_n = 1'b0;
-            repeat (cycles) axi_edge();
-            rst_axi_n = 1'b1;
-            axi_first_access("AXI reset");
-            axi_busy = 1'b0;
-          end
+          axi_reset_pulse(int'(data[31:0]), data[32], data[32] ? data[47:40] : 8'h00,
+                          data[32] ? data[95:64] : ID_VALUE);
         join_none
         link_edge();
       end
@@ -1571,14 +1742,23 @@ module rx_steer_tb;
         figure_stalls = 0;
       end
 
+      // With bit 32 the window must hold at most the link cycles per flit
+      // of bits [31:0] (in thousandths) and no credit stall. +fault=tight_figure
+      // takes 0.1 off that bound and holds every window to 1.9.
       OP_FIGURE_END: begin
         figure_on = 1'b0;
         if (figure_halves < 2) fail("figure window holds no flit");
-        $display("FIGURE link_cycles_per_flit %0.3f",
-                 ((figure_last - figure_first) / link_period_ns + 1.0)
-                 / (figure_halves / 2.0));
-        $display("figure window: %0d flits, %0d credit stall cycles", figure_halves / 2,
-                 figure_stalls);
+        figure = ((figure_last - figure_first) / link_period_ns + 1.0) / (figure_halves / 2.0);
+        $display("figure window: %0d flits, %0.3f link cycles per flit, %0d credit stall cycles",
+                 figure_halves / 2, figure, figure_stalls);
+        if (figure_runs == 0 || figure > figure_worst) figure_worst = figure;
+        figure_runs++;
+        limit = data[32] ? int'(data[31:0]) : 2000;
+        if (fault == "tight_figure") limit = limit - 100;
+        if ((data[32] || fault == "tight_figure")
+            && (figure > limit / 1000.0 + 1.0e-9 || figure_stalls > 0))
+          fail($sformatf("%0.3f link cycles per flit with %0d credit stall cycles, bound %0.3f and none",
+                         figure, figure_stalls, limit / 1000.0));
       end
 
       OP_END: begin
@@ -1639,6 +1819,8 @@ module rx_steer_tb;
     failed          = 1'b0;
     ended           = 1'b0;
     axi_busy        = 1'b0;
+    axi_follow      = 1'b0;
+    axi_write_taken = 0.0;
     resets_begun    = 0;
     core_resets     = 0;
     last_reset_core = 1'b0;
@@ -1733,6 +1915,8 @@ module rx_steer_tb;
       end
     join_none
 
+    figure_runs  = 0;
+    figure_worst = 0.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("then=%s", then_name)) then_name = "";
     run_case(test_name);
@@ -1740,6 +1924,8 @@ module rx_steer_tb;
       repeat (8) link_edge();
       run_case(then_name);
     end
+    if (!failed && figure_runs > 0)
+      $display("FIGURE link_cycles_per_flit %0.3f", figure_worst);
     if (!failed) $display("BENCH PASS");
     $finish;
   end
