@@ -76,18 +76,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload",
+   "+test=workload +then=marked_pairs",
    "+test=order_channel",
    "+test=order_io",
    "+test=backpressure +then=ready_extremes",
    "+test=link_reset +then=stall_link_reset",
    "+test=core_reset +then=stall_core_reset",
-   "+test=axi_reset",
+   "+test=axi_reset +then=axi_reset_count",
    "+test=errors +then=held_parity",
    "+test=malformed +then=discard_rate",
    "+test=wrap",
-   "+test=error_latched",
-   "+test=write_data_first"
+   "+test=error_latched +then=inject_kinds",
+   "+test=write_data_first +then=inject_phases"
   ]
  },
  "spec": "doc/specification.rst",
