@@ -144,6 +144,9 @@ step_background bank_mutants  signoff_step signoff/rx_bank.toml  --only mutants 
 step_background top_mutants   signoff_step signoff/rx_steer.toml --only mutants  --out build/signoff/ci_top_mutants   -j 2
 step_background bank_coverage signoff_step signoff/rx_bank.toml  --only coverage --out build/signoff/ci_bank_coverage -j 1
 step_background top_coverage  signoff_step signoff/rx_steer.toml --only coverage --out build/signoff/ci_top_coverage  -j 1
+chain_background \
+    "bench_phases=make bench-phases" \
+    "bench_crossing=make bench-crossing"
 
 # ================================================================ flow
 # Both levels at full size through detailed routing and the ECO stage; the
