@@ -72,8 +72,8 @@ class ExtraCase(gen.Case):
 
     def reset_reads(self, addr, before_ps, lead, cycles=8):
         """Link reset asserted before_ps ahead of a clk_axi edge while addr is
-        read back to back; each read returns the value before the reset or
-        the value after it."""
+        read back to back from lead + 1 clk_axi edges before it; each read
+        returns the value before the reset or the value after it."""
         before, _ = self.model.axi_read(addr)
         self.model.link_reset()
         after, _ = self.model.axi_read(addr)

@@ -1584,9 +1584,9 @@ module rx_steer_tb;
 
       // A link reset of bits [31:0] link cycles, asserted bits [39:32] ps
       // before a clk_axi edge, while the register at bits [55:48] is read
-      // back to back from bits [43:40] clk_axi edges before that edge to 8
-      // link cycles after the release. Every read must return bits [95:64]
-      // or bits [127:96].
+      // back to back from one more than bits [43:40] clk_axi edges before
+      // that edge to 8 link cycles after the release. Every read must
+      // return bits [95:64] or bits [127:96].
       OP_RESET_READS: begin
         while (axi_busy) link_edge();
         flit_valid = 1'b0;
