@@ -677,6 +677,8 @@ msg_out_*                       out             as msg_in_*
 ret_in_free_hdr[5:0]            in    clk_link  headers freed this cycle
 ret_in_free_chunk[5:0]          in    clk_link  chunks freed this cycle
 ret_in_delivered[19:0]          in    clk_core  delivered marked count
+ret_in_delivered_after[19:0]    in    clk_core  count after the presented
+                                                beat
 ret_in_dispatched[19:0]         in    clk_core  dispatched count, synced
 ret_in_head_valid[1:0]          in    clk_core  head waiting for release
 ret_in_head_snap[15:0]          in    clk_core  its io snapshot
@@ -716,16 +718,18 @@ ready; the bank synchronizes it into the core domain.
 
 ``free_hdr`` and ``free_chunk`` count the entries whose read pointers the
 link side saw advance in this link cycle (0 to 4 each). ``delivered`` counts
-marked headers delivered at the channel port. ``dispatched`` is the bank's
-count of marked headers written, brought to the core domain through Gray
-synchronizers of each lane's count and added, so it may lag the true count by
-a few cycles but never runs ahead of it. ``head_valid`` and ``head_snap`` give
-the next header in order that has not yet been released, and ``head_wait`` is
-1 when that header waits for the io path (its snapshot is ahead of the io
-delivered count, or its entry is untrusted) and no marked header of the bank
-is released but undelivered. Because it returns a few cycles after the io
-delivered count moves, the io path uses it only when no marked io flit has
-been on its port in the last six core cycles. ``ready`` is 0 from a reset of
-either domain until the discard of section 7 has ended. ``corr`` and
+marked headers delivered at the channel port, and ``delivered_after`` is that
+count with the marked headers of the beat on the port added, so the two are
+equal while no beat is presented. ``dispatched`` is the bank's count of
+marked headers written, brought to the core domain through Gray synchronizers
+of each lane's count and added, so it may lag the true count by a few cycles
+but never runs ahead of it. ``head_valid`` and ``head_snap`` give the next
+header in order that has not yet been released, and ``head_wait`` is 1 when
+that header waits for the io path (its snapshot is ahead of the io delivered
+count, or its entry is untrusted) and no marked header of the bank is
+released but undelivered. Because ``head_wait`` returns a few cycles after
+the io delivered count moves, the io path uses it only when no marked io flit
+has been on its port in the last six core cycles. ``ready`` is 0 from a reset
+of either domain until the discard of section 7 has ended. ``corr`` and
 ``uncorr`` count header and chunk words corrected or found uncorrectable in
 this core cycle.

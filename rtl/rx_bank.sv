@@ -53,6 +53,7 @@ module rx_bank (
   input  logic [5:0]     ret_in_free_hdr,
   input  logic [5:0]     ret_in_free_chunk,
   input  logic [19:0]    ret_in_delivered,
+  input  logic [19:0]    ret_in_delivered_after,
   input  logic [19:0]    ret_in_dispatched,
   input  logic [1:0]     ret_in_head_valid,
   input  logic [15:0]    ret_in_head_snap,
@@ -65,6 +66,7 @@ module rx_bank (
   output logic [5:0]     ret_out_free_hdr,
   output logic [5:0]     ret_out_free_chunk,
   output logic [19:0]    ret_out_delivered,
+  output logic [19:0]    ret_out_delivered_after,
   output logic [19:0]    ret_out_dispatched,
   output logic [1:0]     ret_out_head_valid,
   output logic [15:0]    ret_out_head_snap,
@@ -247,6 +249,7 @@ module rx_bank (
   // ==========================================================================
 
   logic [9:0] delivered;
+  logic [9:0] delivered_after;
   logic [9:0] dispatched;
   logic       head_valid;
   logic [7:0] head_snap;
@@ -290,6 +293,7 @@ module rx_bank (
     .ch_chunk_err         (ch_chunk_err),
     .ch_ready             (ch_ready),
     .delivered            (delivered),
+    .delivered_after      (delivered_after),
     .dispatched           (dispatched),
     .head_valid           (head_valid),
     .head_snap            (head_snap),
@@ -312,6 +316,7 @@ module rx_bank (
     .hdr_free           (hdr_free),
     .chunk_free         (chunk_free),
     .delivered          (delivered),
+    .delivered_after    (delivered_after),
     .dispatched         (dispatched),
     .head_valid         (head_valid),
     .head_snap          (head_snap),
@@ -322,6 +327,7 @@ module rx_bank (
     .ret_in_free_hdr    (ret_in_free_hdr),
     .ret_in_free_chunk  (ret_in_free_chunk),
     .ret_in_delivered   (ret_in_delivered),
+    .ret_in_delivered_after (ret_in_delivered_after),
     .ret_in_dispatched  (ret_in_dispatched),
     .ret_in_head_valid  (ret_in_head_valid),
     .ret_in_head_snap   (ret_in_head_snap),
@@ -332,6 +338,7 @@ module rx_bank (
     .ret_out_free_hdr   (ret_out_free_hdr),
     .ret_out_free_chunk (ret_out_free_chunk),
     .ret_out_delivered  (ret_out_delivered),
+    .ret_out_delivered_after (ret_out_delivered_after),
     .ret_out_dispatched (ret_out_dispatched),
     .ret_out_head_valid (ret_out_head_valid),
     .ret_out_head_snap  (ret_out_head_snap),

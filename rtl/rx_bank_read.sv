@@ -47,6 +47,7 @@ module rx_bank_read #(
 
   // own returns
   output logic [9:0]                delivered,
+  output logic [9:0]                delivered_after,
   output logic [9:0]                dispatched,
   output logic                      head_valid,
   output logic [7:0]                head_snap,
@@ -503,7 +504,6 @@ module rx_bank_read #(
   // and ch_ready reaches only the two enables, because it arrives late. While
   // a beat waits on the port the count after it already stands, and it is
   // worked out afresh in every other cycle.
-  logic [9:0] delivered_after;
   logic [9:0] delivered_moved;
   logic [9:0] after_next;
   logic       count_step;

@@ -13,6 +13,7 @@ module rx_bank_returns #(
   input  logic [3:0]                hdr_free,
   input  logic [2*DATA_LANES-1:0]   chunk_free,
   input  logic [9:0]                delivered,
+  input  logic [9:0]                delivered_after,
   input  logic [9:0]                dispatched,
   input  logic                      head_valid,
   input  logic [7:0]                head_snap,
@@ -25,6 +26,7 @@ module rx_bank_returns #(
   input  logic [5:0]                ret_in_free_hdr,
   input  logic [5:0]                ret_in_free_chunk,
   input  logic [19:0]               ret_in_delivered,
+  input  logic [19:0]               ret_in_delivered_after,
   input  logic [19:0]               ret_in_dispatched,
   input  logic [1:0]                ret_in_head_valid,
   input  logic [15:0]               ret_in_head_snap,
@@ -35,6 +37,7 @@ module rx_bank_returns #(
   output logic [5:0]                ret_out_free_hdr,
   output logic [5:0]                ret_out_free_chunk,
   output logic [19:0]               ret_out_delivered,
+  output logic [19:0]               ret_out_delivered_after,
   output logic [19:0]               ret_out_dispatched,
   output logic [1:0]                ret_out_head_valid,
   output logic [15:0]               ret_out_head_snap,
@@ -78,6 +81,7 @@ module rx_bank_returns #(
     ret_out_free_hdr   = ret_in_free_hdr;
     ret_out_free_chunk = ret_in_free_chunk;
     ret_out_delivered  = ret_in_delivered;
+    ret_out_delivered_after = ret_in_delivered_after;
     ret_out_dispatched = ret_in_dispatched;
     ret_out_head_valid = ret_in_head_valid;
     ret_out_head_snap  = ret_in_head_snap;
@@ -89,6 +93,7 @@ module rx_bank_returns #(
       ret_out_free_hdr[5:3]    = free_hdr;
       ret_out_free_chunk[5:3]  = free_chunk;
       ret_out_delivered[19:10] = delivered;
+      ret_out_delivered_after[19:10] = delivered_after;
       ret_out_dispatched[19:10] = dispatched;
       ret_out_head_valid[1]    = head_valid;
       ret_out_head_snap[15:8]  = head_snap;
@@ -100,6 +105,7 @@ module rx_bank_returns #(
       ret_out_free_hdr[2:0]    = free_hdr;
       ret_out_free_chunk[2:0]  = free_chunk;
       ret_out_delivered[9:0]   = delivered;
+      ret_out_delivered_after[9:0] = delivered_after;
       ret_out_dispatched[9:0]  = dispatched;
       ret_out_head_valid[0]    = head_valid;
       ret_out_head_snap[7:0]   = head_snap;

@@ -28,6 +28,8 @@ module rx_io_path (
 
   // bank returns, core clock
   input  logic [39:0]   bank_delivered,
+  input  logic [39:0]   bank_delivered_after,
+  input  logic [3:0]    channel_ready,
   input  logic [39:0]   bank_dispatched,
   input  logic [3:0]    bank_head_valid,
   input  logic [31:0]   bank_head_snap,
@@ -125,6 +127,8 @@ module rx_io_path (
     .read_data       (read_data),
     .read_gray       (read_gray),
     .bank_delivered  (bank_delivered),
+    .bank_delivered_after (bank_delivered_after),
+    .channel_ready   (channel_ready),
     .bank_dispatched (bank_dispatched),
     .bank_head_valid (bank_head_valid),
     .bank_head_snap  (bank_head_snap),

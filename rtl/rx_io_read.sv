@@ -22,6 +22,8 @@ module rx_io_read (
 
   // bank returns
   input  logic [39:0]   bank_delivered,
+  input  logic [39:0]   bank_delivered_after,
+  input  logic [3:0]    channel_ready,
   input  logic [39:0]   bank_dispatched,
   input  logic [3:0]    bank_head_valid,
   input  logic [31:0]   bank_head_snap,
@@ -125,6 +127,26 @@ module rx_io_read (
       returned_head_valid <= bank_head_valid;
       returned_head_snap  <= bank_head_snap;
       returned_head_wait  <= bank_head_wait;
+    end
+  end
+
+  // Early bank counts
+  //
+  // Each bank also returns its count after the beat it presents, and the
+  // channel readies are registered here beside the returns. A bank's count
+  // is then known in the cycle after its transfer, a cycle ahead of
+  // returned_delivered. With no beat presented the two returned counts are
+  // equal, so the ready alone picks between them.
+  logic [39:0] returned_after;
+  logic [3:0]  returned_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_after <= '0;
+      returned_taken <= '0;
+    end else begin
+      returned_after <= bank_delivered_after;
+      returned_taken <= channel_ready;
     end
   end
 
@@ -485,14 +507,20 @@ module rx_io_read (
 
   assign wait_usable = !out_marked && marked_age >= 3'd6;
 
-  // head judged against the returned counts
+  // Head judged against the returned counts, both compared ahead and
+  // selected by the registered channel ready
   logic [3:0] bank_met;
+  logic [3:0] met_before;
+  logic [3:0] met_after;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_met[b] = count_reached(16'(returned_delivered[10*b +: 10]),
-                                  16'(head_effective[10*b +: 10]), BANK_COUNT_WIDTH)
-                    || (snap_error[head_pair] && wait_usable && returned_head_wait[b]);
+      met_before[b] = count_reached(16'(returned_delivered[10*b +: 10]),
+                                    16'(head_effective[10*b +: 10]), BANK_COUNT_WIDTH);
+      met_after[b]  = count_reached(16'(returned_after[10*b +: 10]),
+                                    16'(head_effective[10*b +: 10]), BANK_COUNT_WIDTH);
+      bank_met[b]   = (returned_taken[b] ? met_after[b] : met_before[b])
+                      || (snap_error[head_pair] && wait_usable && returned_head_wait[b]);
     end
   end
 

@@ -159,6 +159,7 @@ module rx_steer (
   logic [1:0][5:0]    row_free_hdr;
   logic [1:0][5:0]    row_free_chunk;
   logic [1:0][19:0]   row_delivered;
+  logic [1:0][19:0]   row_delivered_after;
   logic [1:0][19:0]   row_dispatched;
   logic [1:0][1:0]    row_head_valid;
   logic [1:0][15:0]   row_head_snap;
@@ -210,6 +211,7 @@ module rx_steer (
   logic [5:0]    east0_free_hdr;
   logic [5:0]    east0_free_chunk;
   logic [19:0]   east0_delivered;
+  logic [19:0]   east0_delivered_after;
   logic [19:0]   east0_dispatched;
   logic [1:0]    east0_head_valid;
   logic [15:0]   east0_head_snap;
@@ -248,6 +250,7 @@ module rx_steer (
   logic [5:0]    east1_free_hdr;
   logic [5:0]    east1_free_chunk;
   logic [19:0]   east1_delivered;
+  logic [19:0]   east1_delivered_after;
   logic [19:0]   east1_dispatched;
   logic [1:0]    east1_head_valid;
   logic [15:0]   east1_head_snap;
@@ -299,6 +302,7 @@ module rx_steer (
     .ret_in_free_hdr           (east0_free_hdr),
     .ret_in_free_chunk         (east0_free_chunk),
     .ret_in_delivered          (east0_delivered),
+    .ret_in_delivered_after    (east0_delivered_after),
     .ret_in_dispatched         (east0_dispatched),
     .ret_in_head_valid         (east0_head_valid),
     .ret_in_head_snap          (east0_head_snap),
@@ -309,6 +313,7 @@ module rx_steer (
     .ret_out_free_hdr          (row_free_hdr[0]),
     .ret_out_free_chunk        (row_free_chunk[0]),
     .ret_out_delivered         (row_delivered[0]),
+    .ret_out_delivered_after   (row_delivered_after[0]),
     .ret_out_dispatched        (row_dispatched[0]),
     .ret_out_head_valid        (row_head_valid[0]),
     .ret_out_head_snap         (row_head_snap[0]),
@@ -370,6 +375,7 @@ module rx_steer (
     .ret_in_free_hdr           ('0),
     .ret_in_free_chunk         ('0),
     .ret_in_delivered          ('0),
+    .ret_in_delivered_after    ('0),
     .ret_in_dispatched         ('0),
     .ret_in_head_valid         ('0),
     .ret_in_head_snap          ('0),
@@ -380,6 +386,7 @@ module rx_steer (
     .ret_out_free_hdr          (east0_free_hdr),
     .ret_out_free_chunk        (east0_free_chunk),
     .ret_out_delivered         (east0_delivered),
+    .ret_out_delivered_after   (east0_delivered_after),
     .ret_out_dispatched        (east0_dispatched),
     .ret_out_head_valid        (east0_head_valid),
     .ret_out_head_snap         (east0_head_snap),
@@ -441,6 +448,7 @@ module rx_steer (
     .ret_in_free_hdr           (east1_free_hdr),
     .ret_in_free_chunk         (east1_free_chunk),
     .ret_in_delivered          (east1_delivered),
+    .ret_in_delivered_after    (east1_delivered_after),
     .ret_in_dispatched         (east1_dispatched),
     .ret_in_head_valid         (east1_head_valid),
     .ret_in_head_snap          (east1_head_snap),
@@ -451,6 +459,7 @@ module rx_steer (
     .ret_out_free_hdr          (row_free_hdr[1]),
     .ret_out_free_chunk        (row_free_chunk[1]),
     .ret_out_delivered         (row_delivered[1]),
+    .ret_out_delivered_after   (row_delivered_after[1]),
     .ret_out_dispatched        (row_dispatched[1]),
     .ret_out_head_valid        (row_head_valid[1]),
     .ret_out_head_snap         (row_head_snap[1]),
@@ -512,6 +521,7 @@ module rx_steer (
     .ret_in_free_hdr           ('0),
     .ret_in_free_chunk         ('0),
     .ret_in_delivered          ('0),
+    .ret_in_delivered_after    ('0),
     .ret_in_dispatched         ('0),
     .ret_in_head_valid         ('0),
     .ret_in_head_snap          ('0),
@@ -522,6 +532,7 @@ module rx_steer (
     .ret_out_free_hdr          (east1_free_hdr),
     .ret_out_free_chunk        (east1_free_chunk),
     .ret_out_delivered         (east1_delivered),
+    .ret_out_delivered_after   (east1_delivered_after),
     .ret_out_dispatched        (east1_dispatched),
     .ret_out_head_valid        (east1_head_valid),
     .ret_out_head_snap         (east1_head_snap),
@@ -569,6 +580,7 @@ module rx_steer (
   logic [11:0] free_hdr;
   logic [11:0] free_chunk;
   logic [39:0] bank_delivered;
+  logic [39:0] bank_delivered_after;
   logic [39:0] bank_dispatched;
   logic [3:0]  bank_head_valid;
   logic [31:0] bank_head_snap;
@@ -580,6 +592,7 @@ module rx_steer (
   assign free_hdr        = {row_free_hdr[1], row_free_hdr[0]};
   assign free_chunk      = {row_free_chunk[1], row_free_chunk[0]};
   assign bank_delivered  = {row_delivered[1], row_delivered[0]};
+  assign bank_delivered_after = {row_delivered_after[1], row_delivered_after[0]};
   assign bank_dispatched = {row_dispatched[1], row_dispatched[0]};
   assign bank_head_valid = {row_head_valid[1], row_head_valid[0]};
   assign bank_head_snap  = {row_head_snap[1], row_head_snap[0]};
@@ -758,6 +771,8 @@ module rx_steer (
     .inj_toggle      (inj_toggle),
     .inj_target      (inj_target),
     .bank_delivered  (bank_delivered),
+    .bank_delivered_after (bank_delivered_after),
+    .channel_ready   ({ch3_ready, ch2_ready, ch1_ready, ch0_ready}),
     .bank_dispatched (bank_dispatched),
     .bank_head_valid (bank_head_valid),
     .bank_head_snap  (bank_head_snap),
