@@ -727,9 +727,11 @@ but never runs ahead of it. ``head_valid`` and ``head_snap`` give the next
 header in order that has not yet been released, and ``head_wait`` is 1 when
 that header waits for the io path (its snapshot is ahead of the io delivered
 count, or its entry is untrusted) and no marked header of the bank is
-released but undelivered. Because ``head_wait`` returns a few cycles after
-the io delivered count moves, the io path uses it only when no marked io flit
-has been on its port in the last six core cycles. ``ready`` is 0 from a reset
-of either domain until the discard of section 7 has ended. ``corr`` and
-``uncorr`` count header and chunk words corrected or found uncorrectable in
-this core cycle.
+released but undelivered. A beat held in the output stage for the io count
+(specification, 4.3) is that header, with the io count it waits for as its
+snapshot, and ``head_wait`` is then 1. Because ``head_wait`` returns a few
+cycles after the io delivered count moves, the io path uses it only when no
+marked io flit has been on its port in the last six core cycles. ``ready`` is
+0 from a reset of either domain until the discard of section 7 has ended.
+``corr`` and ``uncorr`` count header and chunk words corrected or found
+uncorrectable in this core cycle.

@@ -165,6 +165,16 @@ discards the hidden beat, the next beat loads into the register that the
 select points at. Entries between the SRAM read and the port are freed but not yet
 delivered, and they count toward the ordering window (section 6.2).
 
+A head whose io snapshot is exactly one above the io delivered count can be
+paired into an empty output stage as a held beat, and the header in the other
+lane joins it only when it is released or also one short. The held beat sits
+in the selected register with its valids kept apart, and they go to the port
+in the cycle in which the io delivered count equals the snapshot. That
+equality is the only use of the io count on the way to the valids, so the
+output registers still load from registered state. An uncorrectable head is
+never held, and the bank reports a held beat to the io path as its waiting
+head.
+
 4.4 Credit return
 -----------------
 
@@ -291,6 +301,32 @@ initial grant of each class is one bank's capacity (interface specification,
 section 5.1). All messages may be steered to one bank, so this is the largest
 grant that cannot overflow a bank, and the credits outstanding stay within one
 bank's capacity however the messages are spread.
+
+6.6 Hand-over
+-------------
+
+A transfer that completes the wait of a head on the other path lets that
+head's first beat be transferred two core cycles later, in both directions.
+The steps are listed below in core cycles after that transfer.
+
+=========== ========================================================= ==============
+Direction   Cycle 1                                                   Cycle 2
+=========== ========================================================= ==============
+io to bank  the io delivered count equals the held beat's snapshot,   channel beat
+            and the beat's valids load
+bank to io  the two returned counts and the registered ``chN_ready``  first io beat
+            give the bank's count, and ``io_valid`` loads
+=========== ========================================================= ==============
+
+Each bank returns its delivered count and its count after the presented beat
+(``delivered_after``), which are equal while no beat is presented. The io
+path registers both beside its read side with a copy of each ``chN_ready``,
+and the ready picks between them, so a bank's count is known one cycle before
+the delivered count itself returns. A stream that alternates marked io flits
+with cache/mem flits of marked headers then takes five core cycles a pair
+where each bank sends its headers of the pair in one beat, and up to one
+more for each further beat. Two flits take 5.4 core cycles at one flit every
+two link cycles.
 
 7 Floorplan
 ===========

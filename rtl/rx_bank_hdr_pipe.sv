@@ -30,7 +30,8 @@ module rx_bank_hdr_pipe (
   output logic         head_write,
   output logic         head_corrected,
   output logic         head_uncorrectable,
-  output logic         head_released
+  output logic         head_released,
+  output logic         head_one_short
 );
 
   import rx_pkg::*;
@@ -277,6 +278,32 @@ module rx_bank_hdr_pipe (
       head_released <= syndrome_valid && released_on_entry;
     end else if (head_valid && released_now) begin
       head_released <= 1'b1;
+    end
+  end
+
+  // One io flit short
+  //
+  // Set while the head's snapshot is exactly one ahead of the io delivered
+  // count, so that the pairing logic can load the beat before the io path's
+  // next delivery and the output stage only waits for the count to match.
+  // It follows the count every cycle and is never kept. An uncorrectable
+  // head is never held, because its snapshot is the io dispatched count,
+  // which can lie beyond an io flit that waits for this head. Only its
+  // release in the pipe on that flit's wait can end the wait.
+  logic one_short_on_entry;
+  logic one_short_now;
+
+  assign one_short_on_entry = syndrome == '0
+                              && io_delivered == stored_data[HDR_SNAP_LSB +: IO_COUNT_WIDTH] - 1'b1;
+  assign one_short_now      = !head_uncorrectable && io_delivered == head_snap - 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_one_short <= 1'b0;
+    end else if (load_head) begin
+      head_one_short <= syndrome_valid && one_short_on_entry;
+    end else begin
+      head_one_short <= head_valid && one_short_now;
     end
   end
 

@@ -12,10 +12,13 @@ module rx_bank_out #(
 
   // from the beat builder
   input  logic             push,
+  input  logic             hold,
+  input  logic             confirm,
   input  logic [3:0]       beat_valid,
   input  logic [WIDTH-1:0] beat_data,
   input  logic [1:0]       beat_marks,
   output logic             space,
+  output logic             empty,
 
   // channel port
   input  logic             ready,
@@ -24,8 +27,11 @@ module rx_bank_out #(
   output logic             busy,
   output logic             marked,
 
-  // marks of the beat that the next load presents
-  output logic [1:0]       next_marks
+  // marks of the beat that the next load presents, and of a held beat
+  output logic [1:0]       next_marks,
+  output logic             held,
+  output logic             holding,
+  output logic [1:0]       held_marks
 );
 
   localparam int GATES   = (WIDTH + 127) / 128;
@@ -33,6 +39,9 @@ module rx_bank_out #(
 
   logic [3:0]       hidden_valid;
   logic             hidden_busy;
+  logic [3:0]       waiting_valid;
+  logic             waiting;
+  logic [3:0]       arriving_valid;
   logic             select;
   logic             load_target;
   logic [1:0]       load;
@@ -49,7 +58,21 @@ module rx_bank_out #(
   // Either data register loads from the builder alone, without ready.
   assign busy        = |out_valid;
   assign hidden_busy = |hidden_valid;
-  assign space       = !hidden_busy;
+  assign waiting     = |waiting_valid;
+  assign space       = !hidden_busy && !waiting;
+  assign empty       = !busy && !hidden_busy && !waiting;
+
+  // Held beat
+  //
+  // A beat pushed with hold waits for the io delivered count, which confirm
+  // reports late in the cycle. The pairing logic holds a beat only into an
+  // empty stage, so it sits in the selected register and its valids go to
+  // the port in the cycle of confirm. Like ready, confirm reaches only the
+  // valids and the count after the presented beat.
+  assign held           = waiting;
+  assign holding        = waiting || (push && hold);
+  assign arriving_valid = waiting ? waiting_valid : (push ? beat_valid : '0);
+  assign held_marks     = waiting ? marks[select] : beat_marks;
 
   // A load goes to the selected register while the port is empty, so a reset
   // that discards the hidden beat leaves no stale register to present.
@@ -62,11 +85,12 @@ module rx_bank_out #(
   (* keep *) logic [3:0] held_valid;
   (* keep *) logic [3:0] kept_valid;
 
-  assign fill_valid = hidden_busy ? hidden_valid : (push ? beat_valid : '0);
+  assign fill_valid = hidden_busy ? hidden_valid
+                      : ((holding && !confirm) ? '0 : arriving_valid);
   assign held_valid = busy ? out_valid : fill_valid;
   assign kept_valid = busy ? fill_valid : '0;
 
-  assign next_marks = hidden_busy ? marks[!select] : beat_marks;
+  assign next_marks = hidden_busy ? marks[!select] : (holding ? 2'b00 : beat_marks);
 
   // ==========================================================================
   // Valids and select
@@ -87,6 +111,15 @@ module rx_bank_out #(
       hidden_valid <= '0;
     end else begin
       hidden_valid <= ready ? '0 : kept_valid;
+    end
+  end
+
+  // Dropped by either reset with the hidden beat
+  always_ff @(posedge clk or negedge rst_skid_n) begin
+    if (!rst_skid_n) begin
+      waiting_valid <= '0;
+    end else begin
+      waiting_valid <= (holding && !confirm) ? arriving_valid : '0;
     end
   end
 
@@ -151,6 +184,6 @@ module rx_bank_out #(
   end
 
   // a marked header not yet transferred, on the port or hidden
-  assign marked = (busy && |marks[select]) || (hidden_busy && |marks[!select]);
+  assign marked = ((busy || waiting) && |marks[select]) || (hidden_busy && |marks[!select]);
 
 endmodule

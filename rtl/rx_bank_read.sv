@@ -186,6 +186,7 @@ module rx_bank_read #(
   logic [1:0]   hdr_corrected;
   logic [1:0]   hdr_uncorrectable;
   logic [1:0]   hdr_released;
+  logic [1:0]   hdr_one_short;
   logic [1:0]   waited_on;
 
   for (genvar l = 0; l < 2; l++) begin : g_hdr
@@ -211,7 +212,8 @@ module rx_bank_read #(
       .head_write         (hdr_write[l]),
       .head_corrected     (hdr_corrected[l]),
       .head_uncorrectable (hdr_uncorrectable[l]),
-      .head_released      (hdr_released[l])
+      .head_released      (hdr_released[l]),
+      .head_one_short     (hdr_one_short[l])
     );
   end
 
@@ -322,8 +324,18 @@ module rx_bank_read #(
   assign c0_valid = chunk_valid[chunk_turn];
   assign c1_valid = chunk_valid[!chunk_turn];
 
-  assign h0_ok = hdr_released[hdr_turn] && !(hdr_mark[hdr_turn] && lead_stop);
-  assign h1_ok = hdr_released[!hdr_turn] && !(hdr_mark[!hdr_turn] && lead_stop);
+  // A head one io flit short may go into an empty output stage as a held
+  // beat, and slot 1 may join it. A released slot 0 never waits behind the
+  // io path in a held beat, because the io flit it would wait for can itself
+  // wait for that header.
+  logic         out_empty;
+  logic         h0_held;
+
+  assign h0_held = !hdr_released[hdr_turn] && hdr_one_short[hdr_turn] && out_empty;
+
+  assign h0_ok = (hdr_released[hdr_turn] || h0_held) && !(hdr_mark[hdr_turn] && lead_stop);
+  assign h1_ok = (hdr_released[!hdr_turn] || (h0_held && hdr_one_short[!hdr_turn]))
+                 && !(hdr_mark[!hdr_turn] && lead_stop);
 
   // A write header goes only with its chunk: the next chunk in the stream
   // belongs to the first write header of the beat.
@@ -440,6 +452,28 @@ module rx_bank_read #(
   logic [BEAT_WIDTH-1:0] out_data;
   logic                  out_marked;
   logic [1:0]            next_marks;
+  logic                  out_held;
+  logic                  out_holding;
+  logic [1:0]            held_marks;
+
+  // Held beat release
+  //
+  // wait_count is the io count that a head one short waits for: the io
+  // delivered count of the cycle before, plus one, kept while a beat is
+  // held. The port's count arrives from the top, so only its equality with
+  // wait_count reaches the output valids.
+  logic [7:0]            wait_count;
+  logic                  io_confirm;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (!out_holding) begin
+      wait_count <= io_delivered + 8'd1;
+    end
+  end
+
+  assign io_confirm = io_delivered == wait_count;
 
   rx_bank_out #(
     .WIDTH (BEAT_WIDTH)
@@ -449,16 +483,22 @@ module rx_bank_read #(
     .rst_skid_n       (rst_n),
     .scan_en          (scan_en),
     .push             (take0),
+    .hold             (h0_held),
+    .confirm          (io_confirm),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_marks       (beat_marks),
     .space            (space),
+    .empty            (out_empty),
     .ready            (ch_ready),
     .out_valid        (out_valid),
     .out_data         (out_data),
     .busy             (out_busy),
     .marked           (out_marked),
-    .next_marks       (next_marks)
+    .next_marks       (next_marks),
+    .held             (out_held),
+    .holding          (out_holding),
+    .held_marks       (held_marks)
   );
 
   assign ch_hdr_valid   = out_valid[1:0];
@@ -505,6 +545,8 @@ module rx_bank_read #(
   // a beat waits on the port the count after it already stands, and it is
   // worked out afresh in every other cycle.
   logic [9:0] delivered_moved;
+  logic [9:0] after_plain;
+  logic [9:0] after_held;
   logic [9:0] after_next;
   logic       count_step;
   logic       count_load;
@@ -514,7 +556,11 @@ module rx_bank_read #(
   assign count_step      = ready && out_busy;
   assign count_load      = !ready && done;
   assign delivered_moved = count_step ? delivered_after : (count_load ? dispatched : delivered);
-  assign after_next      = delivered_moved + 10'(next_marks[0]) + 10'(next_marks[1]);
+  assign after_plain     = delivered_moved + 10'(next_marks[0]) + 10'(next_marks[1]);
+  assign after_held      = delivered_moved + 10'(held_marks[0]) + 10'(held_marks[1]);
+
+  // a held beat counts from the cycle that confirm presents it
+  assign after_next      = (out_holding && io_confirm) ? after_held : after_plain;
 
   rx_clock_gate u_delivered_gate (
     .clk     (clk),
@@ -584,7 +630,11 @@ module rx_bank_read #(
 
   // The oldest header not yet released. When both heads are released the
   // newer one is reported, which bounds the io path's lead for the headers
-  // still in the pipe behind it.
+  // still in the pipe behind it. A held beat is older than both and waits
+  // for the io path, with the snapshot wait_count. It is reported as waiting
+  // even behind a released marked header, because every marked header that
+  // the io head can need is older than the held beat and has left. An io
+  // head with an untrusted snapshot may be released only by that wait.
   logic       report_valid;
   logic       report_lane;
   logic [1:0] snap_ahead;
@@ -608,10 +658,11 @@ module rx_bank_read #(
       head_snap  <= '0;
       head_wait  <= 1'b0;
     end else begin
-      head_valid <= ready && report_valid;
-      head_snap  <= hdr_snap[report_lane];
-      head_wait  <= ready && report_valid && !hdr_released[report_lane] && !stage_marked
-                    && (hdr_uncorrectable[report_lane] || snap_ahead[report_lane]);
+      head_valid <= ready && (report_valid || out_held);
+      head_snap  <= out_held ? wait_count : hdr_snap[report_lane];
+      head_wait  <= ready && (out_held
+                              || (report_valid && !hdr_released[report_lane] && !stage_marked
+                                  && (hdr_uncorrectable[report_lane] || snap_ahead[report_lane])));
     end
   end
 
