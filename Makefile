@@ -376,6 +376,7 @@ signoff:
 include tests/checks.mk
 include tests/measure.mk
 include tests/final_checks.mk
+include tests/reset_phase.mk
 include tools/eq.mk
 include model/model.mk
 include flow/handoff.mk
