@@ -145,6 +145,12 @@ step_background top_mutants   signoff_step signoff/rx_steer.toml --only mutants 
 step_background bank_coverage signoff_step signoff/rx_bank.toml  --only coverage --out build/signoff/ci_bank_coverage -j 1
 step_background top_coverage  signoff_step signoff/rx_steer.toml --only coverage --out build/signoff/ci_top_coverage  -j 1
 
+# The reset phase sweep synthesizes its own netlists from the RTL, so it also
+# runs beside the flow.
+chain_background \
+    "reset_phase=make reset-phase-sim" \
+    "reset_phase_bad=make reset-phase-sim-bad"
+
 # ================================================================ flow
 # Both levels at full size through detailed routing and the ECO stage; the
 # top reads the final bank's views. The bank's checks run while the top is
