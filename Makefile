@@ -377,6 +377,7 @@ include tests/checks.mk
 include tests/measure.mk
 include tests/final_checks.mk
 include tests/bench_extra.mk
+include tests/reset_phase.mk
 include tools/eq.mk
 include model/model.mk
 include flow/handoff.mk

@@ -148,6 +148,12 @@ chain_background \
     "bench_phases=make bench-phases" \
     "bench_crossing=make bench-crossing"
 
+# The reset phase sweep synthesizes its own netlists from the RTL, so it also
+# runs beside the flow.
+chain_background \
+    "reset_phase=make reset-phase-sim" \
+    "reset_phase_bad=make reset-phase-sim-bad"
+
 # ================================================================ flow
 # Both levels at full size through detailed routing and the ECO stage; the
 # top reads the final bank's views. The bank's checks run while the top is
