@@ -93,9 +93,14 @@ module rx_bank (
 
   logic link_rst_n;
   logic core_rst_n;
+  logic core_hold_rst_n;
   logic link_core_rst_n;
 
-  rx_reset_sync u_link_reset (
+  // The link side writes the lanes, which the core side may still read for
+  // two core cycles after the link reset, so it is cleared just after an edge.
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_link_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_link_n),
     .test_mode (test_mode),
@@ -109,7 +114,21 @@ module rx_bank (
     .rst_out_n (core_rst_n)
   );
 
-  rx_reset_sync u_link_core_reset (
+  // Only the channel valids fall at once on the core reset. The rest of the
+  // core side is cleared just after an edge, because it feeds the read
+  // pointers and the data registers, which both resets keep.
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_hold_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_hold_rst_n)
+  );
+
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_link_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_link_n),
     .test_mode (test_mode),
@@ -259,7 +278,8 @@ module rx_bank (
     .DATA_LANES (DATA_LANES)
   ) u_read (
     .clk                  (clk_core),
-    .rst_core_n           (core_rst_n),
+    .rst_valid_n          (core_rst_n),
+    .rst_core_n           (core_hold_rst_n),
     .rst_link_n           (link_core_rst_n),
     .scan_en              (scan_en),
     .bank_id              (bank_id),

@@ -6,6 +6,7 @@ module rx_bank_out #(
   parameter int WIDTH = 1276
 ) (
   input  logic             clk,
+  input  logic             rst_valid_n,
   input  logic             rst_out_n,
   input  logic             rst_skid_n,
   input  logic             scan_en,
@@ -31,6 +32,7 @@ module rx_bank_out #(
   localparam int GATES   = (WIDTH + 127) / 128;
   localparam int SELECTS = (WIDTH + 15) / 16;
 
+  logic [3:0]       full_valid;
   logic [3:0]       hidden_valid;
   logic             hidden_busy;
   logic             select;
@@ -47,7 +49,7 @@ module rx_bank_out #(
   // on the port. The valids of the presented beat and of the hidden beat are
   // registers of their own, so ready reaches the valids and the selects only.
   // Either data register loads from the builder alone, without ready.
-  assign busy        = |out_valid;
+  assign busy        = |full_valid;
   assign hidden_busy = |hidden_valid;
   assign space       = !hidden_busy;
 
@@ -63,7 +65,7 @@ module rx_bank_out #(
   (* keep *) logic [3:0] kept_valid;
 
   assign fill_valid = hidden_busy ? hidden_valid : (push ? beat_valid : '0);
-  assign held_valid = busy ? out_valid : fill_valid;
+  assign held_valid = busy ? full_valid : fill_valid;
   assign kept_valid = busy ? fill_valid : '0;
 
   assign next_marks = hidden_busy ? marks[!select] : beat_marks;
@@ -73,11 +75,22 @@ module rx_bank_out #(
   // ==========================================================================
 
   // Cleared only by the core reset, so a presented beat survives a link reset.
-  always_ff @(posedge clk or negedge rst_out_n) begin
-    if (!rst_out_n) begin
+  // The port copy falls at once; the logic here reads full_valid, which
+  // follows a cycle or two later, so that a reset part-way through a cycle
+  // never splits a load of the data registers.
+  always_ff @(posedge clk or negedge rst_valid_n) begin
+    if (!rst_valid_n) begin
       out_valid <= '0;
     end else begin
       out_valid <= ready ? fill_valid : held_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_out_n) begin
+    if (!rst_out_n) begin
+      full_valid <= '0;
+    end else begin
+      full_valid <= ready ? fill_valid : held_valid;
     end
   end
 

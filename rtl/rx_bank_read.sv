@@ -6,6 +6,7 @@ module rx_bank_read #(
   parameter int DATA_LANES = 2
 ) (
   input  logic                      clk,
+  input  logic                      rst_valid_n,
   input  logic                      rst_core_n,
   input  logic                      rst_link_n,
   input  logic                      scan_en,
@@ -63,7 +64,9 @@ module rx_bank_read #(
   logic rst_n;
 
   // Core logic restarts on either reset; read pointers, the output register
-  // and the dispatched count each have their own.
+  // and the dispatched count each have their own. Both resets reach here
+  // just after an edge. Only the port valids take rst_valid_n, which falls at
+  // once.
   assign rst_n = rst_core_n && rst_link_n;
 
   // ==========================================================================
@@ -444,6 +447,7 @@ module rx_bank_read #(
     .WIDTH (BEAT_WIDTH)
   ) u_out (
     .clk              (clk),
+    .rst_valid_n      (rst_valid_n),
     .rst_out_n        (rst_core_n),
     .rst_skid_n       (rst_n),
     .scan_en          (scan_en),

@@ -4,6 +4,7 @@
 
 module rx_credit_return (
   input  logic       clk,
+  input  logic       rst_port_n,
   input  logic       rst_n,
 
   // freed entries and drops
@@ -86,24 +87,31 @@ module rx_credit_return (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending      <= '{default: '0};
-      credit_hdr   <= '0;
-      credit_chunk <= '0;
-      credit_io    <= '0;
       granting     <= 1'b0;
       grant_done   <= 1'b0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         pending[c] <= avail[c] - PENDING_WIDTH'(out[c]);
       end
-      credit_hdr   <= out[0];
-      credit_chunk <= out[1];
-      credit_io    <= out[2];
       if (grant_start) begin
         granting <= 1'b1;
       end else if (drained) begin
         granting   <= 1'b0;
         grant_done <= 1'b1;
       end
+    end
+  end
+
+  // credit ports, zero at once on the link reset
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      credit_hdr   <= '0;
+      credit_chunk <= '0;
+      credit_io    <= '0;
+    end else begin
+      credit_hdr   <= out[0];
+      credit_chunk <= out[1];
+      credit_io    <= out[2];
     end
   end
 

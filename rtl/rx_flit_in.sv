@@ -4,6 +4,7 @@
 
 module rx_flit_in (
   input  logic          clk,
+  input  logic          rst_port_n,
   input  logic          rst_n,
   input  logic          scan_en,
 
@@ -12,6 +13,7 @@ module rx_flit_in (
   input  logic [1023:0] flit_data,
   input  logic          flit_half,
   output logic          flit_ready,
+  output logic          accept,
 
   // control
   input  logic          allow,
@@ -25,10 +27,14 @@ module rx_flit_in (
 );
 
   logic take;
+  logic accept_next;
   logic mid_flit_next;
   logic data_clock;
 
-  assign take = flit_valid && flit_ready;
+  // The port's flit_ready falls at once on the link reset and feeds nothing
+  // here. The logic reads accept, which the reset clears a cycle or two
+  // later. A half taken in between is dropped with the pipeline.
+  assign take = flit_valid && accept;
 
   // ==========================================================================
   // Flit boundary
@@ -39,13 +45,23 @@ module rx_flit_in (
   // expects a first half.
   assign mid_flit_next = take ? !flit_half : mid_flit;
 
+  assign accept_next = allow && (!stop || mid_flit_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mid_flit   <= 1'b0;
+      mid_flit <= 1'b0;
+      accept   <= 1'b0;
+    end else begin
+      mid_flit <= mid_flit_next;
+      accept   <= accept_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       flit_ready <= 1'b0;
     end else begin
-      mid_flit   <= mid_flit_next;
-      flit_ready <= allow && (!stop || mid_flit_next);
+      flit_ready <= accept_next;
     end
   end
 

@@ -6,6 +6,7 @@ module rx_io_path (
   input  logic          clk_link,
   input  logic          rst_link_n,
   input  logic          clk_core,
+  input  logic          rst_valid_n,
   input  logic          rst_core_n,
   input  logic          rst_link_core_n,
   input  logic          scan_en,
@@ -113,6 +114,7 @@ module rx_io_path (
 
   rx_io_read u_read (
     .clk             (clk_core),
+    .rst_valid_n     (rst_valid_n),
     .rst_n           (rst_core_n),
     .rst_link_n      (rst_link_core_n),
     .scan_en         (scan_en),

@@ -4,6 +4,7 @@
 
 module rx_io_read (
   input  logic          clk,
+  input  logic          rst_valid_n,
   input  logic          rst_n,
   input  logic          rst_link_n,
   input  logic          scan_en,
@@ -207,6 +208,7 @@ module rx_io_read (
   // the release flags, io_valid, port_slot and the delivered count and age.
   localparam int SLOTS = 4;
 
+  logic             io_full;
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_load;
   logic [SLOTS-1:0] slot_kept;
@@ -237,10 +239,10 @@ module rx_io_read (
 
   assign port_pair = port_slot[1];
   assign io_last   = port_slot[0];
-  assign take      = io_valid && io_ready;
+  assign take      = io_full && io_ready;
 
   for (genvar p = 0; p < 2; p++) begin : g_presented
-    assign presented[p] = io_valid && port_pair == 1'(p);
+    assign presented[p] = io_full && port_pair == 1'(p);
   end
 
   // The head is the oldest flit not yet released. Its second word may land
@@ -297,7 +299,7 @@ module rx_io_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      io_valid   <= 1'b0;
+      io_full    <= 1'b0;
       slot_valid <= '0;
       released   <= '0;
       port_slot  <= '0;
@@ -305,7 +307,7 @@ module rx_io_read (
         port_slot_copy[g] <= '0;
       end
     end else begin
-      io_valid <= (io_ready && io_valid) ? valid_on_take : valid_on_hold;
+      io_full <= (io_ready && io_full) ? valid_on_take : valid_on_hold;
       for (int s = 0; s < SLOTS; s++) begin
         slot_valid[s] <= slot_load[s]
                          || (slot_valid[s] && !(take && port_slot == 2'(s))
@@ -323,13 +325,23 @@ module rx_io_read (
     end
   end
 
+  // The port's valid falls at once on the core reset and feeds nothing here.
+  // The logic reads io_full, which the reset clears a cycle or two later.
+  always_ff @(posedge clk or negedge rst_valid_n) begin
+    if (!rst_valid_n) begin
+      io_valid <= 1'b0;
+    end else begin
+      io_valid <= (io_ready && io_full) ? valid_on_take : valid_on_hold;
+    end
+  end
+
   // After a link reset the next word lands where the port goes next, so the
   // port never turns to a register that the reset emptied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       land_slot <= '0;
     end else if (link_in_reset) begin
-      land_slot <= io_valid ? {!port_pair, 1'b0} : port_slot;
+      land_slot <= io_full ? {!port_pair, 1'b0} : port_slot;
     end else if (arrive) begin
       land_slot <= land_slot + 2'd1;
     end
@@ -439,7 +451,7 @@ module rx_io_read (
   logic [SIDE_BITS-1:0] head_effective;
   logic [3:0]           bank_lead;
 
-  assign deliver_on_take = io_valid && io_last && flit_mark[port_pair] && !flit_stale[port_pair];
+  assign deliver_on_take = io_full && io_last && flit_mark[port_pair] && !flit_stale[port_pair];
   assign head_side = flit_snap[head_pair];
   assign head_bad  = head_now && snap_error[head_pair];
   assign capturing = head_age < 3'd4;
@@ -538,7 +550,7 @@ module rx_io_read (
 
   assign delivered_next  = delivered + 8'd1;
   assign settle  = core_up && !running && !link_in_reset && quiet_core && empty
-                   && !io_valid && slot_valid == '0 && !inflight;
+                   && !io_full && slot_valid == '0 && !inflight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,8 +1,10 @@
 // ----------------------------------------------------------------------------
-// rx_reset_sync.sv : reset synchronizer, async assert, sync release
+// rx_reset_sync.sv : reset synchronizer, sync release, either assertion
 // ----------------------------------------------------------------------------
 
-module rx_reset_sync (
+module rx_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -13,12 +15,23 @@ module rx_reset_sync (
   logic stage2;
   logic bypass_n;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
+  // Without ASYNC_ASSERT the chain has no clear, so the output falls at the
+  // second edge after the port, and registers that it clears change only
+  // just after an edge of clk. That version serves registers that feed
+  // registers kept through the reset.
+  if (ASYNC_ASSERT) begin : g_async
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= 1'b1;
+        stage2 <= stage1;
+      end
+    end
+  end else begin : g_sync
+    always_ff @(posedge clk) begin
+      stage1 <= rst_in_n;
       stage2 <= stage1;
     end
   end

@@ -102,19 +102,38 @@ module rx_steer (
   // ==========================================================================
 
   logic link_rst_n;
+  logic link_port_rst_n;
   logic core_link_rst_n;
   logic core_rst_n;
+  logic core_hold_rst_n;
   logic link_core_rst_n;
   logic axi_rst_n;
 
-  rx_reset_sync u_link_reset (
+  // flit_ready and the credit ports fall at once on the link reset. The rest
+  // of the link side is cleared just after an edge, because it writes the
+  // buffers, which the core side may still read for two core cycles.
+  rx_reset_sync u_link_port_reset (
+    .clk       (clk_link),
+    .rst_in_n  (rst_link_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_port_rst_n)
+  );
+
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_link_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_link_n),
     .test_mode (test_mode),
     .rst_out_n (link_rst_n)
   );
 
-  rx_reset_sync u_core_link_reset (
+  // The link side reads the core reset as a level, and the io read side
+  // keeps its pointers through both resets, so these copies assert just
+  // after an edge of their clock. Only the io valid falls at once.
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_link_reset (
     .clk       (clk_link),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
@@ -128,7 +147,18 @@ module rx_steer (
     .rst_out_n (core_rst_n)
   );
 
-  rx_reset_sync u_link_core_reset (
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_hold_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_hold_rst_n)
+  );
+
+  rx_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_link_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_link_n),
     .test_mode (test_mode),
@@ -601,18 +631,21 @@ module rx_steer (
   logic          sample_config;
   logic          io_core_ready;
   logic [4:0]    ready_link;
+  logic          flit_accept;
   logic          in_valid;
   logic          in_half;
   logic [1023:0] in_data;
 
   rx_flit_in u_flit_in (
     .clk        (clk_link),
+    .rst_port_n (link_port_rst_n),
     .rst_n      (link_rst_n),
     .scan_en    (scan_en),
     .flit_valid (flit_valid),
     .flit_data  (flit_data),
     .flit_half  (flit_half),
     .flit_ready (flit_ready),
+    .accept     (flit_accept),
     .allow      (allow),
     .stop       (stop),
     .mid_flit   (mid_flit),
@@ -635,7 +668,7 @@ module rx_steer (
     .rst_n           (link_rst_n),
     .core_in_reset   (!core_link_rst_n),
     .core_ready      (&ready_link),
-    .flit_ready      (flit_ready),
+    .flit_ready      (flit_accept),
     .mid_flit        (mid_flit),
     .grant_done      (grant_done),
     .allow           (allow),
@@ -742,7 +775,8 @@ module rx_steer (
     .clk_link        (clk_link),
     .rst_link_n      (link_rst_n),
     .clk_core        (clk_core),
-    .rst_core_n      (core_rst_n),
+    .rst_valid_n     (core_rst_n),
+    .rst_core_n      (core_hold_rst_n),
     .rst_link_core_n (link_core_rst_n),
     .scan_en         (scan_en),
     .io_valid_in     (unpack_io_valid),
@@ -784,6 +818,7 @@ module rx_steer (
 
   rx_credit_return u_credit (
     .clk                 (clk_link),
+    .rst_port_n          (link_port_rst_n),
     .rst_n               (link_rst_n),
     .free_hdr            (free_hdr),
     .free_chunk          (free_chunk),
@@ -806,7 +841,7 @@ module rx_steer (
     .clk_axi       (clk_axi),
     .rst_axi_n     (axi_rst_n),
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (core_hold_rst_n),
     .clk_link      (clk_link),
     .rst_link_n    (link_rst_n),
     .test_mode     (test_mode),
