@@ -171,8 +171,12 @@ module rx_bank_lane_fifo #(
   // Checks
   // ==========================================================================
 
+  // Judged outside the link reset only: at power-up its clocked copy leaves
+  // the core side unknown for two edges.
   always_ff @(posedge clk_core) begin
-    read_when_empty : assert (!read_enable || !empty);
+    if (rst_pointer_n) begin
+      read_when_empty : assert (!read_enable || !empty);
+    end
   end
 
 endmodule
