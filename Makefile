@@ -375,6 +375,7 @@ signoff:
 # ================================================================ checks
 include tests/checks.mk
 include tests/measure.mk
+include tests/rdc.mk
 include tests/final_checks.mk
 include tools/eq.mk
 include model/model.mk
