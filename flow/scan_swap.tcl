@@ -213,6 +213,20 @@ proc reset_ports {} {
             set net $next
         }
     }
+
+    # A clocked synchronizer reaches its pins only through its test-mode
+    # clear, so the reset ports of the design description count as well.
+    set file [open designs/$::env(LEVEL).json]
+    set text [read $file]
+    close $file
+    set pattern {"port":\s*"([^"]+)",\s*"active":\s*"(low|high)"}
+    foreach {match name active} [regexp -all -inline $pattern $text] {
+        set value [expr {$active eq "low" ? 1 : 0}]
+        if {[dict exists $released $name] && [dict get $released $name] != $value} {
+            error "reset port $name reaches set or reset pins in both polarities"
+        }
+        dict set released $name $value
+    }
     return $released
 }
 

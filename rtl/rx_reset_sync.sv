@@ -15,10 +15,12 @@ module rx_reset_sync #(
   logic stage2;
   logic bypass_n;
 
-  // Without ASYNC_ASSERT the chain has no clear, so the output falls at the
-  // second edge after the port, and registers that it clears change only
-  // just after an edge of clk. That version serves registers that feed
-  // registers kept through the reset.
+  // Without ASYNC_ASSERT the chain samples the port and has no clear outside
+  // test mode, so the output falls at the second edge after the port, and
+  // registers that it clears change only just after an edge of clk. That
+  // version serves registers that feed registers kept through the reset. In
+  // test mode the port clears it, so that the scan bypass can follow it as
+  // it follows the other version.
   if (ASYNC_ASSERT) begin : g_async
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
@@ -30,9 +32,18 @@ module rx_reset_sync #(
       end
     end
   end else begin : g_sync
-    always_ff @(posedge clk) begin
-      stage1 <= rst_in_n;
-      stage2 <= stage1;
+    logic test_clear_n;
+
+    assign test_clear_n = bypass_n | ~test_mode;
+
+    always_ff @(posedge clk or negedge test_clear_n) begin
+      if (!test_clear_n) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+      end else begin
+        stage1 <= rst_in_n;
+        stage2 <= stage1;
+      end
     end
   end
 
