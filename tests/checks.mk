@@ -153,12 +153,14 @@ reset-sim: sim-models
 	$(call verdict,$(RESET)/netlist,reset-sim)
 
 # The same run must fail on a copy of the bank's output stage whose channel
-# valids keep no reset.
+# valids keep no reset. The port copy of the valids follows full_valid within
+# a cycle, so full_valid loses its reset.
 RESET_BAD      := $(RESET)/bad
 RESET_BAD_FILE := rtl/rx_bank_out.sv
+RESET_BAD_REG  := full_valid
 
 reset-sim-bad: sim-models
 	@rm -rf $(RESET_BAD)
-	python3 tests/reset/drop_reset.py $(RESET_BAD_FILE) out_valid $(RESET_BAD)/$(notdir $(RESET_BAD_FILE))
+	python3 tests/reset/drop_reset.py $(RESET_BAD_FILE) $(RESET_BAD_REG) $(RESET_BAD)/$(notdir $(RESET_BAD_FILE))
 	$(call reset_run,$(RESET_BAD),$(patsubst $(RESET_BAD_FILE),$(RESET_BAD)/$(notdir $(RESET_BAD_FILE)),$(RESET_RTL)) $(RESET_MODELS),sim_rtl)
 	$(call expect_failure,$(RESET_BAD),reset-sim,MISS.*_valid)
