@@ -244,20 +244,20 @@ def analyse(design, related):
                 async_roots.add(source)
                 continue
             source_roots, source_hazard = resolve(source, depth + 1)
-            if source_hazard or not source_roots:
-                # a source cleared asynchronously passes its roots on as
-                # asynchronous; a plain register in another clock as well
-                if source_hazard:
-                    mine |= source_roots
-                    async_roots |= source_hazard
-                elif clock_of[source] != clock_of[reg]:
-                    label = f"{clock_of[source]}:{source.split('#')[0]}"
-                    mine.add(label)
-                    async_roots.add(label)
-                else:
-                    mine.add(f"sync:{source.split('#')[0]}")
-            else:
+            # A source cleared part-way through a cycle passes its roots on,
+            # and so does any register of another clock. A register of the
+            # same clock changes just after its edge.
+            if source_hazard:
                 mine |= source_roots
+                async_roots |= source_hazard
+            elif clock_of[source] != clock_of[reg]:
+                label = f"{clock_of[source]}:{source.split('#')[0]}"
+                mine.add(label)
+                async_roots.add(label)
+            elif source_roots:
+                mine |= source_roots
+            else:
+                mine.add(f"sync:{source.split('#')[0]}")
         roots[reg], hazard[reg] = mine, async_roots
         return mine, async_roots
 
