@@ -375,6 +375,7 @@ signoff:
 # ================================================================ checks
 include tests/checks.mk
 include tests/measure.mk
+include tests/rdc.mk
 include tests/final_checks.mk
 include tests/bench_extra.mk
 include tests/reset_phase.mk
