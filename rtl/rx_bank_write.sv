@@ -46,15 +46,20 @@ module rx_bank_write #(
   // Injection request
   // ==========================================================================
 
-  // The request fields are synchronized with the toggle and sampled one cycle
-  // after the toggle's edge, so that a field that settled one cycle late is
-  // still taken.
+  // The register block changes the fields three link cycles before the
+  // toggle and holds them until the next request. They are synchronized with
+  // the toggle and sampled one cycle after the toggle's edge. Each kind of
+  // target waits on its own, and a later request of the same kind replaces
+  // the waiting one, so both hit one message with the later DOUBLE.
   logic [5:0] inject_sync;
   logic       toggle_seen;
   logic       request;
-  logic       inject_pending;
-  logic [1:0] inject_target;
-  logic       inject_double;
+  logic       request_own;
+  logic       header_pending;
+  logic       header_double;
+  logic       chunk_pending;
+  logic       chunk_tag;
+  logic       chunk_double;
   logic       inject_header;
   logic       inject_chunk;
 
@@ -67,22 +72,35 @@ module rx_bank_write #(
     .q     (inject_sync)
   );
 
+  assign request_own = request && inject_sync[4:3] == bank_id;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen    <= 1'b0;
       request        <= 1'b0;
-      inject_pending <= 1'b0;
-      inject_target  <= '0;
-      inject_double  <= 1'b0;
+      header_pending <= 1'b0;
+      header_double  <= 1'b0;
+      chunk_pending  <= 1'b0;
+      chunk_tag      <= 1'b0;
+      chunk_double   <= 1'b0;
     end else begin
       toggle_seen <= inject_sync[5];
       request     <= inject_sync[5] ^ toggle_seen;
-      if (request && inject_sync[4:3] == bank_id && inject_sync[2:1] != 2'd3) begin
-        inject_pending <= 1'b1;
-        inject_target  <= inject_sync[2:1];
-        inject_double  <= inject_sync[0];
-      end else if (inject_header || inject_chunk) begin
-        inject_pending <= 1'b0;
+
+      if (request_own && inject_sync[2:1] == TARGET_HEADER) begin
+        header_pending <= 1'b1;
+        header_double  <= inject_sync[0];
+      end else if (inject_header) begin
+        header_pending <= 1'b0;
+      end
+
+      if (request_own && (inject_sync[2:1] == TARGET_CHUNK_DATA
+                          || inject_sync[2:1] == TARGET_CHUNK_TAG)) begin
+        chunk_pending <= 1'b1;
+        chunk_tag     <= inject_sync[2:1] == TARGET_CHUNK_TAG;
+        chunk_double  <= inject_sync[0];
+      end else if (inject_chunk) begin
+        chunk_pending <= 1'b0;
       end
     end
   end
@@ -120,12 +138,12 @@ module rx_bank_write #(
   logic [127:0] hdr_second;
   logic [127:0] hdr_flip;
 
-  assign inject_header = inject_pending && inject_target == TARGET_HEADER && (|hdr_own);
+  assign inject_header = header_pending && (|hdr_own);
 
   always_comb begin
     hdr_flip                   = '0;
     hdr_flip[HDR_SNAP_LSB]     = inject_header;
-    hdr_flip[HDR_SNAP_LSB + 1] = inject_header && inject_double;
+    hdr_flip[HDR_SNAP_LSB + 1] = inject_header && header_double;
   end
 
   // Slot 0 is older, so it takes the lane whose turn it is.
@@ -193,10 +211,10 @@ module rx_bank_write #(
 
   always_comb begin
     chunk_flip                    = '0;
-    chunk_flip[0]                 = inject_chunk && inject_target == TARGET_CHUNK_DATA;
-    chunk_flip[1]                 = inject_chunk && inject_target == TARGET_CHUNK_DATA && inject_double;
-    chunk_flip[CHUNK_TAG_LSB]     = inject_chunk && inject_target == TARGET_CHUNK_TAG;
-    chunk_flip[CHUNK_TAG_LSB + 1] = inject_chunk && inject_target == TARGET_CHUNK_TAG && inject_double;
+    chunk_flip[0]                 = inject_chunk && !chunk_tag;
+    chunk_flip[1]                 = inject_chunk && !chunk_tag && chunk_double;
+    chunk_flip[CHUNK_TAG_LSB]     = inject_chunk && chunk_tag;
+    chunk_flip[CHUNK_TAG_LSB + 1] = inject_chunk && chunk_tag && chunk_double;
   end
 
   if (DATA_LANES == 2) begin : g_two_lanes
@@ -209,7 +227,7 @@ module rx_bank_write #(
       chunk_word <= msg_chunk_word;
     end
 
-    assign inject_chunk = inject_pending && inject_target != TARGET_HEADER && (|chunk_own);
+    assign inject_chunk = chunk_pending && (|chunk_own);
     assign chunk_first  = (chunk_own[0] ? chunk_word[575:0] : chunk_word[1151:576]) ^ chunk_flip;
     assign chunk_second = chunk_word[1151:576];
 
@@ -241,7 +259,7 @@ module rx_bank_write #(
       chunk_word <= slot1_only ? msg_chunk_word[1151:576] : msg_chunk_word[575:0];
     end
 
-    assign inject_chunk = inject_pending && inject_target != TARGET_HEADER && (|chunk_own);
+    assign inject_chunk = chunk_pending && (|chunk_own);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

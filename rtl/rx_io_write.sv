@@ -15,7 +15,7 @@ module rx_io_write (
   input  logic [15:0]   io_parity,
   input  logic [39:0]   bank_snap,
 
-  // injection: link-domain toggle, target held from the registers
+  // injection: link-domain toggle and target
   input  logic          inj_toggle,
   input  logic [1:0]    inj_target,
 
@@ -64,6 +64,9 @@ module rx_io_write (
   // Injection
   // ==========================================================================
 
+  // The target is the register block's link-side copy, which is loaded
+  // before the toggle flips and held until the next request. Requests for
+  // the banks leave a waiting io request armed.
   logic toggle_seen;
   logic armed;
 
@@ -75,8 +78,8 @@ module rx_io_write (
       armed       <= 1'b0;
     end else begin
       toggle_seen <= inj_toggle;
-      if (inj_toggle != toggle_seen) begin
-        armed <= inj_target == 2'd3;
+      if (inj_toggle != toggle_seen && inj_target == 2'd3) begin
+        armed <= 1'b1;
       end else if (inject_now) begin
         armed <= 1'b0;
       end
