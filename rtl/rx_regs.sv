@@ -106,7 +106,9 @@ module rx_regs (
 
   // clk_axi is clk_core divided by two with rising edges aligned. The phase
   // is read from a register-clock toggle, and events wait in the core domain
-  // until the next shared edge.
+  // until the next shared edge. The toggle is cleared by the core reset, not
+  // the AXI reset, so that its core-side copy never samples a clear that
+  // lands part-way through a cycle.
   logic axi_phase;
   logic axi_phase_core;
   logic shared_edge_next;
@@ -114,8 +116,8 @@ module rx_regs (
   logic uncorr_held;
   logic parity_held;
 
-  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  always_ff @(posedge clk_axi or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       axi_phase <= 1'b0;
     end else begin
       axi_phase <= !axi_phase;
