@@ -168,17 +168,22 @@ module rx_regs (
     end
   end
 
-  logic [15:0] malformed_gray_axi;
-  logic [15:0] malformed_axi;
-  logic [1:0]  events_gray_axi;
-  logic [1:0]  events_seen;
+  // A link reset clears the counts in all bits at once, which the register
+  // side may sample half done. It therefore keeps a sample only when the
+  // link reset, seen on clk_axi, was released at that edge and at the next.
+  // None of these registers is cleared by the AXI reset, so the first read
+  // after it returns the count.
   logic        link_axi_rst_n;
+  logic [2:0]  link_released;
+  logic [17:0] malformed_stage1;
+  logic [17:0] malformed_stage2;
+  logic [17:0] malformed_sample;
+  logic        malformed_valid;
+  logic [15:0] malformed_axi;
+  logic [1:0]  events_seen;
+  logic        events_seen_valid;
   logic        malformed_event;
-  logic [2:0]  events_armed;
 
-  // A link reset clears the event counter, and after an AXI reset the
-  // synchronizer takes three cycles to show it. The register side follows
-  // the counter in both cases without setting STATUS.
   rx_reset_sync u_link_axi_reset (
     .clk       (clk_axi),
     .rst_in_n  (rst_link_n),
@@ -186,28 +191,19 @@ module rx_regs (
     .rst_out_n (link_axi_rst_n)
   );
 
-  rx_sync #(
-    .WIDTH (18)
-  ) u_malformed_sync (
-    .clk   (clk_axi),
-    .rst_n (rst_axi_n),
-    .d     ({malformed_events_gray, malformed_gray}),
-    .q     ({events_gray_axi, malformed_gray_axi})
-  );
-
-  assign malformed_axi   = gray_to_bin(malformed_gray_axi);
-  assign malformed_event = link_axi_rst_n && events_armed[2]
-                           && events_gray_axi != events_seen;
-
-  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
-      events_seen  <= '0;
-      events_armed <= '0;
-    end else begin
-      events_seen  <= events_gray_axi;
-      events_armed <= {events_armed[1:0], 1'b1};
-    end
+  always_ff @(posedge clk_axi) begin
+    link_released     <= {link_released[1:0], link_axi_rst_n};
+    malformed_stage1  <= {malformed_events_gray, malformed_gray};
+    malformed_stage2  <= malformed_stage1;
+    malformed_sample  <= malformed_stage2;
+    events_seen       <= malformed_sample[17:16];
+    events_seen_valid <= malformed_valid;
   end
+
+  assign malformed_valid = link_released[1] && link_released[2];
+  assign malformed_axi   = malformed_valid ? gray_to_bin(malformed_sample[15:0]) : 16'd0;
+  assign malformed_event = malformed_valid && events_seen_valid
+                           && malformed_sample[17:16] != events_seen;
 
   // ==========================================================================
   // Write channel
