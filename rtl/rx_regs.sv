@@ -211,6 +211,8 @@ module rx_regs (
 
   logic       write_take;
   logic       write_known;
+  logic       write_go;
+  logic       inj_busy;
   logic [1:0] ctrl_interleave;
   logic [2:0] status;
   logic [2:0] status_set;
@@ -220,6 +222,7 @@ module rx_regs (
   assign unused_write = ^{axi_wdata[30:5], axi_wstrb[2:1]};
 
   assign write_take  = axi_awvalid && axi_wvalid && axi_awready;
+  assign write_go    = axi_awaddr == ADDR_INJECT && axi_wstrb[3] && axi_wdata[31];
   assign write_known = axi_awaddr == ADDR_CTRL
                        || axi_awaddr == ADDR_STATUS
                        || axi_awaddr == ADDR_INJECT
@@ -241,14 +244,18 @@ module rx_regs (
     end else if (axi_bvalid && axi_bready) begin
       axi_bvalid  <= 1'b0;
     end else if (!axi_bvalid) begin
-      axi_awready <= axi_awvalid && axi_wvalid;
-      axi_wready  <= axi_awvalid && axi_wvalid;
+      // A GO waits until the previous request's handshake has ended, so
+      // that the copy it crosses with stays held.
+      axi_awready <= axi_awvalid && axi_wvalid && !(write_go && inj_busy);
+      axi_wready  <= axi_awvalid && axi_wvalid && !(write_go && inj_busy);
     end
   end
 
   // ==========================================================================
   // Registers
   // ==========================================================================
+
+  logic [4:0] inject_fields;
 
   assign status_set   = {parity_held, uncorr_held, malformed_event};
   assign status_clear = (write_take && axi_awaddr == ADDR_STATUS && axi_wstrb[0])
@@ -258,18 +265,14 @@ module rx_regs (
     if (!rst_axi_n) begin
       ctrl_interleave <= '0;
       status          <= '0;
-      inj_bank        <= '0;
-      inj_target      <= '0;
-      inj_double      <= 1'b0;
+      inject_fields   <= '0;
     end else begin
       status <= (status & ~status_clear) | status_set;
       if (write_take && axi_awaddr == ADDR_CTRL && axi_wstrb[0]) begin
         ctrl_interleave <= axi_wdata[1:0];
       end
       if (write_take && axi_awaddr == ADDR_INJECT && axi_wstrb[0]) begin
-        inj_bank   <= axi_wdata[1:0];
-        inj_target <= axi_wdata[3:2];
-        inj_double <= axi_wdata[4];
+        inject_fields <= axi_wdata[4:0];
       end
     end
   end
@@ -278,34 +281,49 @@ module rx_regs (
   // Injection request
   // ==========================================================================
 
-  // GO raises a request level that the link side acknowledges with its
-  // synchronized copy. The toggle that the banks and the io path watch lives
-  // in the link domain, so an AXI reset only drops the request and never
-  // shows them an edge. A GO that finds a handshake in progress is held.
-  logic inj_go;
-  logic inj_go_held;
-  logic inj_launch;
-  logic inj_request;
-  logic inj_request_link;
-  logic inj_request_seen;
-  logic inj_ack;
+  // GO loads a copy of the fields and raises a request level, which stay
+  // until the link side has acknowledged and the acknowledgement has fallen
+  // again. Only a rising request is acted on, so an AXI reset that drops the
+  // level starts no injection.
+  logic       inj_go;
+  logic       inj_request;
+  logic [4:0] request_fields;
+  logic       inj_accepted;
+  logic       inj_accepted_axi;
 
-  assign inj_go     = write_take && axi_awaddr == ADDR_INJECT && axi_wstrb[3] && axi_wdata[31];
-  assign inj_launch = (inj_go || inj_go_held) && !inj_request && !inj_ack;
+  assign inj_go   = write_take && write_go;
+  assign inj_busy = inj_request || inj_accepted_axi;
 
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
-      inj_go_held <= 1'b0;
-      inj_request <= 1'b0;
-    end else begin
-      inj_go_held <= (inj_go || inj_go_held) && !inj_launch;
-      if (inj_launch) begin
-        inj_request <= 1'b1;
-      end else if (inj_ack) begin
-        inj_request <= 1'b0;
-      end
+      inj_request    <= 1'b0;
+      request_fields <= '0;
+    end else if (inj_go) begin
+      inj_request    <= 1'b1;
+      request_fields <= axi_wstrb[0] ? axi_wdata[4:0] : inject_fields;
+    end else if (inj_accepted_axi) begin
+      inj_request    <= 1'b0;
     end
   end
+
+  rx_sync #(
+    .WIDTH (1)
+  ) u_inject_ack_sync (
+    .clk   (clk_axi),
+    .rst_n (rst_axi_n),
+    .d     (inj_accepted),
+    .q     (inj_accepted_axi)
+  );
+
+  // Link side: the fields are taken when the synchronized request rises and
+  // used only if the request is still raised at a sample taken a cycle
+  // after that. An AXI reset that clears the copy while it is taken also
+  // withdraws the request, so such a request is dropped.
+  logic       inj_request_link;
+  logic       inj_request_seen;
+  logic       inj_take;
+  logic [2:0] inj_check;
+  logic       inj_apply;
 
   rx_sync #(
     .WIDTH (1)
@@ -316,26 +334,30 @@ module rx_regs (
     .q     (inj_request_link)
   );
 
+  assign inj_take  = inj_request_link && !inj_request_seen;
+  assign inj_apply = inj_check[2] && inj_request_link;
+
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       inj_request_seen <= 1'b0;
+      inj_check        <= '0;
+      inj_accepted     <= 1'b0;
       inj_toggle       <= 1'b0;
+      inj_bank         <= '0;
+      inj_target       <= '0;
+      inj_double       <= 1'b0;
     end else begin
       inj_request_seen <= inj_request_link;
-      if (inj_request_link && !inj_request_seen) begin
+      inj_check        <= {inj_check[1:0], inj_take};
+      inj_accepted     <= inj_request_link && (inj_accepted || inj_apply);
+      if (inj_apply) begin
         inj_toggle <= !inj_toggle;
+      end
+      if (inj_take) begin
+        {inj_double, inj_target, inj_bank} <= request_fields;
       end
     end
   end
-
-  rx_sync #(
-    .WIDTH (1)
-  ) u_inject_ack_sync (
-    .clk   (clk_axi),
-    .rst_n (rst_axi_n),
-    .d     (inj_request_link),
-    .q     (inj_ack)
-  );
 
   // ==========================================================================
   // Read channel
@@ -354,7 +376,7 @@ module rx_regs (
       ADDR_ID:                read_value = ID_VALUE;
       ADDR_CTRL:              read_value = 32'(ctrl_interleave);
       ADDR_STATUS:            read_value = 32'(status);
-      ADDR_INJECT:            read_value = {27'd0, inj_double, inj_target, inj_bank};
+      ADDR_INJECT:            read_value = 32'(inject_fields);
       ADDR_CORR:              read_value = 32'(corr_count[0]);
       ADDR_CORR + 8'h04:      read_value = 32'(corr_count[1]);
       ADDR_CORR + 8'h08:      read_value = 32'(corr_count[2]);
