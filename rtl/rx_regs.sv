@@ -415,23 +415,25 @@ module rx_regs (
   // ==========================================================================
 
   // Sampled while the link side waits after its reset, then held, so the
-  // data path sees a static value.
-  logic [1:0] interleave_link;
+  // data path sees a static value. Both bits may change together, so a
+  // value is taken only when two successive synchronized samples agree.
+  // The synchronizer is kept through the link reset to hold a settled value
+  // when the reset ends.
+  logic [1:0] interleave_stage1;
+  logic [1:0] interleave_stage2;
+  logic [1:0] interleave_last;
 
-  rx_sync #(
-    .WIDTH (2)
-  ) u_interleave_sync (
-    .clk   (clk_link),
-    .rst_n (rst_link_n),
-    .d     (ctrl_interleave),
-    .q     (interleave_link)
-  );
+  always_ff @(posedge clk_link) begin
+    interleave_stage1 <= ctrl_interleave;
+    interleave_stage2 <= interleave_stage1;
+    interleave_last   <= interleave_stage2;
+  end
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       interleave <= '0;
-    end else if (sample_config) begin
-      interleave <= interleave_link;
+    end else if (sample_config && interleave_stage2 == interleave_last) begin
+      interleave <= interleave_stage2;
     end
   end
 
