@@ -92,14 +92,14 @@ load_ff = 3.0
 
 # ================================================================ crossings
 # Link and core are unrelated clocks. Each crossing is a Gray-coded pointer
-# or count into a two-stage synchronizer, a reset into its synchronizer, or
-# a lane's side words, which the core side reads only behind the
-# synchronized write pointer.
+# or count into a two-stage synchronizer, the injection controls with their
+# toggle into one, a reset into its synchronizer, or a lane's side words,
+# which the core side reads only behind the synchronized write pointer.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["cfg_inj_bank", "cfg_inj_double", "cfg_inj_target", "cfg_inj_toggle"]
 to     = ["u_write.u_inject_sync.stage1"]
-reason = "injection controls from the register block on clk_axi, taken in by a toggle synchronizer on clk_link; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+reason = "injection controls from the register block, whose fields change three link cycles before the toggle flips and then hold until the next request; the toggle and the fields pass a two-stage synchronizer on clk_link and the fields are taken one cycle after the toggle's edge; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"

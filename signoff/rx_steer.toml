@@ -93,15 +93,31 @@ load_ff   = 8.0
 
 # ================================================================ crossings
 # clk_link is unrelated to clk_core and clk_axi (a generated clock of
-# clk_core). Each crossing is a Gray-coded pointer or count, or a one-bit
-# level, into a two-stage synchronizer; a reset into its synchronizer; words
-# held behind a synchronized pointer or toggle; or a pin of a bank, which
-# takes the signal in through its own synchronizer (the bank's sign-off
-# configuration lists those).
+# clk_core). Each crossing is a Gray-coded pointer or count, a one-bit
+# level, or CTRL.INTERLEAVE (taken when two samples agree), into a two-stage
+# synchronizer; a reset into its synchronizer; words held behind a
+# synchronized pointer or request; or a pin of a bank, which takes the
+# signal in through its own synchronizer (the bank's sign-off configuration
+# lists those).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_ctl.quiet", "u_dispatch.io_dispatched_gray", "u_io_path.u_read.read_gray", "u_io_path.u_read.running", "u_io_path.u_write.write_gray", "u_regs.ctrl_interleave", "u_regs.inj_request", "u_regs.malformed_events_gray", "u_regs.malformed_gray", "u_regs.u_inject_sync.stage2"]
-reason = "Gray-coded pointers and counts, one-bit levels and the injection toggle, each into a two-stage synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+from   = ["u_core_ctl.quiet", "u_dispatch.io_dispatched_gray", "u_io_path.u_read.read_gray", "u_io_path.u_read.running", "u_io_path.u_write.write_gray"]
+reason = "Gray-coded pointers and counts and one-bit levels, each into a two-stage synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.inj_accepted", "u_regs.inj_request"]
+reason = "the injection request and its acknowledgement, one-bit levels of a four-phase handshake, each into a two-stage synchronizer; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_interleave"]
+reason = "CTRL.INTERLEAVE into a two-stage synchronizer on clk_link; the link side takes a value only when the synchronizer's output equals the sample before it, and writes to CTRL are at least three clk_axi cycles apart, so it takes the old value or the new one; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.malformed_events_gray", "u_regs.malformed_gray"]
+reason = "Gray-coded ERR_MALFORMED count and event count into a two-stage synchronizer on clk_axi; a link reset clears them in all bits at once, and the register side uses a sample only when the link reset, synchronized to clk_axi, was released at that edge and the next, so a read returns the count or zero; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "other"
@@ -151,18 +167,12 @@ reason = "io buffer marks, written on clk_link and read on clk_core only behind 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.inj_target"]
-to     = ["u_io_path.u_write.armed"]
-reason = "the injection target is held while the injection toggle passes its synchronizer, which enables the capture"
+from   = ["u_regs.request_fields"]
+to     = ["u_regs.inj_bank", "u_regs.inj_double", "u_regs.inj_target"]
+reason = "the copy of an injection request's fields, loaded with the request and held until its handshake ends; the link side loads it when the request rises at the synchronizer's output and acts on it only if the request is still raised one link cycle later"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_link_n", "rst_core_n"]
 to     = ["u_bank*.rst_link_n", "u_bank*.rst_core_n"]
 reason = "each bank releases the resets through its own synchronizers"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_regs.inj_target", "u_regs.inj_double", "u_regs.inj_bank"]
-to     = ["u_bank*.cfg_inj_target", "u_bank*.cfg_inj_double", "u_bank*.cfg_inj_bank"]
-reason = "held injection controls into the banks, which take them in behind their own toggle synchronizer"
