@@ -157,7 +157,7 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["u_link_reset.stage2"]
 to     = ["u_regs.u_link_axi_reset.stage1", "u_regs.u_link_axi_reset.stage2"]
-reason = "the link domain's reset clears the register block's link counters through a synchronizer on clk_axi; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+reason = "the link domain's reset reaches the register block through a synchronizer on clk_axi, which marks the ERR_MALFORMED samples taken during a link reset; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "qualified"
