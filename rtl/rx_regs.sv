@@ -106,7 +106,9 @@ module rx_regs (
 
   // clk_axi is clk_core divided by two with rising edges aligned. The phase
   // is read from a register-clock toggle, and events wait in the core domain
-  // until the next shared edge.
+  // until the next shared edge. The toggle is cleared by the core reset, not
+  // the AXI reset, so that its core-side copy never samples a clear that
+  // lands part-way through a cycle.
   logic axi_phase;
   logic axi_phase_core;
   logic shared_edge_next;
@@ -114,8 +116,8 @@ module rx_regs (
   logic uncorr_held;
   logic parity_held;
 
-  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  always_ff @(posedge clk_axi or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       axi_phase <= 1'b0;
     end else begin
       axi_phase <= !axi_phase;
@@ -166,17 +168,22 @@ module rx_regs (
     end
   end
 
-  logic [15:0] malformed_gray_axi;
-  logic [15:0] malformed_axi;
-  logic [1:0]  events_gray_axi;
-  logic [1:0]  events_seen;
+  // A link reset clears the counts in all bits at once, which the register
+  // side may sample half done. It therefore keeps a sample only when the
+  // link reset, seen on clk_axi, was released at that edge and at the next.
+  // None of these registers is cleared by the AXI reset, so the first read
+  // after it returns the count.
   logic        link_axi_rst_n;
+  logic [2:0]  link_released;
+  logic [17:0] malformed_stage1;
+  logic [17:0] malformed_stage2;
+  logic [17:0] malformed_sample;
+  logic        malformed_valid;
+  logic [15:0] malformed_axi;
+  logic [1:0]  events_seen;
+  logic        events_seen_valid;
   logic        malformed_event;
-  logic [2:0]  events_armed;
 
-  // A link reset clears the event counter, and after an AXI reset the
-  // synchronizer takes three cycles to show it. The register side follows
-  // the counter in both cases without setting STATUS.
   rx_reset_sync u_link_axi_reset (
     .clk       (clk_axi),
     .rst_in_n  (rst_link_n),
@@ -184,28 +191,19 @@ module rx_regs (
     .rst_out_n (link_axi_rst_n)
   );
 
-  rx_sync #(
-    .WIDTH (18)
-  ) u_malformed_sync (
-    .clk   (clk_axi),
-    .rst_n (rst_axi_n),
-    .d     ({malformed_events_gray, malformed_gray}),
-    .q     ({events_gray_axi, malformed_gray_axi})
-  );
-
-  assign malformed_axi   = gray_to_bin(malformed_gray_axi);
-  assign malformed_event = link_axi_rst_n && events_armed[2]
-                           && events_gray_axi != events_seen;
-
-  always_ff @(posedge clk_axi or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
-      events_seen  <= '0;
-      events_armed <= '0;
-    end else begin
-      events_seen  <= events_gray_axi;
-      events_armed <= {events_armed[1:0], 1'b1};
-    end
+  always_ff @(posedge clk_axi) begin
+    link_released     <= {link_released[1:0], link_axi_rst_n};
+    malformed_stage1  <= {malformed_events_gray, malformed_gray};
+    malformed_stage2  <= malformed_stage1;
+    malformed_sample  <= malformed_stage2;
+    events_seen       <= malformed_sample[17:16];
+    events_seen_valid <= malformed_valid;
   end
+
+  assign malformed_valid = link_released[1] && link_released[2];
+  assign malformed_axi   = malformed_valid ? gray_to_bin(malformed_sample[15:0]) : 16'd0;
+  assign malformed_event = malformed_valid && events_seen_valid
+                           && malformed_sample[17:16] != events_seen;
 
   // ==========================================================================
   // Write channel
@@ -213,6 +211,8 @@ module rx_regs (
 
   logic       write_take;
   logic       write_known;
+  logic       write_go;
+  logic       inj_busy;
   logic [1:0] ctrl_interleave;
   logic [2:0] status;
   logic [2:0] status_set;
@@ -222,6 +222,7 @@ module rx_regs (
   assign unused_write = ^{axi_wdata[30:5], axi_wstrb[2:1]};
 
   assign write_take  = axi_awvalid && axi_wvalid && axi_awready;
+  assign write_go    = axi_awaddr == ADDR_INJECT && axi_wstrb[3] && axi_wdata[31];
   assign write_known = axi_awaddr == ADDR_CTRL
                        || axi_awaddr == ADDR_STATUS
                        || axi_awaddr == ADDR_INJECT
@@ -243,14 +244,18 @@ module rx_regs (
     end else if (axi_bvalid && axi_bready) begin
       axi_bvalid  <= 1'b0;
     end else if (!axi_bvalid) begin
-      axi_awready <= axi_awvalid && axi_wvalid;
-      axi_wready  <= axi_awvalid && axi_wvalid;
+      // A GO waits until the previous request's handshake has ended, so
+      // that the copy it crosses with stays held.
+      axi_awready <= axi_awvalid && axi_wvalid && !(write_go && inj_busy);
+      axi_wready  <= axi_awvalid && axi_wvalid && !(write_go && inj_busy);
     end
   end
 
   // ==========================================================================
   // Registers
   // ==========================================================================
+
+  logic [4:0] inject_fields;
 
   assign status_set   = {parity_held, uncorr_held, malformed_event};
   assign status_clear = (write_take && axi_awaddr == ADDR_STATUS && axi_wstrb[0])
@@ -260,18 +265,14 @@ module rx_regs (
     if (!rst_axi_n) begin
       ctrl_interleave <= '0;
       status          <= '0;
-      inj_bank        <= '0;
-      inj_target      <= '0;
-      inj_double      <= 1'b0;
+      inject_fields   <= '0;
     end else begin
       status <= (status & ~status_clear) | status_set;
       if (write_take && axi_awaddr == ADDR_CTRL && axi_wstrb[0]) begin
         ctrl_interleave <= axi_wdata[1:0];
       end
       if (write_take && axi_awaddr == ADDR_INJECT && axi_wstrb[0]) begin
-        inj_bank   <= axi_wdata[1:0];
-        inj_target <= axi_wdata[3:2];
-        inj_double <= axi_wdata[4];
+        inject_fields <= axi_wdata[4:0];
       end
     end
   end
@@ -280,34 +281,49 @@ module rx_regs (
   // Injection request
   // ==========================================================================
 
-  // GO raises a request level that the link side acknowledges with its
-  // synchronized copy. The toggle that the banks and the io path watch lives
-  // in the link domain, so an AXI reset only drops the request and never
-  // shows them an edge. A GO that finds a handshake in progress is held.
-  logic inj_go;
-  logic inj_go_held;
-  logic inj_launch;
-  logic inj_request;
-  logic inj_request_link;
-  logic inj_request_seen;
-  logic inj_ack;
+  // GO loads a copy of the fields and raises a request level, which stay
+  // until the link side has acknowledged and the acknowledgement has fallen
+  // again. Only a rising request is acted on, so an AXI reset that drops the
+  // level starts no injection.
+  logic       inj_go;
+  logic       inj_request;
+  logic [4:0] request_fields;
+  logic       inj_accepted;
+  logic       inj_accepted_axi;
 
-  assign inj_go     = write_take && axi_awaddr == ADDR_INJECT && axi_wstrb[3] && axi_wdata[31];
-  assign inj_launch = (inj_go || inj_go_held) && !inj_request && !inj_ack;
+  assign inj_go   = write_take && write_go;
+  assign inj_busy = inj_request || inj_accepted_axi;
 
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
-      inj_go_held <= 1'b0;
-      inj_request <= 1'b0;
-    end else begin
-      inj_go_held <= (inj_go || inj_go_held) && !inj_launch;
-      if (inj_launch) begin
-        inj_request <= 1'b1;
-      end else if (inj_ack) begin
-        inj_request <= 1'b0;
-      end
+      inj_request    <= 1'b0;
+      request_fields <= '0;
+    end else if (inj_go) begin
+      inj_request    <= 1'b1;
+      request_fields <= axi_wstrb[0] ? axi_wdata[4:0] : inject_fields;
+    end else if (inj_accepted_axi) begin
+      inj_request    <= 1'b0;
     end
   end
+
+  rx_sync #(
+    .WIDTH (1)
+  ) u_inject_ack_sync (
+    .clk   (clk_axi),
+    .rst_n (rst_axi_n),
+    .d     (inj_accepted),
+    .q     (inj_accepted_axi)
+  );
+
+  // Link side: the fields are taken when the synchronized request rises and
+  // used only if the request is still raised at a sample taken a cycle
+  // after that. An AXI reset that clears the copy while it is taken also
+  // withdraws the request, so such a request is dropped.
+  logic       inj_request_link;
+  logic       inj_request_seen;
+  logic       inj_take;
+  logic [2:0] inj_check;
+  logic       inj_apply;
 
   rx_sync #(
     .WIDTH (1)
@@ -318,26 +334,30 @@ module rx_regs (
     .q     (inj_request_link)
   );
 
+  assign inj_take  = inj_request_link && !inj_request_seen;
+  assign inj_apply = inj_check[2] && inj_request_link;
+
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       inj_request_seen <= 1'b0;
+      inj_check        <= '0;
+      inj_accepted     <= 1'b0;
       inj_toggle       <= 1'b0;
+      inj_bank         <= '0;
+      inj_target       <= '0;
+      inj_double       <= 1'b0;
     end else begin
       inj_request_seen <= inj_request_link;
-      if (inj_request_link && !inj_request_seen) begin
+      inj_check        <= {inj_check[1:0], inj_take};
+      inj_accepted     <= inj_request_link && (inj_accepted || inj_apply);
+      if (inj_apply) begin
         inj_toggle <= !inj_toggle;
+      end
+      if (inj_take) begin
+        {inj_double, inj_target, inj_bank} <= request_fields;
       end
     end
   end
-
-  rx_sync #(
-    .WIDTH (1)
-  ) u_inject_ack_sync (
-    .clk   (clk_axi),
-    .rst_n (rst_axi_n),
-    .d     (inj_request_link),
-    .q     (inj_ack)
-  );
 
   // ==========================================================================
   // Read channel
@@ -356,7 +376,7 @@ module rx_regs (
       ADDR_ID:                read_value = ID_VALUE;
       ADDR_CTRL:              read_value = 32'(ctrl_interleave);
       ADDR_STATUS:            read_value = 32'(status);
-      ADDR_INJECT:            read_value = {27'd0, inj_double, inj_target, inj_bank};
+      ADDR_INJECT:            read_value = 32'(inject_fields);
       ADDR_CORR:              read_value = 32'(corr_count[0]);
       ADDR_CORR + 8'h04:      read_value = 32'(corr_count[1]);
       ADDR_CORR + 8'h08:      read_value = 32'(corr_count[2]);
@@ -395,23 +415,25 @@ module rx_regs (
   // ==========================================================================
 
   // Sampled while the link side waits after its reset, then held, so the
-  // data path sees a static value.
-  logic [1:0] interleave_link;
+  // data path sees a static value. Both bits may change together, so a
+  // value is taken only when two successive synchronized samples agree.
+  // The synchronizer is kept through the link reset to hold a settled value
+  // when the reset ends.
+  logic [1:0] interleave_stage1;
+  logic [1:0] interleave_stage2;
+  logic [1:0] interleave_last;
 
-  rx_sync #(
-    .WIDTH (2)
-  ) u_interleave_sync (
-    .clk   (clk_link),
-    .rst_n (rst_link_n),
-    .d     (ctrl_interleave),
-    .q     (interleave_link)
-  );
+  always_ff @(posedge clk_link) begin
+    interleave_stage1 <= ctrl_interleave;
+    interleave_stage2 <= interleave_stage1;
+    interleave_last   <= interleave_stage2;
+  end
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       interleave <= '0;
-    end else if (sample_config) begin
-      interleave <= interleave_link;
+    end else if (sample_config && interleave_stage2 == interleave_last) begin
+      interleave <= interleave_stage2;
     end
   end
 
