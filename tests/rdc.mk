@@ -5,7 +5,6 @@
 RDC            := build/rdc
 RDC_LEVELS     := rx_bank rx_steer
 RDC_CELLS      := tb/models/AND2x2_ASAP7_75t_R.sv tests/rdc/blackboxes.sv
-RDC_ALLOW      := tests/rdc/allowlist.txt
 # clk_axi is clk_core halved with aligned edges, so the two are one timing domain
 RDC_RELATED    := --related clk_axi=clk_core
 
@@ -25,7 +24,7 @@ rdc-check:
 	    files="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$$level.json)"; \
 	    $(MAKE) --no-print-directory rdc-netlist RDC_TOP=$$level RDC_FILES="$$files $(RDC_CELLS)" || exit 1; \
 	    python3 tests/rdc/rdc_check.py --netlist $(RDC)/$$level/netlist.json --top $$level \
-	        --allow $(RDC_ALLOW) $(RDC_RELATED) > $(RDC)/$$level/report.txt 2>&1 || status=1; \
+	        --allow tests/rdc/allow_$$level.txt $(RDC_RELATED) > $(RDC)/$$level/report.txt 2>&1 || status=1; \
 	    grep -E '^(reset|FAULT|unused|[0-9]+ register|rdc-check)' $(RDC)/$$level/report.txt | head -80; \
 	done; \
 	exit $$status
