@@ -181,9 +181,15 @@ set reset_share [expr {0.5 * $core_period}]
 set_max_delay $reset_share -ignore_clock_latency -from [get_ports {rst_link_n rst_core_n}]
 set_false_path -hold -from [get_ports {rst_link_n rst_core_n}]
 
-# The injection controls come from the register block on clk_axi, which the
-# bank does not have. A toggle synchronizer takes them in, so they only need
-# a bound of one core period and no hold check.
+# The injection controls come from link-domain registers of the register
+# block. It loads the fields at the edge where its synchronized request rises
+# and flips the toggle three link cycles later, and loads them again only
+# after that request has been acknowledged, has fallen and has risen again,
+# at least five link cycles after the toggle. The bank takes all of them through
+# its two-stage synchronizer and uses the fields in the cycle after its
+# synchronized toggle changes. A capture one cycle early or late therefore
+# takes the same values, so they need a bound of one core period and no hold
+# check.
 # The input delay on the capturing clock gives the synchronizer's first
 # stage a clocked arrival, without which its D pins count as unconstrained;
 # the bound below still sets their time.
