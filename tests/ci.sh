@@ -146,7 +146,9 @@ step_background bank_coverage signoff_step signoff/rx_bank.toml  --only coverage
 step_background top_coverage  signoff_step signoff/rx_steer.toml --only coverage --out build/signoff/ci_top_coverage  -j 1
 chain_background \
     "bench_phases=make bench-phases" \
-    "bench_crossing=make bench-crossing"
+    "bench_crossing=make bench-crossing" \
+    "rdc=make rdc-check" \
+    "rdc_bad=make rdc-check-bad"
 
 # The reset phase sweep synthesizes its own netlists from the RTL, so it also
 # runs beside the flow.
