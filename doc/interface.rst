@@ -55,11 +55,18 @@ block and core logic are synchronous. In scan shift all three run at 200 MHz.
 ----------
 
 Each domain has an active-low reset (``rst_link_n``, ``rst_core_n``,
-``rst_axi_n``), asserted asynchronously and released through a two-stage
-reset synchronizer in its domain. Every reset must be held low for at least
-four cycles of the slowest clock it affects. While any logic behind a port is
-in reset, that port accepts no transfer and presents no valid (``flit_ready``,
-``io_valid``, ``chN_*_valid``, AXI4-Lite ready and valid signals are low).
+``rst_axi_n``), released through a two-stage reset synchronizer in each
+domain it reaches. ``rst_axi_n`` is asserted asynchronously throughout the
+register block's AXI side. The link and core resets are asserted
+asynchronously only on the registers of the ports: ``flit_ready`` and the
+credit ports on the link reset, ``io_valid`` and ``chN_*_valid`` on the core
+reset. All other logic is reset by a synchronizer that samples the port, just
+after the second edge of its clock after the port falls (the third if the
+fall comes too close to the first edge). Every reset must be held low for at
+least four cycles of the slowest clock it affects. While any logic behind a
+port is in reset, that port accepts no transfer and presents no valid
+(``flit_ready``, ``io_valid``, ``chN_*_valid``, AXI4-Lite ready and valid
+signals are low).
 
 Power-up requires all three resets together. A reset of one domain alone is
 supported in traffic and behaves as in the table below. Section 7 gives the
@@ -509,26 +516,30 @@ Sideband   First word         Second word
 7.1 Link reset alone
 --------------------
 
-1. The link side is reset at once. ``flit_ready`` is low, the credit ports
-   return zeros, the pipeline is emptied and the dispatched counts and token
-   are zero.
+1. ``flit_ready`` falls and the credit ports return zeros at once. The rest
+   of the link side is reset just after the second link edge after
+   ``rst_link_n`` falls (the third at most): the pipeline is emptied, and the
+   write pointers, the dispatched counts and the token are zero.
 2. The core side sees the reset through its own reset synchronizer. It stops
    starting beats, finishes the beat it presents (held until transferred),
-   and discards all buffered messages. It starts no beat later than NNN core
-   cycles after ``rst_link_n`` falls. Its read pointers and delivered counts
-   become zero.
+   and discards all buffered messages. A channel or io port starts no beat
+   later than 3 core cycles after ``rst_link_n`` falls (two core edges, and a
+   third when the fall comes too close to the first). Its read pointers and
+   delivered counts become zero.
 3. When the link reset ends and every bank and the io path report their core
    side empty, the initial grant is returned and ``flit_ready`` rises.
 
 7.2 Core reset alone
 --------------------
 
-1. The core side is reset at once, except its read pointers. Channel and io
-   valids fall.
-2. The link side sees the reset through its own synchronizer. It lets the
-   current flit finish (the second half of a flit whose first half was
-   accepted is accepted), then holds ``flit_ready`` low, empties its pipeline
-   into the buffers and signals quiet to the core side.
+1. Channel and io valids fall at once. The rest of the core side, except
+   its read pointers, is reset just after the second core edge after
+   ``rst_core_n`` falls (the third at most).
+2. The link side sees the reset through its own synchronizer and acts on it
+   at the third link edge after ``rst_core_n`` falls (the fourth at most). It
+   lets the current flit finish (the second half of a flit whose first half
+   was accepted is accepted), then holds ``flit_ready`` low, empties its
+   pipeline into the buffers and signals quiet to the core side.
 3. After the core reset ends, the lanes and the io buffer advance their read
    pointers until they are empty, at most one entry per lane and cycle. A
    bank's two header lanes are stepped in link order, and so are its two
@@ -545,7 +556,9 @@ Sideband   First word         Second word
 -------------------
 
 The registers take their reset values and the AXI4-Lite port is not ready
-until the reset ends. Counters in the core and link domains are not cleared.
+until the reset ends. Counters in the core and link domains are not cleared,
+and the first read of each after the reset returns its count (8.2). An
+injection request is dropped or applied as 8.4 gives.
 
 7.4 First cycle after a reset
 -----------------------------
@@ -602,24 +615,53 @@ are set by the same events and cleared by writing 1 or by the AXI reset.
 Bits not listed read as 0 and ignore writes. An event in the cycle of a write
 that clears its STATUS bit leaves the bit set.
 
+ERR_MALFORMED and its events reach clk_axi as Gray codes through a two-stage
+synchronizer and a sample register, none of which the AXI reset clears, so
+the first read after an AXI reset returns the count. A read returns the count
+as sampled at the third clk_axi edge before the edge that accepts the read.
+A sample is used only when the link reset, seen on clk_axi, was released at
+that edge and at the next, and the register reads 0 otherwise. A read during
+or just after a link reset therefore returns 0 and never a partly cleared
+count. STATUS.MALFORMED is set only by a new event, never by the clearing
+of the count or by the AXI reset.
+
 8.3 Configuration sampled by the data path
 ------------------------------------------
 
 ``CTRL.INTERLEAVE`` is sampled by the link side once, when the link reset
 ends, and is used until the next link reset. A write to it therefore takes
-effect at the next link reset. A write that lands within NNN link cycles
-before the first credit of the initial grant takes effect then or at the next
-link reset. No other field is sampled by the data path.
+effect at the next link reset. The link side takes a value only when two
+successive samples of its synchronizer agree, so it takes the old value or
+the new one and never a mix of their bits. The link reset does not clear
+that synchronizer. A write that lands
+within 4 link cycles before the first credit of the initial grant takes
+effect then or at the next link reset. No other field is sampled by the data
+path.
 
 8.4 Error injection
 -------------------
 
 A write to INJECT with GO set injects one error. TARGET selects what is hit,
-as below. DOUBLE flips two bits instead of one. The error is applied by the
-bank BANK (or the io path) to the next message of that kind written into its
-buffer after the request reaches the link domain, which takes at most 8 link
-cycles. Requests for the same bank and kind that wait together hit one
-message, counted once, with the DOUBLE of the last of them.
+as below. DOUBLE flips two bits instead of one. The write loads a copy of
+BANK, TARGET and DOUBLE (those it writes, or those stored if its strobe of
+byte 0 is low) as it raises the request. While the previous request's
+handshake is in progress, a write with GO waits, with ``axi_awready`` and
+``axi_wready`` low.
+
+The link side copies the fields into link-domain registers when the
+synchronized request rises, and three link cycles later flips the injection
+toggle if the request is still raised. The banks and the io path read those
+copies, which hold until the next request. The error is applied by the bank
+BANK (or the io path) to the next message of that kind written into its
+buffer once it is ready to inject, at most 11 link cycles after the write
+with GO is accepted. Each bank keeps one waiting request for a header and
+one for a chunk (TARGET 0 and 1), and the io path one. Requests for the same
+bank and kind that wait together hit one message, counted once, with the
+DOUBLE of the last of them.
+
+An AXI reset drops a request that the link side has not yet taken, that is
+one whose request it has not seen still raised three link cycles after
+copying the fields. A request that it has taken is applied as written.
 
 ======= =================================================================
 TARGET  Bits flipped
@@ -671,10 +713,12 @@ scan_en, test_mode              in               scan control
 scan_in[3:0], scan_out[3:0]     in/out           chains: 0, 1 link; 2, 3 core
 bank_id[1:0]                    in     static    strap: channel number
 cfg_inj_toggle                  in     clk_link  flips for each injection
-cfg_inj_bank[1:0]               in     clk_axi   held while the toggle
-                                                 settles
-cfg_inj_target[1:0]             in     clk_axi   as cfg_inj_bank
-cfg_inj_double                  in     clk_axi   as cfg_inj_bank
+cfg_inj_bank[1:0]               in     clk_link  held from 3 link cycles
+                                                 before the toggle flips
+                                                 to the next request, at
+                                                 least 5 after it
+cfg_inj_target[1:0]             in     clk_link  as cfg_inj_bank
+cfg_inj_double                  in     clk_link  as cfg_inj_bank
 msg_in_hdr_valid[1:0]           in     clk_link  header slots of the broadcast
 msg_in_hdr_bank[3:0]            in     clk_link  bank of each header
 msg_in_hdr_word[255:0]          in     clk_link  two 128-bit header words
