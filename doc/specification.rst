@@ -51,12 +51,40 @@ period of each clock, and hold uncertainty is 8 ps.
 All transfers between clk_link and the other clocks go through wrappers.
 Messages cross in the two-clock SRAM lanes and the io buffer, pointers and
 counts cross as Gray codes, and single control bits (quiet, ready, reset
-status, injection request) cross through two-stage synchronizers. Each lane's
-pointers move by one entry per cycle, and two messages of one class written in
-the same link cycle go to different lanes, so the Gray code holds. Each
-crossing is bounded by a data-path maximum delay of the launching clock's
-period instead of being cut, which keeps the bits of a Gray-coded value within
-one count of each other at the synchronizer.
+status) cross through two-stage synchronizers. Each lane's pointers move by
+one entry per cycle, and two messages of one class written in the same link
+cycle go to different lanes, so the Gray code holds. Each crossing is bounded
+by a data-path maximum delay of the launching clock's period instead of
+being cut, which keeps the bits of a Gray-coded value within one count of
+each other at the synchronizer.
+
+The register block's crossings are listed below.
+
+=================== =========================================================
+Signal              Crossing
+=================== =========================================================
+injection request   a four-phase handshake of two one-bit levels, each
+                    through a two-stage synchronizer. A GO loads a copy of
+                    the fields with the request and waits while the previous
+                    handshake runs, so the copy holds until the link side has
+                    acknowledged. The link side copies the fields into
+                    link-domain registers when the synchronized request
+                    rises and flips the injection toggle three link cycles
+                    later if the request is still raised. The banks and the
+                    io path read only the link-domain copies.
+CTRL.INTERLEAVE     a two-stage synchronizer on clk_link and a register
+                    behind it. The link side takes a value only when the two
+                    agree, so it takes the old value or the new one. The link
+                    reset does not clear them.
+ERR_MALFORMED       the count and its event count as Gray codes through a
+                    two-stage synchronizer and a sample register on clk_axi,
+                    none cleared by the AXI reset. A sample is used only when
+                    the link reset, seen on clk_axi, was released at that
+                    edge and at the next, else the register reads 0.
+=================== =========================================================
+
+The figures that a register access sees are given in the interface
+specification, sections 8.2 to 8.4.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1 and the tester drives all three clock ports at the shift
@@ -67,13 +95,37 @@ between the clocks. ``scan_en`` enables every clock gate.
 3 Resets
 ========
 
-Each clock domain has an active-low reset port, asserted asynchronously. At
-each level a domain's reset is released through a reset synchronizer in that
-domain. The top contains synchronizers for clk_link, clk_core and clk_axi, and
-each bank contains its own for clk_link and clk_core. The link and core resets
-are also brought into the other data domain through a synchronizer. A reset of
-one side alone is then seen by the other side, which brings its pointers and
+Each clock domain has an active-low reset port. At each level a domain's
+reset is released through a two-stage reset synchronizer in that domain. The
+top contains synchronizers for clk_link, clk_core and clk_axi, and each bank
+contains its own for clk_link and clk_core. The link and core resets are also
+brought into the other data domain through a synchronizer. A reset of one
+side alone is then seen by the other side, which brings its pointers and
 counts into line instead of having them zeroed under it.
+
+The AXI reset is asserted asynchronously. Of the link and core resets, only
+the port registers take an asynchronous copy, so that the port falls at once:
+the channel valids and ``io_valid`` on the core reset, ``flit_ready`` and the
+credit ports on the link reset. Every other register of the two data domains
+that a reset clears takes it from a synchronizer that samples the port and
+has no clear in functional mode, so the reset takes effect just after the
+second clock edge after the port falls, or the third if the fall comes too
+close to the first edge. Both edges of these resets are then synchronous. They reset the bank's
+read side, the lane read pointers, the io read side, the whole link side
+(pipeline, write pointers, dispatched counts, token) and the register block's
+link and core parts. Each port register has a twin that loads the same value
+and is cleared by the synchronized reset (``full_valid`` in the bank,
+``io_full`` in the io path, ``accept`` at the flit input), and the logic
+behind the port reads the twin, never the port register. In test mode the
+port drives every reset directly.
+
+A register that a reset keeps never takes data, a load enable or a
+clock-gate enable from a register that this reset clears part-way through a
+cycle, because it could then load a mix of old and new values at the next
+edge. The structural check ``make rdc-check`` checks this rule on both
+levels, and the reset phase simulation ``make reset-phase-sim`` exercises it
+on the netlists of the bank and the io path with resets falling at chosen
+times before a core edge.
 
 A link reset alone returns the link side, its pipeline, the credit counts and
 the dispatched counts to their reset values. The core side finishes the
@@ -451,10 +503,10 @@ upper leg width       310.068 um            46.872 + 2 x 129.168 + 1.296 +
                                             2.484 + 1.08
 column                46.872 um             west bank origin less notch width
 outline area          142,433 um2           box less notch
-column wires          1,565                 one row's broadcast and returns
+column wires          1,586                 one row's broadcast and returns
 column tracks         3,011                 46.872 um x 64.2 tracks per um of
                                             M3, M5 and M7
-column track use      52%                   wires / tracks
+column track use      53%                   wires / tracks
 M7 use over a bank    63%                   1,281 channel wires / 2,018 tracks
 ===================== ===================== ====================================
 
@@ -542,9 +594,13 @@ fixed time after the mean clock arrival, its input's budget plus the
 pass-through, so that the broadcast reaches the east bank's input register
 in the same link cycle. An upper bank's channel route has one repeater in
 the row channel under its pin and runs from there on M7 straight down over
-the lower bank to the bottom edge. The ``cfg_inj_*`` inputs have no clock in
-the bank and are held stable while the injection toggle passes its
-synchronizer, so a maximum delay bounds them.
+the lower bank to the bottom edge. The ``cfg_inj_*`` inputs come from
+link-domain registers of the register block. The fields change three link
+cycles before the toggle flips and hold until the next request, at least
+five link cycles after it, and the bank takes them through its two-stage
+synchronizer one cycle after its synchronized toggle changes. A capture one
+cycle early or late takes the same values, so a maximum delay bounds them
+and they have no hold check.
 
 10 Verification and sign-off
 ============================
