@@ -70,13 +70,14 @@ Port or path             Clock     Budget     Derivation
 ``ch_ready`` (input)                          the upper row's south pins (116 ps)
 ``scan_*``               link,     20% of     the top's shift budget (1.0 ns at 5 ns)
                          core      period
-``cfg_inj_*``            none      one core   asynchronous, through a toggle synchronizer
-                                   period
+``cfg_inj_*``            none      one core   link-domain fields held around the toggle,
+                                   period     through the bank's synchronizer
 ``bank_id``              none      one link   strap, tied off at the top
                                    period
-``rst_*_n``              none      half a     asynchronous assert, synchronized release;
-                                   core       the bank's share of two core periods
-                                   period     (section 1.3)
+``rst_*_n``              none      half a     sampled by the bank's synchronizers, and
+                                   core       asynchronous at the channel valids only;
+                                   period     the bank's share of two core periods
+                                              (section 1.3)
 ======================== ========= ========== =============================================
 
 The channel budget leaves the bank 740.74 - 450 - 22.3 = 268 ps from its
@@ -90,14 +91,18 @@ and the delivered counts, because it arrives late in the cycle.
 1.3 Resets
 ----------
 
-A reset is asserted asynchronously, held low for at least four cycles of the
-slowest clock it reaches, and released through a two-stage synchronizer in
-each domain. Its route therefore needs only a bound that keeps the release
-within a known number of cycles, and no hold check. The bound is two periods
-of the fastest clock that the reset reaches, which a route across the top's
-die can meet with ordinary repeaters. The link and core resets both reach
-clk_core (the bank's ``u_link_core_reset`` and the top's
-``u_core_link_reset``), the axi reset only clk_axi.
+A reset is held low for at least four cycles of the slowest clock it
+reaches. The link and core resets are sampled by a two-stage synchronizer in
+each domain, which asserts and releases the reset for the logic of that
+domain, and clear only the port registers asynchronously (``flit_ready``,
+the credit ports and the channel and io valids). The axi reset is asserted
+asynchronously and released through its synchronizer. A route therefore
+needs only a bound that keeps both edges within a known number of cycles,
+and no hold check. The bound is two periods of the fastest clock that the
+reset reaches, which a route across the top's die can meet with ordinary
+repeaters. The link and core resets both reach clk_core (the link reset
+through ``u_link_core_reset`` in the top and in each bank), the axi reset
+only clk_axi.
 
 The shares of each level are listed below.
 
