@@ -104,7 +104,10 @@ The bank's pins are listed below in the same form, in bank coordinates
 (R0). Each ``msg_out`` and ``ret_in`` pin lies at the height of the
 matching ``msg_in`` or ``ret_out`` pin on the opposite edge. The clock pins
 ``clk_link`` and ``clk_core`` are M6 area pins near the bank's centre,
-listed as edge "inside", which the top reaches from M7.
+listed as edge "inside", which the top reaches from M7. The table is read
+off the layout of the flow of ``00e0a96``, which has no pins for the bank's
+``ret_in_delivered_after`` and ``ret_out_delivered_after`` ports (20 bits
+each, interface specification, section 10.1).
 
 .. include:: pin_order_rx_bank.rst
 
@@ -184,9 +187,12 @@ them (section 3.1).
 ========
 
 Each clock domain has an active-low reset (``rst_link_n``, ``rst_core_n``,
-``rst_axi_n``), asserted asynchronously and released through a two-stage
-synchronizer in its domain. Each reset must be held low for at least four
-cycles of the slowest clock it reaches. Power-up requires all three resets
+``rst_axi_n``), released through a two-stage synchronizer in each domain it
+reaches. ``rst_axi_n`` is asserted asynchronously. The link and core resets
+clear the port registers at once (``flit_ready``, the credit ports, the
+channel and io valids) and the rest of the block just after the second edge
+of each clock after the port falls, or the third at most. Each reset must be
+held low for at least four cycles of the slowest clock it reaches. Power-up requires all three resets
 together. A reset of one domain alone is supported in traffic. Its effect
 is given in the rx_steer interface specification, section 2.2, and the
 sequences step by step in section 7 of the same document, including the
