@@ -60,13 +60,13 @@ domain it reaches. ``rst_axi_n`` is asserted asynchronously throughout the
 register block's AXI side. The link and core resets are asserted
 asynchronously only on the registers of the ports: ``flit_ready`` and the
 credit ports on the link reset, ``io_valid`` and ``chN_*_valid`` on the core
-reset. All other logic is reset by a synchronizer that samples the port, just
-after the second edge of its clock after the port falls (the third if the
-fall comes too close to the first edge). Every reset must be held low for at
-least four cycles of the slowest clock it affects. While any logic behind a
-port is in reset, that port accepts no transfer and presents no valid
-(``flit_ready``, ``io_valid``, ``chN_*_valid``, AXI4-Lite ready and valid
-signals are low).
+reset. All other logic of the link and core domains is reset by a
+synchronizer that samples the port, just after the second edge of its clock
+after the port falls (the third if the fall comes too close to the first
+edge). Every reset must be held low for at least four cycles of the slowest
+clock it affects. While any logic behind a port is in reset, that port
+accepts no transfer and presents no valid (``flit_ready``, ``io_valid``,
+``chN_*_valid``, AXI4-Lite ready and valid signals are low).
 
 Power-up requires all three resets together. A reset of one domain alone is
 supported in traffic and behaves as in the table below. Section 7 gives the
