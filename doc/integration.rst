@@ -189,14 +189,15 @@ them (section 3.1).
 Each clock domain has an active-low reset (``rst_link_n``, ``rst_core_n``,
 ``rst_axi_n``), released through a two-stage synchronizer in each domain it
 reaches. ``rst_axi_n`` is asserted asynchronously. The link and core resets
-clear the port registers at once (``flit_ready``, the credit ports, the
-channel and io valids) and the rest of the block just after the second edge
-of each clock after the port falls, or the third at most. Each reset must be
-held low for at least four cycles of the slowest clock it reaches. Power-up requires all three resets
-together. A reset of one domain alone is supported in traffic. Its effect
-is given in the rx_steer interface specification, section 2.2, and the
-sequences step by step in section 7 of the same document, including the
-first cycle in which each port is ready after its reset.
+clear the port registers (``flit_ready``, the credit ports, the channel and
+io valids) at once, and the rest of the link and core logic just after the
+second edge of each clock after the port falls, or the third at most. Each
+reset must be held low for at least four cycles of the slowest clock it
+reaches. Power-up requires all three resets together. A reset of one domain
+alone is supported in traffic. Its effect is given in the rx_steer interface
+specification, section 2.2, and the sequences step by step in section 7 of
+the same document, including the first cycle in which each port is ready
+after its reset.
 
 The route of each reset is bounded instead of timed to a clock, and has
 no hold check. The bounds are listed below, counted from the top's port.
