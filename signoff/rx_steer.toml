@@ -135,15 +135,15 @@ reason = "in shift each reset synchronizer passes its reset port through, so the
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_link_n"]
-to     = ["u_link_core_reset.stage1", "u_link_core_reset.stage2", "u_link_port_reset.stage1", "u_link_port_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
-reason = "the link reset is released through a synchronizer in each domain it reaches; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+to     = ["u_link_core_reset.stage1", "u_link_port_reset.stage1", "u_link_port_reset.stage2", "u_link_reset.stage1"]
+reason = "the link reset is asserted and released through a synchronizer in each domain it reaches, whose first stage alone takes the port, and released through the synchronizer of flit_ready and the credit ports, which it clears at once; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_core_hold_reset.stage1", "u_core_hold_reset.stage2", "u_core_link_reset.stage1", "u_core_link_reset.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset is released through a synchronizer in each domain it reaches; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
+to     = ["u_core_hold_reset.stage1", "u_core_link_reset.stage1", "u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset is asserted and released through a synchronizer in each domain it reaches, whose first stage alone takes the port, and released through the synchronizer of the port valids, which it clears at once; a scan multiplexer ahead of a stage is static in func, where the constraints hold scan_en and test_mode at 0 by case analysis"
 
 [[crossing]]
 scheme = "reset"
