@@ -251,10 +251,9 @@ module rx_io_read (
 
   logic       head_pair;
   logic       head_now;
-  logic       second_ready;
+  logic [1:0] pair_release;
   logic       release_head;
   logic       lead_stop;
-  logic       head_met;
   logic       head_aged;
   logic [2:0] occupancy;
   logic       issue_base;
@@ -273,10 +272,7 @@ module rx_io_read (
   // the banks' lead stop still holds while the port is not ready.
   assign head_pair    = released[port_pair] ? !port_pair : port_pair;
   assign head_now     = slot_valid[{head_pair, 1'b0}] && !released[head_pair];
-  assign second_ready = slot_valid[{head_pair, 1'b1}] || slot_load[{head_pair, 1'b1}];
-  assign release_head = head_now && second_ready && running && !link_in_reset
-                        && head_met && (!snap_error[head_pair] || head_aged)
-                        && !(first_mark[head_pair] && lead_stop);
+  assign release_head = pair_release[head_pair];
 
   // A read is issued only when its word finds a free slot without counting
   // on a transfer in this cycle. A first word may land while the second word
@@ -301,7 +297,7 @@ module rx_io_read (
   assign released_kept = released & ~({2{link_in_reset}} & ~presented);
 
   for (genvar p = 0; p < 2; p++) begin : g_released_hold
-    assign released_hold[p] = released_kept[p] || (release_head && head_pair == 1'(p));
+    assign released_hold[p] = released_kept[p] || (pair_release[p] && head_pair == 1'(p));
   end
 
   // next io_valid either way, io_ready only selecting
@@ -465,7 +461,6 @@ module rx_io_read (
   // ==========================================================================
 
   logic                 deliver_on_take;
-  logic [SIDE_BITS-1:0] head_side;
   logic                 head_bad;
   logic [2:0]           head_age;
   logic                 capturing;
@@ -474,7 +469,6 @@ module rx_io_read (
   logic [3:0]           bank_lead;
 
   assign deliver_on_take = io_full && io_last && flit_mark[port_pair] && !flit_stale[port_pair];
-  assign head_side = flit_snap[head_pair];
   assign head_bad  = head_now && snap_error[head_pair];
   assign capturing = head_age < 3'd4;
   assign head_aged = head_age == 3'd5;
@@ -498,7 +492,7 @@ module rx_io_read (
     end
   end
 
-  assign head_effective = snap_error[head_pair] ? captured_snap : head_side;
+  assign head_effective = snap_error[head_pair] ? captured_snap : flit_snap[head_pair];
 
   // A bank's head_wait comes back some cycles after this path's delivered
   // count moves, so it may still show a wait that a marked flit just ended.
@@ -519,24 +513,47 @@ module rx_io_read (
 
   assign wait_usable = !out_marked && marked_age >= 3'd6;
 
-  // Head judged against the returned counts, both compared ahead and
-  // selected by the registered channel ready
-  logic [3:0] bank_met;
-  logic [3:0] met_before;
-  logic [3:0] met_after;
+  // Release of either pair as head
+  //
+  // Every count is compared before and after its beat, the registered
+  // channel ready selecting, against each pair's snapshot and against the
+  // captured one. The sideband error and then the head pair select only
+  // results, which keeps both selects off the compares.
+  logic [3:0] met_captured;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      met_before[b] = count_reached(16'(returned_delivered[10*b +: 10]),
-                                    16'(head_effective[10*b +: 10]), BANK_COUNT_WIDTH);
-      met_after[b]  = count_reached(16'(returned_after[10*b +: 10]),
-                                    16'(head_effective[10*b +: 10]), BANK_COUNT_WIDTH);
-      bank_met[b]   = (returned_taken[b] ? met_after[b] : met_before[b])
-                      || (snap_error[head_pair] && wait_usable && returned_head_wait[b]);
+      met_captured[b] = returned_taken[b]
+                        ? count_reached(16'(returned_after[10*b +: 10]),
+                                        16'(captured_snap[10*b +: 10]), BANK_COUNT_WIDTH)
+                        : count_reached(16'(returned_delivered[10*b +: 10]),
+                                        16'(captured_snap[10*b +: 10]), BANK_COUNT_WIDTH);
     end
   end
 
-  assign head_met = &bank_met;
+  for (genvar p = 0; p < 2; p++) begin : g_pair_release
+    logic [3:0] met_flit;
+    logic [3:0] bank_met;
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        met_flit[b] = returned_taken[b]
+                         ? count_reached(16'(returned_after[10*b +: 10]),
+                                         16'(flit_snap[p][10*b +: 10]), BANK_COUNT_WIDTH)
+                         : count_reached(16'(returned_delivered[10*b +: 10]),
+                                         16'(flit_snap[p][10*b +: 10]), BANK_COUNT_WIDTH);
+        bank_met[b] = snap_error[p]
+                         ? met_captured[b] || (wait_usable && returned_head_wait[b])
+                         : met_flit[b];
+      end
+    end
+
+    assign pair_release[p] = slot_valid[2*p] && !released[p]
+                             && (slot_valid[2*p+1] || slot_load[2*p+1])
+                             && running && !link_in_reset
+                             && (&bank_met) && (!snap_error[p] || head_aged)
+                             && !(first_mark[p] && lead_stop);
+  end
 
   // Lead stop: marked flits stop while this path leads a waiting bank head's
   // snapshot by 48 or more. The lead and the flits this path can hold (64 in
