@@ -77,8 +77,8 @@ module rx_regs (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  // The banks' counts come from the far end of each row, so they are
-  // registered first.
+  // The banks' counts arrive from the return stages beside the west banks,
+  // across the top, so they are registered again before the add.
   logic [11:0] corr_in;
   logic [11:0] uncorr_in;
 

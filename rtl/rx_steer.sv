@@ -604,6 +604,35 @@ module rx_steer (
   assign unused_scan = ^scan_in[20:16];
 
   // ==========================================================================
+  // Error count return stage
+  // ==========================================================================
+
+  // Each row's error counts are registered at its west bank's ret_out pins,
+  // because the route from there to the register block needs a core cycle
+  // of its own. The counters and STATUS.UNCORR therefore lag the banks by
+  // one more cycle.
+  logic [1:0][5:0] return_corr;
+  logic [1:0][5:0] return_uncorr;
+
+  for (genvar row = 0; row < 2; row++) begin : g_return_stage
+    logic [5:0] corr;
+    logic [5:0] uncorr;
+
+    always_ff @(posedge clk_core or negedge core_hold_rst_n) begin
+      if (!core_hold_rst_n) begin
+        corr   <= '0;
+        uncorr <= '0;
+      end else begin
+        corr   <= row_corr[row];
+        uncorr <= row_uncorr[row];
+      end
+    end
+
+    assign return_corr[row]   = corr;
+    assign return_uncorr[row] = uncorr;
+  end
+
+  // ==========================================================================
   // Returns by bank
   // ==========================================================================
 
@@ -628,8 +657,8 @@ module rx_steer (
   assign bank_head_snap  = {row_head_snap[1], row_head_snap[0]};
   assign bank_head_wait  = {row_head_wait[1], row_head_wait[0]};
   assign bank_ready      = {row_ready[1], row_ready[0]};
-  assign bank_corr       = {row_corr[1], row_corr[0]};
-  assign bank_uncorr     = {row_uncorr[1], row_uncorr[0]};
+  assign bank_corr       = {return_corr[1], return_corr[0]};
+  assign bank_uncorr     = {return_uncorr[1], return_uncorr[0]};
 
   // ==========================================================================
   // Flit input and reset handshakes
