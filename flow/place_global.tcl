@@ -10,7 +10,9 @@ open_stage 3_1_scan_stitch
 # beside that row's west bank, at the height of the bank pin of its name
 # (chunk_word_q[5] drives msg_in_chunk_word[5]), so the placement that
 # follows pulls the dispatch towards both copies and only the upper row's
-# wires pass the notch corner.
+# wires pass the notch corner. The row's error count return stage
+# (g_return_stage[N]) is fixed with them, each flop at the height of its
+# ret_out pin, so the wire from the pin to the flop stays short.
 if {[info exists broadcast_rows]} {
     set block [ord::get_db_block]
     set core_box [$block getCoreArea]
@@ -42,11 +44,14 @@ if {[info exists broadcast_rows]} {
         set bank_inst [$block findInst $bank]
         set east_edge [expr {[[$bank_inst getBBox] xMin] - $halo}]
         set pin_y [dict create]
+        set return_y [dict create]
         foreach iterm [$bank_inst getITerms] {
             set pin [[$iterm getMTerm] getName]
+            set box [$iterm getBBox]
             if {[string match msg_in_* $pin]} {
-                set box [$iterm getBBox]
                 dict set pin_y $pin [expr {([$box yMin] + [$box yMax]) / 2}]
+            } elseif {[string match ret_out_*corr* $pin]} {
+                dict set return_y $pin [expr {([$box yMin] + [$box yMax]) / 2}]
             }
         }
         set pin_heights [dict values $pin_y]
@@ -67,6 +72,25 @@ if {[info exists broadcast_rows]} {
                 set pin "msg_in_$base$bit"
                 if {[dict exists $pin_y $pin]} {
                     set y [dict get $pin_y $pin]
+                }
+            }
+            lappend flops [list $inst $y]
+            set width [expr {max($width, [[$inst getMaster] getWidth])}]
+        }
+
+        # Error count return stage, corr[4] by ret_out_corr[4]
+        set prefix "g_return_stage\[$number\]."
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[string first $prefix $name] != 0 || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            set field [string range $name [string length $prefix] end]
+            set y [expr {($low + $high) / 2}]
+            if {[regexp {^(\w+)(\[\d+\])} $field -> base bit]} {
+                set pin "ret_out_$base$bit"
+                if {[dict exists $return_y $pin]} {
+                    set y [dict get $return_y $pin]
                 }
             }
             lappend flops [list $inst $y]
