@@ -404,7 +404,9 @@ Region      Place                            Orient Contents
 hub         under the notch                         top logic, io buffer
                                                     macros
 column      beside the west banks, east of          both rows' broadcast
-            the notch's right edge                  registers and returns
+            the notch's right edge                  registers, returns and
+                                                    error count return
+                                                    registers
 u_bank0     lower row, west                  R0     channel 0
 u_bank1     lower row, east                  R0     channel 1
 u_bank2     upper row, west                  R0     channel 2
@@ -433,7 +435,11 @@ Steering registers one copy of the broadcast for each row in the column,
 beside the west bank's message pins and at their height, so that only the
 upper row's copy and its returns pass the notch corner. Each bank passes the
 broadcast from its west edge to its east edge without a register, and the
-returns pass from east to west in the same way. All four banks are placed
+returns pass from east to west in the same way. Each row's error counts
+(``ret_out_corr`` and ``ret_out_uncorr``) are registered in the column beside
+the west bank's return pins, because their route across the hub to the
+register block needs a core cycle of its own. The register block registers
+them again before its counters. All four banks are placed
 R0. Their message pins lie on the south part of the west and east edges, so
 those of the upper row face the column just above the notch corner, and
 their channel pins lie on the south edge. The lower row's channel ports leave
