@@ -56,8 +56,9 @@ proc cell_masters {} {
 # the round before routed, until a round finds nothing to mend.
 
 proc hold_misses {} {
+    global eco_hold_floor
     set misses {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_floor -group_path_count 5000 -endpoint_path_count 1] {
         lappend misses [list [get_property $path endpoint] [get_property $path slack]]
     }
     return $misses
@@ -78,6 +79,9 @@ if {![info exists eco_rounds]} {
 if {![info exists eco_setup_margin]} {
     set eco_setup_margin 0.0
 }
+if {![info exists eco_hold_floor]} {
+    set eco_hold_floor 0.0
+}
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set nets_before  [net_signatures]
@@ -86,6 +90,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     load_parasitics extracted
     read_constraints
+    if {[info exists eco_max_slew]} {
+        set_max_transition $eco_max_slew [current_design]
+    }
 
     set hold_misses [hold_misses]
     set setup_misses [setup_misses]

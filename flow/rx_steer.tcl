@@ -245,3 +245,13 @@ set setup_repair_placed 0
 # ends, and its detailed route went from 1 violation to 37 when routed again
 # (run record 10), so the ECO repairs hold and design rules only.
 set eco_setup_repair 0
+
+# The sign-off read 333 ps of slew on a scan multiplexer's pin and -0.45 ps
+# of hold into a register file's data pin on a layout whose own final
+# report had no slew over 320 ps and hold +0.9 ps at worst (run record 19).
+# The ECO therefore repairs slew to 300 ps and gives hold buffers to every
+# end under 5 ps, in two rounds so that the second judges the first's
+# buffers on routed wires.
+set eco_max_slew   300.0
+set eco_hold_floor 5.0
+set eco_rounds     2
