@@ -1,18 +1,18 @@
 name,figure,value
 rx_bank,bench_link_cycles_per_flit,2
-rx_bank,cell_area_um2,7225.72
+rx_bank,cell_area_um2,7304.51
 rx_bank,core_area_um2,19718
 rx_bank,die_area_um2,20336.2
-rx_bank,excepted_endpoints,1848
+rx_bank,excepted_endpoints,1980
 rx_bank,exceptions,12
-rx_bank,hold_slack_ns,0.008867
+rx_bank,hold_slack_ns,0.006686
 rx_bank,max_delays_ns,9.61111
 rx_bank,period_ns,1
-rx_bank,power_mw,197.889
-rx_bank,setup_slack_ns,0.014829
-rx_bank,synth_cells,33677
-rx_bank,timed_endpoints,54640
-rx_bank,wire_length_um,701346
+rx_bank,power_mw,190.207
+rx_bank,setup_slack_ns,0.010554
+rx_bank,synth_cells,34231
+rx_bank,timed_endpoints,54765
+rx_bank,wire_length_um,696816
 rx_steer,bench_link_cycles_per_flit,2
 rx_steer,cell_area_um2,10063.8
 rx_steer,core_area_um2,176185
