@@ -627,9 +627,11 @@ Each counterexample becomes a testbench case.
 
 Sign-off is the ``signoff`` command, configured in signoff/ for ``rx_bank``
 and for the top. ``make signoff`` rebuilds every level from a clean checkout
-to GDS and runs the command together with the project's checks: a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across the hierarchy, the two
-latencies measured on the routed netlists, and the floorplan check. The
+to GDS and runs the command together with the project's checks: the
+structural reset-domain check of section 3, a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, the reset phase simulation of section 3, flat timing across the
+hierarchy, the two latencies measured on the routed netlists, and the
+floorplan check. The
 design is signed off when each level reports SIGNOFF PASS and these checks
 pass.
