@@ -103,6 +103,10 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 18/4      top    global route       -304.5    -21.6      10.8     72           n/a    n/a     working tree on 1c3882a
 18/5      top    global route       -275.0    -13.7      10.0     25           n/a    n/a     working tree on 1c3882a
 18/6      top    global route       -356.8    -15.3      10.5     44           n/a    n/a     working tree on 1c3882a
+19/1      bank   ECO (final)        +5.9      0.0        9.2      10           0      n/a     working tree on 1981085, 8 threads
+19/2      top    ECO (final)        -226.0    -7.0       -0.5     13           0      n/a     working tree on 1981085, 8 threads
+19/3      top    ECO (final)        -219.1    -6.7       0.9      29           0      n/a     working tree on fba75ae, 8 threads
+19/4      top    ECO (final)        -218.2    -6.6       5.3      29           0      n/a     working tree on 2a92569, 8 threads
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
 Rows 16/1 to 16/8 come from run record 16: 16/1 is the bank of
@@ -128,3 +132,10 @@ release's global route database; 18/2 and 18/3 the bank with tighter
 return budgets (pass-through 130 and 170 ps); 18/4 to 18/6 the top with
 the register block's capture flops moved beside the west banks (18/4 also
 with the packed arrays of section 3, 18/6 also with the error counters).
+
+Rows 19/1 to 19/4 come from run record 19: 19/1 and 19/2 are both levels
+with the reset, crossing and hand-over changes alone; 19/3 the top after
+the io read side's release was judged for both pairs in parallel and the
+error counts were registered beside the west banks (the bank as 19/1);
+19/4 the same top laid out again from its floorplan with the ECO stage's
+slew limit and hold floor, the head layout.
