@@ -232,6 +232,9 @@ set grt_gap_margin 1.14
 # and M5, where 76 gcell edges overflowed.
 set channel_repeaters    {u_bank2 u_bank3}
 set channel_repeater     BUFx12f_ASAP7_75t_L
+# Other loads of a channel input's port buffer go behind a buffer of this
+# cell beside it (flow/channel_repeaters.tcl).
+set channel_tap          BUFx4_ASAP7_75t_L
 set channel_route_layers M7
 
 # Setup repair waits for the global routes. Before them it took the channel
@@ -255,3 +258,4 @@ set eco_setup_repair 0
 set eco_max_slew   300.0
 set eco_hold_floor 5.0
 set eco_rounds     2
+
