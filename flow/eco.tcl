@@ -83,6 +83,12 @@ if {![info exists eco_hold_floor]} {
     set eco_hold_floor 0.0
 }
 remove_fillers
+# A level that sets channel_route_excess first routes again its long
+# untouched routes that went round (flow/channel_routes.tcl), so that the
+# repairs judge the wires they keep.
+if {[info exists channel_route_excess]} {
+    source flow/channel_routes.tcl
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set nets_before  [net_signatures]
     set cells_before [cell_masters]

@@ -259,3 +259,9 @@ set eco_max_slew   300.0
 set eco_hold_floor 5.0
 set eco_rounds     2
 
+# Before its repairs the ECO routes again each long untouched route (the
+# upper row's channel routes) that is more than this longer than its pins'
+# box, with M7's whole capacity (flow/channel_routes.tcl). On the layout of
+# 2a92569, 87 of the 2,562 were, the worst by 253 um, and the miss at the
+# channel outputs followed their length (run record 20).
+set channel_route_excess 40.0
