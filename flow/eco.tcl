@@ -11,6 +11,12 @@ source flow/common.tcl
 source flow/knots.tcl
 open_layout 5_3_fill
 
+# Settings that a level gives this stage alone, so that a change to them
+# reruns only this stage
+if {[file exists flow/$::env(LEVEL)_eco.tcl]} {
+    source flow/$::env(LEVEL)_eco.tcl
+}
+
 set block [ord::get_db_block]
 
 # Each net's pins with their cells' places and sizes.
@@ -71,6 +77,38 @@ proc setup_misses {} {
     return [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 5000 -endpoint_path_count 1]]
 }
 
+# Outputs of registers inside this level that start setup misses deeper
+# than eco_start_slack and drive eco_start_fanout loads or more
+proc buffer_starts {} {
+    global eco_start_slack eco_start_fanout eco_start_buffer
+    set block [ord::get_db_block]
+    set done [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max [expr {-$eco_start_slack}] \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell eq "" || [dict exists $done [get_full_name $cell]]} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        dict set done [get_full_name $cell] 1
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] < $eco_start_fanout} {
+                continue
+            }
+            set box [$inst getBBox]
+            insert_buffer -buffer_cell $eco_start_buffer -net $net -buffer_name eco_start \
+                -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            puts "  buffered [get_full_name $output] ([get_property $path slack] ps at [get_full_name [get_property $path endpoint]])"
+        }
+    }
+    return [dict size $done]
+}
+
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_step 12.0
 if {![info exists eco_rounds]} {
@@ -128,6 +166,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[mend_port_buffers] > 0 || $setup_misses > 0} {
         set hold_misses [hold_misses]
         puts "round $round after setup repair: [llength $hold_misses] hold ends miss"
+    }
+
+    # A register whose output drives many loads and starts a path that
+    # misses setup by more than eco_start_slack (ps) gets a buffer beside it
+    # for those loads, at a level that sets it (round 1 only).
+    if {$round == 1 && [info exists eco_start_slack]} {
+        puts "round $round start buffers: [buffer_starts]"
     }
 
     foreach miss $hold_misses {

@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# rx_steer_eco.tcl : the top's settings for the ECO stage alone
+# ----------------------------------------------------------------------------
+# Read by the ECO stage only, after the level's own settings, so that a
+# change here reruns that stage and no other.
+
+# A register output that drives eco_start_fanout loads or more and starts a
+# setup miss deeper than eco_start_slack (ps) gets a buffer beside the
+# register in the ECO's first round. Laid out again with the channel input
+# taps, the io read side's registered copy of ch2_ready (returned_taken[2],
+# a DFFASRHQNx1, which has no stronger size) drove its 12 loads at 197 ps
+# of slew and started the misses at io_valid (-126.4 ps in the flow's final
+# report), io_full and parity_event (run record 20).
+set eco_start_slack  80.0
+set eco_start_fanout 8
+set eco_start_buffer BUFx6f_ASAP7_75t_L
