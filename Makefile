@@ -127,7 +127,7 @@ before_output = $(if $(filter synth,$(before_$(call stage_name,$(1)))),, \
 stage_inputs  = flow/common.tcl flow/$(call stage_level,$(1)).tcl constraints/$(call stage_level,$(1)).sdc $(PNR_SETTINGS) \
                 flow/$(call script_$(call stage_name,$(1)),$(call stage_level,$(1))) \
                 $(if $(filter rx_steer/3_2_place_global,$(1)),flow/channel_repeaters.tcl) \
-                $(if $(filter rx_steer/5_4_eco,$(1)),flow/channel_routes.tcl flow/rx_steer_eco.tcl) \
+                $(if $(filter rx_steer/5_4_eco,$(1)),flow/channel_routes.tcl flow/channel_taps.tcl flow/rx_steer_eco.tcl) \
                 $(if $(filter %/5_2_route %/5_4_eco,$(1)),flow/knots.tcl) \
                 "DONT_USE=$(LAYOUT_DONT_USE)" "LIBS=$(LIB_FILES) $(MACRO_LIBS)" \
                 "FAST=$(FAST_LIB_FILES)" "FILL=$(FILL_CELLS)"

@@ -45,41 +45,6 @@ proc port_buffer_of {net} {
     return ""
 }
 
-# A channel input's port buffer may drive other loads than the bank pin or
-# its repeater: the io path's registered copy of the channel readies
-# (returned_taken) hangs on each chN_ready. On an upper bank's input that
-# net is kept untouched from the port buffer to the repeater, so a load
-# there gets no repair buffer: the copy of ch3_ready, 80 um off the route,
-# had 333 ps of slew at sign-off against 320 (run record 19). Those loads
-# go behind a buffer of their own beside the net's driver, whose net the
-# repairs may buffer, and the untouched net keeps only the driver, the
-# repeater and that buffer. The lower banks' inputs get the same, so that
-# the port buffer of every chN_ready drives the bank's way alone.
-proc split_side_loads {kept_pin} {
-    global channel_tap
-    set net [get_nets -of_objects $kept_pin]
-    set others {}
-    set driver ""
-    foreach net_pin [get_pins -of_objects $net] {
-        if {[get_property $net_pin direction] eq "output"} {
-            set driver $net_pin
-        } elseif {[get_full_name $net_pin] ne [get_full_name $kept_pin]} {
-            lappend others $net_pin
-        }
-    }
-    if {![llength $others]} {
-        return 0
-    }
-    if {$driver eq ""} {
-        error "channel input net [get_full_name $net] has no driving cell"
-    }
-    set box [[[ord::get_db_block] findITerm [get_full_name $driver]] getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -buffer_cell $channel_tap -load_pins $others -location $location -buffer_name channel_tap
-    return [llength $others]
-}
-
 set repeaters 0
 set merged 0
 foreach bank $channel_repeaters {
@@ -111,7 +76,6 @@ foreach bank $channel_repeaters {
         } else {
             set buffer [insert_buffer -buffer_cell $channel_repeater -load_pins $bank_pin \
                             -location [list $x $channel_y] -buffer_name channel_repeater]
-            split_side_loads [get_pins -of_objects $buffer -filter "direction == input"]
         }
         set_dont_touch $buffer
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer]]
@@ -130,24 +94,3 @@ foreach bank $channel_repeaters {
     }
 }
 puts "channel repeaters: $repeaters at y = $channel_y um, $merged of them port buffers"
-
-# The lower banks' channel inputs, which have no repeater
-set split 0
-foreach {bank row side orientation} $banks {
-    if {$bank in $channel_repeaters} {
-        continue
-    }
-    foreach iterm [[$block findInst $bank] getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[string match ch_* $pin] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            incr split [split_side_loads [get_pins $bank/$pin]]
-        }
-    }
-}
-set taps 0
-foreach inst [$block getInsts] {
-    if {[string match channel_tap* [$inst getName]]} {
-        incr taps
-    }
-}
-puts "channel taps: $taps, for the side loads of the channel inputs"

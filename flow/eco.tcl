@@ -174,6 +174,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round == 1 && [info exists eco_start_slack]} {
         puts "round $round start buffers: [buffer_starts]"
     }
+    # A level that sets channel_tap puts the channel inputs' other loads
+    # behind a buffer beside their port buffer (flow/channel_taps.tcl).
+    if {$round == 1 && [info exists channel_tap]} {
+        source flow/channel_taps.tcl
+    }
 
     foreach miss $hold_misses {
         lassign $miss pin slack

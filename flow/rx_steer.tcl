@@ -232,9 +232,6 @@ set grt_gap_margin 1.14
 # and M5, where 76 gcell edges overflowed.
 set channel_repeaters    {u_bank2 u_bank3}
 set channel_repeater     BUFx12f_ASAP7_75t_L
-# Other loads of a channel input's port buffer go behind a buffer of this
-# cell beside it (flow/channel_repeaters.tcl).
-set channel_tap          BUFx4_ASAP7_75t_L
 set channel_route_layers M7
 
 # Setup repair waits for the global routes. Before them it took the channel
@@ -258,10 +255,3 @@ set eco_setup_repair 0
 set eco_max_slew   300.0
 set eco_hold_floor 5.0
 set eco_rounds     2
-
-# Before its repairs the ECO routes again each long untouched route (the
-# upper row's channel routes) that is more than this longer than its pins'
-# box, with M7's whole capacity (flow/channel_routes.tcl). On the layout of
-# 2a92569, 87 of the 2,562 were, the worst by 253 um, and the miss at the
-# channel outputs followed their length (run record 20).
-set channel_route_excess 40.0

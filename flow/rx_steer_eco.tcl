@@ -14,3 +14,19 @@
 set eco_start_slack  80.0
 set eco_start_fanout 8
 set eco_start_buffer BUFx6f_ASAP7_75t_L
+
+# Before its repairs the ECO routes again each long untouched route (the
+# upper row's channel routes) that is more than this longer than its pins'
+# box, with M7's whole capacity (flow/channel_routes.tcl). On the layout of
+# 2a92569, 87 of the 2,562 were, the worst by 253 um, and the miss at the
+# channel outputs followed their length (run record 20).
+set channel_route_excess 40.0
+
+# The channel inputs' other loads go behind a buffer of this cell beside
+# their port buffer in the ECO's first round (flow/channel_taps.tcl).
+set channel_tap BUFx4_ASAP7_75t_L
+
+# Repairs put on routed wires are judged again in the next round: two
+# rounds left a slew repair's detoured route (205 um between buffers 22 um
+# apart, 0.471 ns) that no round judged (run record 20).
+set eco_rounds 3
