@@ -10,11 +10,12 @@
 # the row channel at its adjusted share, so where a column looked full it
 # sent a route round: on the layout of 2a92569, 159 of the 2,562 routes were
 # over 200 um, and the worst, ch3_chunk[61], ran 429 um along the row
-# channel and down the die's east edge (-69.7 ps at sign-off, run record 20).
-# The finished route has room for them in their own column: with their
-# wires taken out and global routing given M7's whole capacity, the 87
-# routes over 40 um longer than their pins' box came back within a few um
-# of it and the router closed in one call.
+# channel and down the die's east edge (-69.7 ps at sign-off, run record 19).
+# The finished route has room for most of them in their own column: with
+# their wires taken out and global routing given M7's whole capacity, the
+# 87 routes over 40 um longer than their pins' box came back shorter, the
+# worst of them within a few um of the box, 44 still over 40 um, and the
+# router closed in one call (run record 20).
 
 set block [ord::get_db_block]
 set excess_limit [ord::microns_to_dbu $channel_route_excess]
