@@ -86,7 +86,10 @@ between the two output registers and an output buffer take. The upper row's
 route to the bottom edge is one repeater in the row channel under the bank's
 pin and 165 um of M7 straight down over the lower bank, which is the 116 ps
 segment of section 1.1. ``ch_ready`` reaches only the valid bits, the select
-and the delivered counts, because it arrives late in the cycle.
+and the delivered counts, because it arrives late in the cycle. At the top,
+each ``chN_ready`` port buffer drives only the bank's way (an upper bank's
+repeater, or a lower bank's pin) and a buffer beside it, behind which the
+io path's registered copy of the readies takes the signal.
 
 1.3 Resets
 ----------
