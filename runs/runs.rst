@@ -107,6 +107,9 @@ first     top    detailed placement -105.9    -0.3       not run  not run      n
 19/2      top    ECO (final)        -226.0    -7.0       -0.5     13           0      n/a     working tree on 1981085, 8 threads
 19/3      top    ECO (final)        -219.1    -6.7       0.9      29           0      n/a     working tree on fba75ae, 8 threads
 19/4      top    ECO (final)        -218.2    -6.6       5.3      29           0      n/a     working tree on 2a92569, 8 threads
+20/1      top    ECO (final)        -198.3    -8.9       5.3      24           0      n/a     working tree on 25978ff, 8 threads
+20/2      top    ECO (final)        -197.8    -8.7       5.1      24           0      n/a     working tree on c2e50e6, 8 threads
+20/3      top    ECO (final)        -217.3    -6.1       5.8      29           0      n/a     working tree on a3d49b6, 8 threads
 ========= ====== ================== ========= ========== ======== ============ ====== ======= =========================
 
 Rows 16/1 to 16/8 come from run record 16: 16/1 is the bank of
@@ -138,4 +141,11 @@ with the reset, crossing and hand-over changes alone; 19/3 the top after
 the io read side's release was judged for both pairs in parallel and the
 error counts were registered beside the west banks (the bank as 19/1);
 19/4 the same top laid out again from its floorplan with the ECO stage's
-slew limit and hold floor, the head layout.
+slew limit and hold floor, the head layout of run record 19.
+
+Rows 20/1 to 20/3 come from run record 20: 20/1 is the top laid out again
+from its floorplan with the channel input taps and the ECO stage's channel
+routes (the bank as 19/1); 20/2 the ECO stage of 20/1 run again with the
+start buffers; 20/3 the layout of 19/4 up to fill with the ECO stage of
+``a3d49b6`` (taps, channel routes, start buffers, three rounds), the head
+layout.
