@@ -15,40 +15,55 @@ return to the link controller as credits. The top level `rx_steer` holds the
 flit input, unpacker, steering, io path, credit return and AXI4-Lite register
 block. The partition `rx_bank` is hardened once and placed four times.
 
-![Routed top level of the head layout (run record 19), from its GDS with the banks merged in, metal layers M1 to M7: the notch (upper left, empty), the hub with the io buffer's register files, the column, and the four banks in two rows with their register-file columns; the upper row's channel routes cross the lower banks on M7](doc/images/rx_steer_routed.png)
+![Routed top level of the head layout (run record 20), from its GDS with the banks merged in, metal layers M1 to M7: the notch (upper left, empty), the hub with the io buffer's register files, the column, and the four banks in two rows with their register-file columns; the upper row's channel routes cross the lower banks on M7](doc/images/rx_steer_routed.png)
 
 ## Head run
 
-The head layout is that of commit `2a92569` (run record 19), which the head
-commit builds; later commits change only documents, records and the
-pending list. Both levels ran from synthesis to GDS at 8 threads in a
-working tree of that commit, then `signoff run` of the bank (5 cores) and
-of the top (12 cores), and the project's own scripts. The RTL is that of
-`fba75ae`: resets of the link and core domains that assert at a clock edge
-except at the port registers, error-injection requests held across their
-crossing with one waiting request per kind, the register crossings of
-ERR_MALFORMED and CTRL.INTERLEAVE, a two-cycle ordering hand-over in each
-direction, and a register stage for the banks' error counts.
+The head layout is that of commit `a3d49b6` (run record 20, run 3), which
+the head commit builds; later commits change only documents, records, the
+pending list and one comment of `flow/channel_routes.tcl`. The top's
+stages up to fill are those of the layout of `2a92569` (run record 19),
+whose inputs they share; its ECO stage ran at `a3d49b6`, at 8 threads. The
+bank's layout is that of run record 19. Then `signoff run` of the top (12
+cores) and the project's own scripts ran on it; the bank's `signoff run`
+(5 cores) ran on the same bank layout at `25978ff`.
+
+Against the layout of `2a92569`, the ECO stage of the top now:
+
+- puts the other loads of each channel input's port buffer (the io path's
+  registered copy of the channel readies) behind a tap buffer beside it,
+  so that the net the flow holds untouched up to an upper bank's channel
+  repeater keeps no far load;
+- routes again the channel routes that global routing had sent round (the
+  worst had been 429 um for a 177 um box);
+- buffers a register output with many loads that starts a setup miss
+  deeper than 80 ps;
+- makes three rounds, so that each round's repairs are judged on their
+  routed wires.
+
+These steps are part of the flow and run on any layout; no ECO script or
+metal patch specific to one layout is in the flow. The trial on the routed
+top of `2a92569` that led to the channel routes step is kept, outside the
+build and CI, as `runs/trials/20_channel_reroute_trial.tcl`; it runs on
+the layout of that commit.
 
 **The design is not signed off.** Verdicts of the head run:
 
 | Level | Verdict | Passed | Not passed, with the figure |
 |---|---|---|---|
 | `rx_bank` | SIGNOFF OPEN | 27 checks | IR drop VDD 1.047%, VSS 1.007% (limit 1%, four attempts, run records 16 and 17); die area 20,336 um2 against the goal of 18,650 |
-| `rx_steer` | SIGNOFF FAIL | 24 checks | setup at SS in func -80.7 ps (79 ends, worst `ch3_ready` into the bank) and output setup -69.7 ps at SS, -11.0 ps at TT (8 upper-row channel outputs); slew 0.333 ns on one pin (limit 0.32 ns); IR drop VDD 5.62%, VSS 5.62% (share 2%, a `tool:` row); levels (the bank is OPEN); die area 178,040 um2 against 163,600; the RTL check stopped with an error in the sign-off's own reading of the RTL (a `tool:` row, the project's equivalence stands in) |
-
-The slew miss is one net, from a channel ready port's buffer to its channel
-repeater, which the flow holds untouched; it gained a load with the io
-path's registered copy of the channel readies and was in no repair's
-reach. It was added to `signoff/pending` after the run, with that cause.
+| `rx_steer` | SIGNOFF FAIL | 24 checks | electrical, failed only on its pending row, which no longer had a miss under it (no pin is over its limit; with the row removed, the electrical check run alone passes 13 of 13); setup at SS in func -62.7 ps (83 ends) and output setup -36.7 ps at SS (5 scan outputs in func), both met at TT and FF; levels (the bank is OPEN, and the bank's full run judged the same layout's GDS written in another build folder, whose date stamps differ); die area 178,040 um2 against 163,600; the RTL check stopped with the same error in the sign-off's own reading of the RTL (a `tool:` row, the project's equivalence stands in) |
 
 Own scripts on the head layout: the reset-domain check, scan shift through
 all 21 chains, the four-state reset simulation (RTL and netlist), the reset
 phase simulation (8 seeds, 135 resets each), latencies (6 link cycles in
-every bank, credit return 6 to 7) and layout metrics pass; flat timing
-fails on setup (func SS -114.3 ps, 534 ends) and meets hold (FF +3.6 ps).
-The top's routed netlist is proved equal to the RTL (`make top-eq-final`),
-and the final checks of both levels pass.
+every bank, credit return 5 to 7 link cycles), layout metrics, the hand-off views
+check of both levels and the clock report pass. Flat timing fails on
+setup only: func SS -86.8 ps (401 ends, the broadcast's chunk words on
+clk_link first), against -114.3 ps on the layout of `2a92569` and
+-105.7 ps in the release run; hold is met (FF +3.9 ps). The top's routed
+netlist is proved equal to the RTL (`make top-eq-final`), and the final
+checks of both levels pass.
 
 ## Release 1.0
 
@@ -78,8 +93,8 @@ timing, IR drop and die area are open. Run record 17 has every figure.
 ## Targets and measured results
 
 Each figure names the run that made it. "Head run" is the run of section
-Head run (run record 19): the flow of both levels at `2a92569`, the full
-`signoff run` of each and the project's own scripts. "Release run" is
+Head run (run record 20): the layout of `a3d49b6`, the full `signoff run`
+of each level and the project's own scripts. "Release run" is
 `make signoff` in a clean clone of `87cdd30` (run record 17). Run records
 are in `runs/`.
 
@@ -92,7 +107,7 @@ are in `runs/`.
 | Mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 caught; survivors listed as above | head run |
 | Reset domains | a register kept through a reset takes nothing from one the reset clears part-way through a cycle | 0 faults at both levels (one allowed entry at the top); the phase simulation passes 8 seeds of 135 resets | `make rdc-check`, `make reset-phase-sim`, head run |
 | Cells, bank | about 55,000 | 34,231 synthesized, 47,731 routed | head run |
-| Cells, all levels | about 258,000 | 264,280 routed (4 x bank + top) | layout metrics, head run |
+| Cells, all levels | about 258,000 | 264,289 routed (4 x bank + top) | layout metrics, head run |
 | SRAM macros | 22 a bank, 17 top, 105 in all | 22, 17, 105 | head run |
 | SLVT share | at most 35% a level | bank 21.1%, top 16.3% | layout metrics, head run |
 | Bank starting utilization | 63% | 57.9% of the synthesized area (129.168 x 157.440 um, 20,336 um2 against a goal of 18,650); 63% did not route in three floorplans (run record 12) | head run |
@@ -101,22 +116,22 @@ are in `runs/`.
 | Outline | L, 1.5:1 box, notch 40% x 50% | 516.780 x 344.520 um, notch 206.712 x 172.260 um at the upper left; bank 129.168 x 157.440 um | head run |
 | Setup, bank | met at SS in every mode | +10.6 ps func, +47.3 ps shift (SS); +5.9 ps in the flow report | head run |
 | Hold, bank | met | +6.7 ps (FF, both modes); +9.2 ps in the flow report | head run |
-| Setup, top | met at SS in every mode | func -80.7 ps (79 ends, worst `ch3_ready` into the bank), output setup -69.7 ps (8 upper-row channel outputs); shift +540.8 ps; -218.2 ps in the flow report, which also bounds the test controls | head run |
-| Hold, top | met | +2.1 ps (FF); +5.3 ps in the flow report | head run |
-| Slew, top | at most 0.32 ns | 1 pin over, 0.333 ns at SS (`scan_mux_498/A1`) | head run |
-| Flat timing | both levels, every mode | setup func SS -114.3 ps (534 ends); hold met (FF +3.6 ps, SS +19.7 ps); shift setup +364.5 ps | `make flat-timing`, head run |
-| Routing | no router violation | bank 0; top 0 (1,288, 53, then 0); routing check passes at both levels | head run |
+| Setup, top | met at SS in every mode | func -62.7 ps at SS (83 ends, worst the io path's parity check from a register file), output setup -36.7 ps at SS (5 scan outputs in func; the channel outputs meet setup); met at TT and FF; shift +540.9 ps; -217.3 ps in the flow report, which also bounds the test controls | head run |
+| Hold, top | met | +2.3 ps (FF); +5.8 ps in the flow report | head run |
+| Slew, top | at most 0.32 ns | no pin over its limit in any mode or corner (the electrical check run alone with its stale pending row removed: 13 of 13); `scan_mux_498/A1` now 0.256 ns at SS | head run |
+| Flat timing | both levels, every mode | setup func SS -86.8 ps (401 ends, the broadcast's chunk words on clk_link first); hold met (FF +3.9 ps, SS +19.7 ps); shift setup +364.5 ps | `make flat-timing`, head run |
+| Routing | no router violation | bank 0; top 0 (1,288, 53, then 0 on the global route of run record 19, then 0 in the channel routes step and in each of the ECO's three rounds); routing check passes at both levels | head run |
 | DRC, LVS | clean | both levels pass (LVS traces metal to the cells' pins; ASAP7 has no LVS deck) | head run |
 | Flit-to-bank latency | at most 6 link cycles, equal for all banks | 6 in every bank | `make latency-sim`, head run |
-| Credit return | at most 9 link cycles | 6 to 7 | same |
-| Port skew | within the clocks' limits | bank 20.2 ps; top clk_core 16.2 ps, clk_link 21.5 ps, clk_axi 6.7 ps (SS) | layout metrics and bank sign-off, head run |
-| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 337.6 ps, clk_core 405.9 ps, clk_axi 430.7 ps (means); bank clk_link 157.2 ps, clk_core 199.2 ps | layout metrics, head run |
-| Static IR drop | 1% bank, 2% top | bank VDD 1.047%, VSS 1.007% (at a register file); top VDD 5.62%, VSS 5.62% at the bank terminals, each carrying its bank's current at one point; the top's own terminals VDD 1.209%, VSS 1.130% | head run; `make ir-terminals` on its voltage files |
-| Power | | bank 190.2 mW, top 939.9 mW with the banks (TT, workload) | head run |
+| Credit return | at most 9 link cycles | 5 (io) to 7 (banks) | same |
+| Port skew | within the clocks' limits | bank 20.2 ps; top clk_core 16.1 ps, clk_link 21.7 ps, clk_axi 6.8 ps (SS) | layout metrics and bank sign-off, head run |
+| Clock insertion | targets of the budget notes: clk_link 340 ps, clk_core and clk_axi 440 ps at the top | top port registers at SS: clk_link 337.4 ps, clk_core 405.6 ps, clk_axi 430.5 ps (means); bank clk_link 157.2 ps, clk_core 199.2 ps | layout metrics, head run |
+| Static IR drop | 1% bank, 2% top | bank VDD 1.047%, VSS 1.007% (at a register file); top VDD 1.21%, VSS 1.13% (at the io buffer's register files), `make ir-terminals` VDD 1.209%, VSS 1.130% | head run; `make ir-terminals` on its voltage files |
+| Power | | bank 190.2 mW; top 179.0 mW in the top's run (sign-off 1.6d, which counts the banks' power only as their views state it; 939.9 mW with the banks in run record 19) (TT, workload) | head run |
 | Equivalence | last netlist equal to the RTL | bank and top final netlists proved equal | equiv check of both levels and `make top-eq-final`, head run |
 | Scan chains | every chain shifts | 21 chains at the top (the banks' 16 shifted whole through it, 57,386 flops compared after 3,948 shift cycles) and 4 in the bank | `make scan-sim`, head run |
 | Reset, four states | no control output unknown | 0 misses, RTL and final netlist, each domain's reset alone too | `make reset-sim`, head run |
-| Hand-off views | each view checked | both levels passed all six parts of `make views-check` on the release layout; not run on the head layout | release layout (run record 17) |
+| Hand-off views | each view checked | both levels passed all six parts of `make views-check`; `make clock-report` passes | head run |
 
 ## RTL freeze
 
@@ -130,7 +145,7 @@ failing test, named in its commit message.
 ## Status
 
 Figures in this section come from the head run (section Head run, run
-record 19) unless a commit or run record is named.
+record 20) unless a commit or run record is named.
 
 Closed:
 
@@ -165,36 +180,36 @@ Closed:
   meets hold in both; flat timing meets hold.
 - The banks' error returns into the register block, the worst top paths of
   the release (-146.7 ps), pass behind their register stage.
+- The upper row's channel outputs meet setup at every corner: the ECO
+  stage routes again the channel routes that global routing sent round
+  (run record 20). The channel ready inputs' other loads hang behind a tap
+  buffer beside the port buffer, and no pin of the top is over its slew
+  limit (run record 20).
 - Own scripts: the reset-domain check, equivalence of the final netlists,
   scan shift through every chain, four-state reset simulation, the reset
-  phase simulation, latencies on the routed netlists and layout metrics
-  pass on the head layout; flat timing runs and fails on setup (below).
-  Each fails on a bad input.
-- Hand-off: views of both levels passed `make views-check` on the release
-  layout; the pin-order tables and pictures are from the head layout, and
-  the integration notes (`doc/integration.rst`) describe it.
+  phase simulation, latencies on the routed netlists, layout metrics, the
+  hand-off views check and the clock report pass on the head layout; flat
+  timing runs and fails on setup (below). Each fails on a bad input.
+- Hand-off: views of both levels pass `make views-check` on the head
+  layout; the pin-order tables are from the layout of run record 19, whose
+  pins the head layout keeps, and the integration notes
+  (`doc/integration.rst`) describe it.
 - Review rows RV1 to RV3 (`doc/design_review.rst`).
 - Release 1.0 marked below, with its own `make signoff` run.
 
 Open, each in `signoff/pending` with its figure:
 
-- The top's setup: func -80.7 ps (79 ends: `ch3_ready` into its bank, the
-  io path's parity check from a register file, the io head snapshot into
-  `u_bank1`, the broadcast's chunk words and the credit sums) and output
-  -69.7 ps (8 upper-row channel outputs, which miss where a route found no
-  straight M7 track over the lower bank, run record 18); flat timing setup
-  -114.3 ps.
-- The top's slew on one pin (0.333 ns against 0.32 ns), on the channel
-  ready net that the flow holds untouched between its port buffer and its
-  repeater; the flow must take the io path's load behind the repeater.
-- IR drop: bank 1.047% (four attempts; a fourth with wider M5 straps passed
-  the drop at 0.867% but missed setup by 8.7 ps, run record 17). The top's
-  VDD 5.62%, VSS 5.62% is a `tool:` row: the sign-off's analysis puts each bank's whole
-  current on one terminal at its outline centre, and those four terminals
-  are the only ones above the 2% share; every terminal of the top's own
-  cells is within 1.21% (`make ir-terminals`, which stands in).
-  The drop of the top's grid over a bank down to the bank's pins is not
-  measured by either.
+- The top's setup: func -62.7 ps at SS (83 ends; the io path's parity
+  check from a register file, the io head snapshot into `u_bank1`, the
+  broadcast's chunk words on clk_link, `ch3_ready` into its bank) and
+  output -36.7 ps at SS (5 scan outputs in func, from the banks' last chain
+  flops across the die to the west edge); both are met at TT and FF; flat timing setup -86.8 ps.
+- IR drop of the bank: 1.047% (four attempts; a fourth with wider M5
+  straps passed the drop at 0.867% but missed setup by 8.7 ps, run record
+  17). The top's own drop passes: VDD 1.21%, VSS 1.13% against its 2%
+  share, at the io buffer's register files; the sign-off of version 1.6d
+  no longer puts each bank's current on one terminal, and its `tool:` row
+  is removed. `make ir-terminals` reads the same figures.
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals (bank 20,336 against 18,650 um2; top 178,040 against 163,600 um2).
 - The top's levels check, which needs the bank's own SIGNOFF PASS.
@@ -204,8 +219,6 @@ Open, each in `signoff/pending` with its figure:
   to three arrays of the io path that are loaded word by word under gated
   clocks. The project's equivalence of the top's final netlist with the
   RTL (`make top-eq-final`, proved on the head layout) stands in.
-- The `make views-check` hand-off check and `make clock-report` were not
-  run on the head layout.
 - The bench catches no mutant of eight that survive at the two levels; each
   is listed in `tb/README.rst` with the reason read from the RTL, and none
   was proved equivalent.
