@@ -48,8 +48,8 @@ The findings are listed below.
        lead stop at 192 for a bank and 48 for the io path, so a bank's lead
        reaches at most 197 and the io path's at most 49 (interface
        specification, section 5.4).
-     - Message model with 2-bit counts. ``test=order_channel`` (one channel not
-       ready for over 400 core cycles under marked io traffic) and
+     - Message model with 2-bit counts. ``test=order_channel`` (each channel in
+       turn not ready for over 400 core cycles under marked io traffic) and
        ``test=order_io`` (the reverse).
    * - DR3
      - Stored words had no room for the token and snapshots.

@@ -424,7 +424,7 @@ def case_workload():
 
 
 def case_order_channel():
-    case = Case("order_channel", 102, "ch2 not ready for 700 core cycles under marked io flits")
+    case = Case("order_channel", 102, "each channel not ready for 700 core cycles under marked io flits")
     case.ready(1 << 2, READY_LOW, duration=700)
     for step in range(240):
         case.io_flit(mark=1)
@@ -458,6 +458,25 @@ def case_order_channel():
                             [case.header_slot(1 + (step + 1) % 3, mark=1)])
     case.wait_core(200)
     case.expect_delivered(0xE, last)
+    case.ready(ALL_PORTS, READY_HIGH)
+    case.drain()
+
+    # The first part again for ch0, ch1 and ch3. The other banks take
+    # headers in turn throughout, so their heads carry recent io snapshots
+    # while the held bank's head keeps an old one. The io path must stop on
+    # the held bank's own snapshot: 240 marked io flits past an unstopped
+    # head leave it half a window or more behind, and it waits for ever.
+    for held in (0, 1, 3):
+        others = [bank for bank in range(rm.BANKS) if bank != held]
+        case.ready(1 << held, READY_LOW, duration=700)
+        for step in range(240):
+            case.io_flit(mark=1)
+            if step % 3 == 0:
+                first = [case.header_slot(held, mark=0),
+                         case.header_slot(others[(step // 3) % 3], mark=step % 2)]
+                case.cm_flit(first, [])
+        case.ready(ALL_PORTS, READY_HIGH)
+        case.drain()
     case.end()
     return case
 
