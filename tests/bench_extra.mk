@@ -8,7 +8,7 @@ INJECT_PHASES_PS   := 0 100 200 300 400 500 600 700 800 900
 CROSSING_SEEDS     := 1 2 3 4 5 6 7 8
 CROSSING_PHASES_PS := 0 300 600
 
-.PHONY: bench-extra bench-phases bench-crossing
+.PHONY: bench-extra bench-phases bench-crossing bench-known-mutants bench-known-mutants-bad
 
 bench-extra: bench-phases bench-crossing
 
@@ -53,3 +53,20 @@ bench-crossing:
 	$(call bench_runs,$(BENCH_EXTRA)/crossing/obj/Vrx_steer_tb,$(BENCH_EXTRA)/crossing,\
 	    $(foreach test,interleave_crossing malformed_crossing,$(foreach seed,$(CROSSING_SEEDS),\
 	    $(foreach phase,$(CROSSING_PHASES_PS),+test=$(test),+seed=$(seed),+link_phase_ps=$(phase)))))
+
+# ================================================================ known mutants
+# One-line RTL changes listed in tests/cases/known_mutants.tsv, each on its
+# own copy of the sources; fails unless the bench catches every one
+bench-known-mutants:
+	python3 tests/mutants/known.py tests/cases/known_mutants.tsv $(BENCH_EXTRA)/known
+
+# The bad input: a change to a comment, which must be reported as survived
+bench-known-mutants-bad:
+	@rm -rf $(BENCH_EXTRA)/known_bad && mkdir -p $(BENCH_EXTRA)/known_bad
+	@status=0; python3 tests/mutants/known.py tests/cases/known_mutants_bad.tsv $(BENCH_EXTRA)/known_bad \
+	    > $(BENCH_EXTRA)/known_bad/check.log 2>&1 || status=$$?; cat $(BENCH_EXTRA)/known_bad/check.log; \
+	if [ $$status = 1 ] && grep -q 'FAIL, survived every run' $(BENCH_EXTRA)/known_bad/check.log; then \
+	    echo "bench-known-mutants-bad: the check failed on the bad input, as it should"; \
+	else \
+	    echo "bench-known-mutants-bad: the check did not report the survivor (exit $$status)"; exit 1; \
+	fi

@@ -148,6 +148,8 @@ step_background top_coverage  signoff_step signoff/rx_steer.toml --only coverage
 chain_background \
     "bench_phases=make bench-phases" \
     "bench_crossing=make bench-crossing" \
+    "known_mutants=make bench-known-mutants" \
+    "known_mutants_bad=make bench-known-mutants-bad" \
     "rdc=make rdc-check" \
     "rdc_bad=make rdc-check-bad"
 
