@@ -22,8 +22,9 @@ block. The partition `rx_bank` is hardened once and placed four times.
 The head layout is that of commit `a3d49b6` (run record 20, run 3), which
 the head commit builds; later commits change documents, records, the
 pending list, one comment of `flow/channel_routes.tcl`, the own check
-`make ir-banks`, and the GDS merge, which since `25b5e22` writes no dates
-into the GDS. The top's stages up to fill are those of the layout of
+`make ir-banks`, the GDS merge, which since `25b5e22` writes no dates
+into the GDS, and the bench: the case `order_channel` and the check `make
+bench-known-mutants` (run record 22), which change no RTL or layout. The top's stages up to fill are those of the layout of
 `2a92569` (run record 19), whose inputs they share; its ECO stage ran at
 `a3d49b6`, at 8 threads. The bank's layout is that of run record 19.
 
@@ -112,10 +113,10 @@ are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | at most 2.0 link cycles per flit | 2.000 on the workload and on 1,000 pairs of an io flit and a flit of four headers with every message marked, no credit stall | testbench `test=workload` and `then=marked_pairs`, bank and top bench checks, head run |
-| Testbench | every run passes | 12 of 12 runs (16 and 17 bench items) at each level, with six cases chained into them; `make bench-phases` (10 phases) and `make bench-crossing` (48 runs on a synchronizer model) pass | bench checks, head run; run record 19 |
-| Coverage | 90% of lines and branches | bank 99.2% and 99.4%, top 99.4% and 98.4% | head run |
-| Mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 caught, one more mutant proved equivalent by the check; the survivors are listed with their reasons in `tb/README.rst` (section 8) | head run |
-| Mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 caught; survivors listed as above | head run |
+| Testbench | every run passes | 12 of 12 runs (16 and 17 bench items) at each level, with six cases chained into them; `make bench-phases` (10 phases) and `make bench-crossing` (48 runs on a synchronizer model) pass; `make bench-known-mutants` catches the listed RTL change (1 of 1) | sign-off bench check at `aca97d8`, run record 22; run record 19 |
+| Coverage | 90% of lines and branches | bank 99.2% and 99.4%, top 99.4% and 98.4% | run record 22 (the head run gave the same) |
+| Mutants, bank | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 caught, one more mutant proved equivalent by the check; the survivors are listed with their reasons in `tb/README.rst` (section 8) | run record 22 (the head run gave the same) |
+| Mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 caught; survivors listed as above | run record 22 (the head run gave the same) |
 | Reset domains | a register kept through a reset takes nothing from one the reset clears part-way through a cycle | 0 faults at both levels (one allowed entry at the top); the phase simulation passes 8 seeds of 135 resets | `make rdc-check`, `make reset-phase-sim`, head run |
 | Cells, bank | about 55,000 | 34,231 synthesized, 47,731 routed | head run |
 | Cells, all levels | about 258,000 | 264,289 routed (4 x bank + top) | layout metrics, head run |
@@ -184,6 +185,10 @@ Closed:
   bench case or own target that fails on `643e641` (run record 19).
 - The rate with every message marked: 2.000 link cycles a flit with no
   credit stall (2.506 with 1,011 stall cycles on `643e641`).
+- The io path's lead stop is exercised against a held head of every
+  channel (`order_channel`): a change that returned row 1's head snapshots
+  for row 0 as well passed every run before and now fails the drain; `make
+  bench-known-mutants` keeps that change as a listed row (run record 22).
 - Both levels from synthesis to GDS with no router violation, an ECO stage
   on the routed database, fill and the top's GDS with the banks merged;
   DRC, LVS, clocks, crossings, power, constraints, exceptions and the
@@ -256,7 +261,9 @@ The test command, which CI runs, is:
     tests/ci.sh
 
 It runs the lock comparison, the testbench through the sign-off command at
-both levels, the mutation and coverage checks, the flow of both levels at
+both levels, the mutation and coverage checks, the bench's extra runs
+(`make bench-phases`, `make bench-crossing`, `make bench-known-mutants` and
+that check on a bad input), the flow of both levels at
 full size through detailed routing and the ECO stage to GDS, the floorplan
 check (and that check on a bad input), the routed-layout checks of both
 levels (and on bad inputs), equivalence of the final netlists (and of a
