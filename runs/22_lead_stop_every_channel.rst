@@ -88,11 +88,39 @@ were "caught" by runs that read a case file while it was being written
 (``BENCH FAIL unknown command 0`` and ``unexpected io flit after a reset``).
 Those figures are not used; the runs above read unchanged files.
 
-Not run: the sign-off's gate-level simulation of the new case on the
-synthesized and final netlists, which need the layout flow; no netlist was
-built in this record. On the RTL, ``order_channel`` takes 0.40 s of the
-twelve runs' 5.2 s (one Verilator build, the machine under load), less
-than ``core_reset`` (1.21 s) and ``wrap`` (0.90 s).
+On the RTL, ``order_channel`` takes 0.40 s of the twelve runs' 5.2 s (one
+Verilator build, the machine under load), less than ``core_reset``
+(1.21 s) and ``wrap`` (0.90 s).
+
+4 CI and the sign-off's other runs on the CI layout
+===================================================
+
+``.ci/run`` in a clean clone of ``3a548b1`` with an empty HOME: ``ci: 32
+passed, 0 failed`` (13:50 to 14:27, 37 minutes), the two new steps
+``known_mutants`` and ``known_mutants_bad`` among them. The clone's bank
+GDS has the head's checksum (``42314713...``); its top layout is CI's own
+(the router's result is not repeatable from run to run) and is not the
+head layout.
+
+In that clone, after CI:
+
+* the bank's full ``signoff run`` (10 cores, 1,071 s): SIGNOFF OPEN, 26
+  passed, open IR (VDD 1.0471%, VSS 1.0069%) and the die-area goal, as in
+  the head run. Its gate-level simulation (24 of 24 items) ran the twelve
+  runs, the new ``order_channel`` among them, on the bank's synthesized and
+  final netlists, and passed; mutants 27 of 30 and 18 of 20, power
+  190.2 mW;
+* the top's RTL check (``--only rtl``, a ``tool:`` row, tried again): the
+  same error as before (``$mem_v2`` in no Liberty file, then
+  ``rx_pkg.sv:92: syntax error, unexpected '!'``);
+* the top's ``--only power,ir,levels`` (10 cores, 1,007 s; a ``tool:``
+  row, tried again): power 939.86 mW with each bank at its own run's
+  190.2 mW; IR VDD 5.6234% at ``u_bank3`` and VSS 5.6157% at ``u_bank1``,
+  the figures and places of run record 21 on another top layout; levels
+  OPEN (the bank is OPEN).
+
+Not run: the top's gate-level simulation of the new case on its netlists
+(the top's full run); the top's other checks on the CI layout.
 
 No RTL, constraint or layout script changed, so the layout figures of the
 head run (run record 21) stand.
