@@ -237,12 +237,14 @@ Open, each in `signoff/pending` with its figure:
   the top's own cells 1.382% and 1.237%, against the top's 2%. Its
   analysis is the place-and-route tool's, not the sign-off's, and reads the
   top's own cells up to 0.17% higher than the sign-off (run record 21).
+  Tried again on the layout of a clean-clone CI run, the sign-off read the
+  same 5.62% at the banks (run record 22).
 - The bank's starting utilization (57.9% against 63%) and both die-area
   goals (bank 20,336 against 18,650 um2; top 178,040 against 163,600 um2).
 - The top's levels check, which needs the bank's own SIGNOFF PASS.
 - The sign-off's RTL check of the top stops with an error in its own
   reading of the RTL (pending row `rx_steer:rtl`, a `tool:` row, run again
-  on the head layout with the same error); its first reading maps no cell
+  on the head layout and in run record 22 with the same error); its first reading maps no cell
   to three arrays of the io path that are loaded word by word under gated
   clocks. The project's equivalence of the top's final netlist with the
   RTL (`make top-eq-final`, proved on the head layout) stands in.
